@@ -483,6 +483,19 @@ module fcv_tb;
     end
   end
 
+  // Twin streams carry the same rows and gaps, and the same loading rules
+  // apply to both, so each record must be taken on both streams in one cycle
+  bit twin_streams = 1'b0;
+
+  always @(posedge clk) begin
+    if (twin_streams && judging && rst_n
+        && (source_valid[0] != source_valid[1] || (poly_ready && poly_valid) != (shot_ready && shot_valid))) begin
+      fail($sformatf("twin streams apart: poly valid %b ready %b record %0d, shot valid %b ready %b record %0d",
+                     poly_valid, poly_ready, source_index[0], shot_valid, shot_ready, source_index[1]));
+      twin_streams = 1'b0;
+    end
+  end
+
   function automatic bit sources_idle();
     return source_index[0] >= source_end[0] && source_index[1] >= source_end[1]
         && !source_valid[0] && !source_valid[1];
@@ -1093,16 +1106,18 @@ module fcv_tb;
     source_stall[0] = 0;
     source_stall[1] = 0;
     sink_stall      = 0;
+    twin_streams    = 1'b0;
     if (test_name == "stalls") begin
       case (p)
         0: source_stall[0] = 30;
         1: source_stall[1] = 30;
         2: sink_stall = 50;
-        default: begin
+        3: begin
           source_stall[0] = 25;
           source_stall[1] = 35;
           sink_stall      = 40;
         end
+        default: twin_streams = 1'b1;
       endcase
     end else if (test_name == "dense" && p == 1) begin
       sink_stall = 50;
@@ -1269,6 +1284,12 @@ module fcv_tb;
     if (!error || data != 0) fail($sformatf("TILES during core reset: %08h pslverr %b", data, error));
     expect_read(CONFIG, {16'h0, config_shadow}, "CONFIG during core reset");
 
+    // Test mode bypasses the reset synchronizers, and the core stays in reset
+    test_mode = 1'b1;
+    wait_pclk(2);
+    if (poly_ready || shot_ready || flag_valid) fail("core left reset in test mode");
+    test_mode = 1'b0;
+
     // A CONFIG write in core reset is either refused or reaches the core after it
     config_unsure(tile_config(phase_first(1), 0));
     write_register(CONFIG, {16'h0, tile_config(phase_first(1), 0)}, error);
@@ -1279,6 +1300,19 @@ module fcv_tb;
     config_sure(config_shadow);
     wait_config_copied();
     if (config_shadow != tile_config(phase_first(1), 0)) write_config(tile_config(phase_first(1), 0));
+
+    // A write during a copy is copied after it, and the tiles use the newest value
+    config_unsure(16'h0);
+    write_register(CONFIG, 32'h0, error);
+    if (error) fail("CONFIG write of 0000 gave pslverr");
+    config_unsure(tile_config(phase_first(1), 0));
+    write_register(CONFIG, {16'h0, tile_config(phase_first(1), 0)}, error);
+    if (error) fail("second CONFIG write gave pslverr");
+    read_register(STATUS, data, error, waits);
+    if (error || !data[1]) fail($sformatf("STATUS after a write during a copy reads %08h", data));
+    config_shadow = tile_config(phase_first(1), 0);
+    wait_config_copied();
+    expect_read(CONFIG, {16'h0, config_shadow}, "CONFIG after a write during a copy");
     start_phase(1);
     drain();
     check_counters();

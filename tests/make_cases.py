@@ -468,6 +468,8 @@ def sliver_tile(rng: random.Random, config: tuple[int, int]) -> Tile:
         rect(46, 56, 40, 40 + minimum),
         # Right edge left of the left edge, a width below zero
         rect(24, 30, 50, 48),
+        # Right edge past 64.0 with the left edge inside, 64 pixels wide
+        Shape(31, 34, 1, 64 * PIXEL + 1),
     ]
     rng.shuffle(shots)
     return Tile(poly=[Shape(**vars(shape)) for shape in shots], shot=shots, config=config)
@@ -525,6 +527,20 @@ def run_slivers(rng: random.Random, slots: int) -> list[Phase]:
     return phases
 
 
+def twin_tile(rng: random.Random, slots: int) -> Tile:
+    # More records than a slice holds, in 3-row steps, so the spine stops and
+    # starts while the rows advance. Both streams carry the same rows and the
+    # same scripted gaps, and differ only in their edges.
+    tile = Tile(config=(1, 2))
+    for k in range(slots + 9):
+        top = 3 * k
+        left = 4 * (k % 12) + 1
+        gap = rng.choice((0, 0, 1, 2))
+        tile.poly.append(Shape(top, top + 3, left * PIXEL, (left + 2) * PIXEL, gap=gap))
+        tile.shot.append(Shape(top, top + 3, left * PIXEL, (left + 2 + k % 2) * PIXEL, gap=gap))
+    return tile
+
+
 def run_stalls(rng: random.Random, slots: int) -> list[Phase]:
     phases = []
     for note in ("poly stalls", "shot stalls", "report stalls", "all stalls"):
@@ -537,6 +553,7 @@ def run_stalls(rng: random.Random, slots: int) -> list[Phase]:
                 tile.poly += extra.poly[:2]
             tiles.append(tile)
         phases.append(Phase(tiles, 0, note))
+    phases.append(Phase([twin_tile(rng, slots) for _ in range(24)], DRAIN_BEFORE, "twin streams"))
     return phases
 
 
