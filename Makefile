@@ -13,8 +13,10 @@ TOP_THREADS := 8
 
 include flow/fcv_slice/slice.mk
 include flow/fcv_top/top.mk
+include $(wildcard checks/*/*.mk)
 
-.PHONY: help test model-test function-slice function-top early-top clean
+.PHONY: help test model-test function-slice function-top early-top signoff signoff-slice \
+        top-signoff-build signoff-top own-checks clean
 
 help:
 	@echo "make test        landing checks (model, bench, mutants, slice to global placement, early sign-off)"
@@ -36,6 +38,31 @@ function-top:
 
 early-top:
 	signoff run signoff/fcv_top.toml --early $(TOP_BUILD)/results/asap7/fcv_top/base/3_place.odb --out build/signoff_early_top
+
+# ---------------------------------------------------------------- sign-off
+# Every level from synthesis to GDS, then the sign-off command and the
+# project's own checks. A failed step is reported and the rest still run.
+SIGNOFF_STEPS = slice-final signoff-slice top-signoff-build signoff-top \
+                own-checks
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-slice:
+	signoff run signoff/fcv_slice.toml --out build/signoff/fcv_slice
+
+# The top is built on the views of the routed slice
+top-signoff-build:
+	$(MAKE) --no-print-directory top-final \
+	  TOP_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb TOP_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+
+signoff-top:
+	signoff run signoff/fcv_top.toml --out build/signoff/fcv_top
 
 clean:
 	rm -rf build/*

@@ -2,7 +2,7 @@
 # fcv_top.toml    sign-off configuration of the distribution top
 # ============================================================================
 
-include = "signoff/fcv_top.limits.toml"
+include = ["signoff/fcv_top.limits.toml", "signoff/fcv_top.sources.toml"]
 design  = "designs/fcv_top.json"
 
 # ---------------------------------------------------------------- modes
@@ -91,3 +91,9 @@ lib  = { slow = "build/top_flow/slice_abstract/fcv_slice_slow.lib", typical = "b
 [[mutants.keep]]
 module = "fcv_slice"
 reason = "hardened block; its mutants are drawn by its own configuration"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "fcv_core_regs"
+text   = ["read_data <= (read_index < 4'(COUNTERS))"]
+reason = "read_index is loaded only by a counter access, from the words 0x10 to 0x30, so it is always below COUNTERS"

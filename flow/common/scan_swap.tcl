@@ -41,11 +41,19 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- leftovers
-# Any other register would be missing from the chains
+# Any other register would be missing from the chains. The top's reset
+# synchronizers assert asynchronously, and no ASAP7 scan cell has an
+# asynchronous reset, so a design may name such masters in FCV_SCAN_EXEMPT.
+set exempt {^$}
+if {[info exists ::env(FCV_SCAN_EXEMPT)]} { set exempt $::env(FCV_SCAN_EXEMPT) }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential]} continue
+  if {![$master isSequential] || [$master isBlock]} continue
   if {[regexp {^(SDFH|ICG)} [$master getName]]} continue
+  if {[regexp $exempt [$master getName]]} {
+    utl::warn FLW 914 "[$inst getName] ([$master getName]) stays out of the chains."
+    continue
+  }
   utl::error FLW 912 "[$inst getName] ([$master getName]) has no scan equivalent."
 }
 

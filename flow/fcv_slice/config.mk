@@ -58,3 +58,17 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
+
+# ---------------------------------------------------------------- clock tree
+# Port budgets count from the tree's mean arrival, so timing is repaired
+# after the tree, in POST_CTS_TCL, with the SDC read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/cts_post.tcl
+export FCV_SLICE_FLOW_SDC     = $(PROJECT_ROOT)/constraints/fcv_slice_flow.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 20
+
+# ---------------------------------------------------------------- routing
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

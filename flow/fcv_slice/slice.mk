@@ -18,11 +18,12 @@ SLICE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SLICE_SLOW_LIBS = $(shell $(SLICE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 SLICE_SETUP     = SETUP_DB=$(SLICE_RESULTS)/3_place.odb SETUP_LIBS="$(SLICE_SLOW_LIBS)" \
                   openroad -no_init -exit -threads 8 flow/scripts/check_setup.tcl
+SLICE_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
 SLICE_TARGETS   = openroad -no_init -exit -python flow/scripts/check_slice_floorplan.py \
-                  --db $(SLICE_RESULTS)/3_place.odb --config flow/fcv_slice/config.mk \
+                  --db $(SLICE_CHECK_DB) --config flow/fcv_slice/config.mk \
                   --floorplan $(SLICE_WORK)/floorplan.mk
 
-.PHONY: slice-synth slice-floorplan slice-place slice-checks slice-ci slice-ci-bad slice-early slice-picture
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-final-checks slice-checks-final slice-checks slice-ci slice-ci-bad slice-early slice-picture
 
 # ---------------------------------------------------------------- flow stages
 slice-synth:
@@ -35,6 +36,15 @@ slice-floorplan: slice-synth
 
 slice-place: slice-floorplan
 	$(SLICE_ORFS) place
+
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
+
+slice-route: slice-cts
+	$(SLICE_ORFS) route
+
+slice-final: slice-route
+	$(SLICE_ORFS) finish
 
 # ---------------------------------------------------------------- checks on the placed slice
 slice-checks:
@@ -53,6 +63,13 @@ slice-ci-bad:
 	! SETUP_SDC=constraints/fcv_slice_flow.sdc SETUP_DAMAGE=tests/cases/slice_floating_supply.tcl $(SLICE_SETUP)
 	! SETUP_SDC=constraints/fcv_slice_flow.sdc SETUP_DAMAGE=tests/cases/slice_overlapping_cell.tcl $(SLICE_SETUP)
 	! $(SLICE_TARGETS) --pin-order tests/cases/slice_pin_order_swapped.txt
+
+# The same floorplan and scan targets on the final layout
+slice-final-checks:
+	$(MAKE) --no-print-directory slice-checks-final SLICE_CHECK_DB=$(SLICE_RESULTS)/6_final.odb
+
+slice-checks-final:
+	$(SLICE_TARGETS) --pin-order flow/fcv_slice/pin_order.txt
 
 slice-early: slice-place
 	signoff run signoff/fcv_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice

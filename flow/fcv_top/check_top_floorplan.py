@@ -10,10 +10,16 @@ import sys
 
 import odb
 
-MAX_CHANNEL_UM = 10.0
+MAX_CHANNEL_UM   = 10.0
 TOP_SIGNAL_LAYER = "M7"
-M5_TRACK_OFFSET = 12
-M5_TRACK_PITCH = 48
+M5_TRACK_OFFSET  = 12
+M5_TRACK_PITCH   = 48
+SLVT_SHARE_MAX   = 35.0
+SLICE_CHAINS     = 4
+OWN_CHAINS       = {8: "clk", 9: "pclk"}
+PASS_THROUGH     = ("BUF", "HB")
+UNCHAINED        = ("DFFASRHQN",)
+NOT_LOGIC        = ("TAPCELL", "FILLER", "DECAP")
 
 failures = []
 
@@ -30,6 +36,127 @@ def config_value(path, key):
         if found:
             return found.group(1).strip()
     return None
+
+
+# ---------------------------------------------------------------- scan tracing
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def source_port(net):
+    """The port behind a net, through buffers, inverters and clock gates."""
+    for _ in range(64):
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        output = driver(net)
+        if output is None:
+            return None
+        inst = output.getInst()
+        name = inst.getMaster().getName()
+        if name.startswith(PASS_THROUGH) or name.startswith("INV"):
+            net = inst.findITerm("A").getNet()
+        elif name.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        else:
+            return None
+    return None
+
+
+def scan_loads(net):
+    """SI pins, slice scan inputs and output ports fed by a net, through buffers."""
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        found += [("port", bterm.getName()) for bterm in current.getBTerms()
+                  if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI":
+                found.append(("flop", inst))
+            elif inst.getMaster().isBlock() and pin.startswith("scan_in"):
+                found.append(("slice", (inst, pin)))
+            elif inst.getMaster().getName().startswith(PASS_THROUGH):
+                pending.append(inst.findITerm("Y").getNet())
+    return found
+
+
+def check_chains(block):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
+             and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
+    plain = [inst.getName() for inst in flops
+             if not inst.getMaster().getName().startswith(("SDFH",) + UNCHAINED)]
+    check("own registers are scan cells", not plain, f"{len(plain)} are not, first {plain[:1]}")
+    exempt = [inst.getName() for inst in flops if inst.getMaster().getName().startswith(UNCHAINED)]
+    print(f"unchained asynchronous reset flip-flops: {len(exempt)}")
+
+    seen = set()
+    for chain in range(10):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None or port.getNet() is None:
+            check(f"chain {chain}", False, "no scan_in port or net")
+            continue
+        net = port.getNet()
+        length, clocks, last, steps = 0, set(), None, []
+        ok = True
+        while True:
+            loads = scan_loads(net)
+            if len(loads) != 1:
+                check(f"chain {chain}", False, f"branches or breaks after {length} cells ({len(loads)} loads)")
+                ok = False
+                break
+            kind, target = loads[0]
+            if kind == "port":
+                ok = target == f"scan_out[{chain}]"
+                if not ok:
+                    check(f"chain {chain}", False, f"ends at {target}")
+                break
+            if kind == "slice":
+                inst, pin = target
+                steps.append(f"{inst.getName()}/{pin}")
+                index = int(re.search(r"\[(\d+)\]", pin).group(1))
+                net = inst.findITerm(f"scan_out[{index}]").getNet()
+                clocks.add(source_port(inst.findITerm("clk").getNet()))
+                continue
+            if target.getName() in seen:
+                check(f"chain {chain}", False, f"meets {target.getName()} a second time")
+                ok = False
+                break
+            seen.add(target.getName())
+            length += 1
+            last = target
+            clocks.add(source_port(target.findITerm("CLK").getNet()))
+            if source_port(target.findITerm("SE").getNet()) != "scan_en":
+                check(f"chain {chain}", False, f"{target.getName()} SE is not driven from scan_en")
+                ok = False
+            net = target.findITerm("QN").getNet()
+        if not ok:
+            continue
+        if chain in OWN_CHAINS:
+            check(f"chain {chain} clock", clocks == {OWN_CHAINS[chain]}, f"{length} cells, clocks {sorted(map(str, clocks))}")
+            check(f"chain {chain} end", last is not None and "sync_stage_1" not in last.getName(),
+                  "last cell " + (last.getName() if last is not None else "none"))
+        else:
+            expected = [f"u_slice_{chain}/scan_in[{j}]" for j in range(SLICE_CHAINS)]
+            check(f"chain {chain} through u_slice_{chain}", steps == expected and length == 0 and clocks == {"clk"},
+                  f"{' '.join(steps)}; {length} own cells")
+    unchained = len(flops) - len(exempt) - len(seen)
+    check("every scan cell on a chain", unchained == 0, f"{unchained} off the chains")
+
+
+def check_threshold_mix(block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(NOT_LOGIC)]
+    share = {flavour: 100.0 * sum(name.endswith(f"_ASAP7_75t_{flavour}") for name in cells) / len(cells)
+             for flavour in ("L", "R", "SL")}
+    check("SLVT share", share["SL"] <= SLVT_SHARE_MAX,
+          ", ".join(f"{flavour}VT {value:.1f}%" for flavour, value in share.items()))
 
 
 def main():
@@ -167,11 +294,16 @@ def main():
     macro_area = sum(box.getDX() * box.getDY() for box in boxes.values())
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                     for inst in block.getInsts()
-                    if not inst.getMaster().isBlock() and inst.isPlaced())
+                    if not inst.getMaster().isBlock() and inst.isPlaced()
+                    and not inst.getMaster().getName().startswith(NOT_LOGIC))
     free_area = core.dx() * core.dy() - macro_area
     utilization = cell_area / free_area
     check("utilization", utilization <= density,
           f"{utilization * 100:.1f}% of the area outside the slices, density target {density * 100:.0f}%")
+
+    # ---------------------------------------------------------------- scan and threshold mix
+    check_chains(block)
+    check_threshold_mix(block)
 
     die_um = (die.dx() / dbu, die.dy() / dbu)
     print(f"die {die_um[0]:.3f} x {die_um[1]:.3f} um, spine {spine:.3f} um")

@@ -5,6 +5,7 @@
 FCV_ROOT            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FCV_TOP_BUILD       ?= $(FCV_ROOT)/build/top_flow
 FCV_SLICE_VIEWS     ?= $(FCV_TOP_BUILD)/slice_abstract
+FCV_SLICE_GDS       ?= $(FCV_ROOT)/build/fcv_slice/results/asap7/fcv_slice/base/6_final.gds
 
 # ---------------------------------------------------------------- design
 export PLATFORM        = asap7
@@ -56,3 +57,36 @@ export POST_PDN_TCL = $(FCV_ROOT)/flow/fcv_top/supply_pins.tcl
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY       = 0.62
 export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------- scan
+# Flip-flops become SDFH after the floorplan and are stitched by location
+# after global placement. The reset synchronizers keep their asynchronous
+# flip-flops, which have no scan twin, and stay out of the chains.
+export POST_FLOORPLAN_TCL    = $(FCV_ROOT)/flow/common/scan_swap.tcl
+export FCV_SCAN_EXEMPT       = ^DFFASRHQN
+export POST_GLOBAL_PLACE_TCL = $(FCV_ROOT)/flow/fcv_top/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FCV_ROOT)/flow/common/supply_connect.tcl
+
+# ---------------------------------------------------------------- timing repair
+# Margins in ps, the unit of the ASAP7 libraries
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# ---------------------------------------------------------------- clock tree
+# The slices' Liberty views give their clock pins a clock-tree path, so the
+# tree builder reaches each slice's clk pin early by the slice's own
+# insertion delay. Port budgets count from the tree's mean arrival, so
+# timing is repaired after the tree, with the SDC read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FCV_ROOT)/flow/fcv_top/cts_pre.tcl
+export POST_CTS_TCL           = $(FCV_ROOT)/flow/fcv_top/cts_post.tcl
+export FCV_TOP_FLOW_SDC       = $(FCV_ROOT)/constraints/fcv_top_flow.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 20
+
+# ---------------------------------------------------------------- routing and GDS
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_FINAL_REPORT_TCL = $(FCV_ROOT)/flow/fcv_top/final_pre.tcl
+export ADDITIONAL_GDS       = $(FCV_SLICE_GDS)

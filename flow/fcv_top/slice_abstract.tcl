@@ -24,12 +24,12 @@ read_db $::env(SLICE_ODB)
 source $platform/setRC.tcl
 
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the views are written from a copy of the SDC, with the files that it sources
-# copied in, and without set_driving_cell.
+# the views are written from a copy of the SDC, with the project files that
+# it sources copied in, and without set_driving_cell.
 proc copy_sdc { path out } {
   set sdc [open $path]
   foreach line [split [read $sdc] "\n"] {
-    if { [regexp {^\s*source\s+(\S+)} $line -> sourced] } {
+    if { [regexp {^\s*source\s+([^/\s]\S*)} $line -> sourced] } {
       copy_sdc $sourced $out
     } elseif { ![regexp {^\s*set_driving_cell\y} $line] } {
       puts $out $line
@@ -41,9 +41,18 @@ proc copy_sdc { path out } {
 set sdc_copy [open $out_dir/fcv_slice_$corner.sdc w]
 copy_sdc $::env(SLICE_SDC) $sdc_copy
 close $sdc_copy
-read_sdc $out_dir/fcv_slice_$corner.sdc
 
-estimate_parasitics -placement
+# ---------------------------------------------------------------- parasitics
+# A routed slice brings its extracted parasitics and a built tree, so its
+# clock is propagated and the views carry its insertion delay.
+if { [info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne "" } {
+  set ::clock_tree_built 1
+  read_sdc $out_dir/fcv_slice_$corner.sdc
+  read_spef $::env(SLICE_SPEF)
+} else {
+  read_sdc $out_dir/fcv_slice_$corner.sdc
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # ---------------------------------------------------------------- views

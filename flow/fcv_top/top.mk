@@ -6,6 +6,7 @@ TOP_FLOW        := flow/fcv_top
 TOP_BUILD       := build/top_flow
 TOP_VIEWS       ?= $(TOP_BUILD)/slice_abstract
 TOP_SLICE_ODB   ?= build/fcv_slice/results/asap7/fcv_slice/base/3_place.odb
+TOP_SLICE_SPEF  ?=
 TOP_SLICE_SDC   ?= constraints/fcv_slice.sdc
 TOP_THREADS     ?= 4
 TOP_RESULTS     := $(TOP_BUILD)/results/asap7/fcv_top/base
@@ -22,7 +23,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_THREADS) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-check-floorplan \
+.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-final top-check-floorplan \
         top-slice-power top-ir top-image top-ci
 
 # ---------------------------------------------------------------- slice abstract
@@ -32,7 +33,7 @@ $(TOP_VIEWS)/fcv_slice.lef: $(TOP_SLICE_ODB) $(TOP_FLOW)/slice_abstract.tcl
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEWS) \
-	  SLICE_ODB=$(TOP_SLICE_ODB) SLICE_SDC=$(TOP_SLICE_SDC) \
+	  SLICE_ODB=$(TOP_SLICE_ODB) SLICE_SPEF=$(TOP_SLICE_SPEF) SLICE_SDC=$(TOP_SLICE_SDC) \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/slice_abstract.tcl > $(TOP_VIEWS)/abstract_$$corner.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -46,7 +47,7 @@ top-synth: top-abstract
 top-plan: top-synth
 	python3 $(TOP_FLOW)/floorplan.py --slice-lef $(TOP_VIEWS)/fcv_slice.lef \
 	  --slice-lib $(TOP_VIEWS)/fcv_slice_slow.lib --synth-stat $(TOP_SYNTH_STAT) --out $(TOP_PLAN).new
-	if diff -rq $(TOP_PLAN).new $(TOP_PLAN) > /dev/null 2>&1; then \
+	if diff -rq -x power_sources.toml $(TOP_PLAN).new $(TOP_PLAN) > /dev/null 2>&1; then \
 	  rm -rf $(TOP_PLAN).new; \
 	else \
 	  rm -rf $(TOP_PLAN) && mv $(TOP_PLAN).new $(TOP_PLAN) && rm -f $(TOP_RESULTS)/[23]_*; \
@@ -62,6 +63,15 @@ top-place: top-floorplan
 top-check-floorplan:
 	$(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py --odb $(TOP_RESULTS)/3_place.odb \
 	  --config $(TOP_FLOW)/config.mk --floorplan $(TOP_PLAN)/floorplan.json
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 top-ci: top-place
 	$(MAKE) -f $(TOP_FLOW)/top.mk top-check-floorplan

@@ -1,0 +1,18 @@
+# ============================================================================
+# cts_post.tcl    slice timing repair against the built tree
+# ============================================================================
+
+# Port delays count from the mean register clock arrival, which the SDC
+# reads from the tree once it is built. ORFS has unset SDC_FILE here.
+set ::clock_tree_built 1
+read_sdc $::env(FCV_SLICE_FLOW_SDC)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
