@@ -31,10 +31,10 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 function-slice:
-	signoff run signoff/fcv_slice.toml --only lock,design,bench,mutants --out build/signoff_function_slice
+	signoff run signoff/fcv_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff_function_slice
 
 function-top:
-	signoff run signoff/fcv_top.toml --only lock,design,bench,mutants --out build/signoff_function_top
+	signoff run signoff/fcv_top.toml --only lock,design,bench,mutants,coverage --out build/signoff_function_top
 
 early-top:
 	signoff run signoff/fcv_top.toml --early $(TOP_BUILD)/results/asap7/fcv_top/base/3_place.odb --out build/signoff_early_top
@@ -63,6 +63,23 @@ top-signoff-build:
 
 signoff-top:
 	signoff run signoff/fcv_top.toml --out build/signoff/fcv_top
+
+# ---------------------------------------------------------------- own checks
+# The project's own checks of what signoff does not judge, each after the
+# check that its bad input must fail. IR maps need both signoff runs.
+OWN_CHECKS = slice-final-checks top-final-checks \
+             scan-shift-bad scan-shift-slice scan-shift-top \
+             reset-x-bad reset-x reset-x-netlist \
+             flat-timing-bad flat-timing \
+             ir-maps-bad ir-maps
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: every check passed"
 
 clean:
 	rm -rf build/*

@@ -273,6 +273,13 @@ comes from the slice's ``scan_out[3]``. Chain 8 holds the top's own ``clk``
 flip-flops, and chain 9 its ``pclk`` flip-flops. In the ``shift`` mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
 
+Every chain inverts at each flip-flop, because the scan cells have only an
+inverted output. The six flip-flops of the two reset synchronizers and the
+core reset pipeline have asynchronous resets, for which the cell library has
+no scan cell, and are on no chain. Outside the ``shift`` mode ``scan_out``
+shows the last flip-flop of each chain, which has no reset, so its value is
+undefined after reset and must be ignored.
+
 8 Slice ports (``fcv_slice``)
 =============================
 

@@ -2,6 +2,8 @@
 # cts_post.tcl    top timing repair against the built tree
 # ============================================================================
 
+source [file join [file dirname [info script]] slice_clock.tcl]
+
 # Port delays count from the mean register clock arrival, which the SDC
 # reads from the tree once it is built. ORFS has unset SDC_FILE here.
 set ::clock_tree_built 1

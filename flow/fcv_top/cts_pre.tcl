@@ -1,7 +1,23 @@
 # ============================================================================
-# cts_pre.tcl    clock wire estimate for the top tree
+# cts_pre.tcl    clock wire estimate, slices off the tree
 # ============================================================================
 
 # The platform estimates clock wires at the signal average of 51 ohm/um.
 # The spine's tree runs on M5 and above, so its buffers are spaced for M5.
 set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------- slices
+# The tree builder's latency balancing put 2.2 ns of delay buffers ahead of
+# the slices' clock pins when it met their clock-tree path. The slices are
+# therefore taken off the clock net here and get a branch of their own after
+# the tree, balanced by slice_clock.tcl.
+set ::slice_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] ne "fcv_slice" } {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend ::slice_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+utl::info FLW 941 "[llength $::slice_clock_pins] slice clock pins taken off the tree."

@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_THREADS) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-final top-check-floorplan \
+.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-final top-final-checks top-check-floorplan \
         top-slice-power top-ir top-image top-ci
 
 # ---------------------------------------------------------------- slice abstract
@@ -72,6 +72,13 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# The same floorplan, scan and threshold targets on the final layout, and
+# the committed bump feed points against the ones this layout gives
+top-final-checks:
+	$(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py --odb $(TOP_RESULTS)/6_final.odb \
+	  --config $(TOP_FLOW)/config.mk --floorplan $(TOP_PLAN)/floorplan.json
+	diff $(TOP_PLAN)/power_sources.toml signoff/fcv_top.sources.toml
 
 top-ci: top-place
 	$(MAKE) -f $(TOP_FLOW)/top.mk top-check-floorplan
