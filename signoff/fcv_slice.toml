@@ -54,3 +54,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan cells are swapped in and stitched on the placed database"
+
+# ---------------------------------------------------------------- unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["poly_data[0]", "shot_data[0]"]
+reason = "bit 0 of both record formats is the reserved spare bit, zero on the streams and read by no logic"

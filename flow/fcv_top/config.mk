@@ -17,8 +17,8 @@ export DESIGN_NICKNAME = fcv_top
 FCV_TOP_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FCV_ROOT)/designs/fcv_top.json'))['files']))")
 export VERILOG_FILES = $(filter-out %/fcv_slice.sv,$(if $(strip $(FCV_TOP_FILES)),$(addprefix $(FCV_ROOT)/,$(FCV_TOP_FILES)),$(wildcard $(FCV_ROOT)/rtl/*.sv)))
 
-# The flow reads its own SDC, with scan_en and test_mode left free.
-export SDC_FILE = $(FCV_ROOT)/constraints/fcv_top_flow.sdc
+# The flow reads its own SDC, with scan_en and test_mode left free for hold.
+export SDC_FILE = $(FCV_ROOT)/constraints/fcv_top_place.sdc
 
 # ---------------------------------------------------------------- slice abstract
 export ADDITIONAL_LEFS = $(FCV_SLICE_VIEWS)/fcv_slice.lef
@@ -81,7 +81,7 @@ export TNS_END_PERCENT    = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FCV_ROOT)/flow/fcv_top/cts_pre.tcl
 export POST_CTS_TCL           = $(FCV_ROOT)/flow/fcv_top/cts_post.tcl
-export FCV_TOP_FLOW_SDC       = $(FCV_ROOT)/constraints/fcv_top_flow.sdc
+export FCV_TOP_FLOW_SDC       = $(FCV_ROOT)/constraints/fcv_top_place.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 20
