@@ -53,12 +53,14 @@ set_output_delay {*}$core -min 0   $flag_outputs
 set_case_analysis 0 [get_ports test_mode]
 
 # ---------------------------------------------------------------- scan, clk chains
+# Chains 0 to 7 run from the west edge straight into the slices, whose own
+# budget leaves the top 600 ps, so the scan ports keep 300 ps outside.
 set core_scan_inputs  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
-set_input_delay  {*}$core -max 500 $core_scan_inputs
+set_input_delay  {*}$core -max 300 $core_scan_inputs
 set_input_delay  {*}$core -min 0   $core_scan_inputs
-set_output_delay {*}$core -max 500 $core_scan_outputs
+set_output_delay {*}$core -max 300 $core_scan_outputs
 set_output_delay {*}$core -min 0   $core_scan_outputs
 
 # ---------------------------------------------------------------- APB, pclk

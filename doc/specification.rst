@@ -854,3 +854,13 @@ pause        Streams that stop after one tile, and a pause between tiles
 Every run checks that every row is either reported as the model says or
 covered by a summary. The latency limit of section 3.1 is held by an
 assertion in the slice RTL on every report of every run.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit 37916a8, the last change to any file under
+``rtl/``, after the first full pass of both levels through clock tree,
+routing and sign-off found no fault that needed an RTL change. From the
+freeze on, coverage is part of the landing checks, and any RTL change needs
+a reason from a report, a review or a failing test, recorded in the run
+records.

@@ -15,13 +15,14 @@ name = "shift"
 sdc  = ["constraints/fcv_top_shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
-# The scan ports of the clk chains are timed like the report stream in
-# functional mode. In shift mode every port has 4 ns of the 10 ns period.
+# The scan ports of the clk chains keep 300 ps outside the block in
+# functional mode, because chains 0 to 7 run from the west edge straight
+# into the slices. In shift mode every port has 4 ns of the 10 ns period.
 [[timing.port]]
 name      = ["scan_en", "test_mode", "scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name      = ["*"]

@@ -1,20 +1,9 @@
 # ============================================================================
-# cts_post.tcl    top timing repair against the built tree
+# cts_post.tcl    slice clock branch after the top tree
 # ============================================================================
 
+# Timing is repaired afterwards in a session of its own (cts_repair.tcl).
+# Read here again over the SDC that the stage loaded, the top's APB paths
+# were timed against the wrong clock (-3.3 ns) and no hold check was left,
+# which a fresh session reading the same SDC once does not show.
 source [file join [file dirname [info script]] slice_clock.tcl]
-
-# Port delays count from the mean register clock arrival, which the SDC
-# reads from the tree once it is built. ORFS has unset SDC_FILE here.
-set ::clock_tree_built 1
-read_sdc $::env(FCV_TOP_FLOW_SDC)
-estimate_parasitics -placement
-
-# ---------------------------------------------------------------- repair
-repair_design_helper
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min

@@ -64,8 +64,20 @@ top-check-floorplan:
 	$(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py --odb $(TOP_RESULTS)/3_place.odb \
 	  --config $(TOP_FLOW)/config.mk --floorplan $(TOP_PLAN)/floorplan.json
 
+# Timing is repaired after the tree in a session of its own, which
+# overwrites the stage's 4_cts.odb and 4_cts.sdc.
+TOP_REPAIR_LOG = $(TOP_BUILD)/logs/asap7/fcv_top/base/4_2_cts_repair.log
+TOP_LIB_LIST   = $(shell $(TOP_ORFS) --no-print-directory print-$(1) | sed -n 's/^$(1): //p')
+
 top-cts: top-place
 	$(TOP_ORFS) cts
+	if [ ! -f $(TOP_REPAIR_LOG) ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_REPAIR_LOG) ]; then \
+	  SLOW_LIB_FILES="$(call TOP_LIB_LIST,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call TOP_LIB_LIST,FAST_LIB_FILES)" \
+	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+	  TOP_RESULTS=$(TOP_RESULTS) TOP_REPAIR_SDC=constraints/fcv_top_place.sdc \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/cts_repair.tcl > $(TOP_REPAIR_LOG).tmp 2>&1 \
+	  && mv $(TOP_REPAIR_LOG).tmp $(TOP_REPAIR_LOG) || { tail -20 $(TOP_REPAIR_LOG).tmp; exit 1; }; \
+	fi
 
 top-route: top-cts
 	$(TOP_ORFS) route

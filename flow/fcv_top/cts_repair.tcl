@@ -1,0 +1,40 @@
+# ============================================================================
+# cts_repair.tcl    top timing repair against the built tree
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results  $::env(TOP_RESULTS)
+
+# ---------------------------------------------------------------- corners
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+
+read_db $results/4_1_cts.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Port delays count from the mean register clock arrival, which the SDC
+# reads from the tree once it is built
+set ::clock_tree_built 1
+read_sdc $::env(TOP_REPAIR_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- repair
+# Chain 8 crosses many gated branches of the spine, and its hold repair
+# needed more buffers than the default fifth of the instance count.
+repair_design
+repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -max_buffer_percent 60
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $results/4_cts.odb
+write_sdc $results/4_cts.sdc

@@ -1,0 +1,80 @@
+.. ============================================================================
+.. slice_route.rst    slice clock tree, routing and sign-off, run slice-r1
+.. ============================================================================
+
+=====================================
+Slice clock tree, routing and sign-off
+=====================================
+
+Run slice-r1 took the slice from synthesis to GDS with the settings of
+commit 0ea299f (flow/fcv_slice/config.mk), on eight threads, and was then
+judged by ``signoff run signoff/fcv_slice.toml``. The RTL is that of commit
+37916a8, unchanged since.
+
+Clock tree
+==========
+
+The tree is built from BUFx12, BUFx8 and BUFx4 (LVT) with clusters of 20
+sinks within 20 um, and clock wires are estimated on M5. The 80 slot clock
+gates form the gated branches and the 1,666 ungated sinks one tree of depth
+3 to 4. The builder inserted 14 delay buffers to balance the gated branches.
+Timing repair runs after the tree with the SDC read again, so the port
+delays count from the tree's mean arrival.
+
+The flow's SDC leaves ``scan_en`` free, so the scan links are timed at the
+core clock. The first hold repair found 2,962 endpoints, most of them scan
+inputs and the input registers behind the 0 ps minimum input delay, and
+inserted 3,828 hold buffers (+6.4% of cell area). Global routing added 128
+more.
+
+==================================== ============ ============
+Figure (flow's own report)           After tree   After GRT
+==================================== ============ ============
+Worst setup slack, flow SDC          +9.6 ps      +0.1 ps
+Worst hold slack, flow SDC           +9.7 ps      +10.0 ps
+Hold buffers inserted                3,828        128
+Instances                            30,205       30,333
+Global route overflow                none         none
+==================================== ============ ============
+
+Routing
+=======
+
+Global routing used M2 at 57%, M3 at 41%, M4 at 24% and M5 at 7%, with no
+overflow. Detailed routing ended with 0 violations after 67 minutes; the
+machine was shared with other runs at the time, so the time is no guide.
+The kit has no antenna rules (``signoff`` antenna check N/A), and the
+router's own antenna check found no violation.
+
+Sign-off
+========
+
+``signoff run signoff/fcv_slice.toml`` on the final layout passed every
+group but two in the first run. ``structure`` failed on two unread inputs,
+``poly_data[0]`` and ``shot_data[0]``, the spare bit of both record
+formats, which are now listed under ``[[allow]]``. ``record`` failed
+because runs/signoff.csv had no row; the second run writes it with
+``--record``. Figures of the first run:
+
+==================================== =================== =============
+Figure                               Result              Limit
+==================================== =================== =============
+Setup slack, func, SS                +0.050 ns           >= 0
+Hold slack, func, FF                 +0.007 ns           >= 0
+Setup slack, shift, SS               +5.767 ns           >= 0
+Clock latency, SS                    0.221 ns
+Clock skew                           0.036 ns
+Port register skew                   0.009 ns            0.030 ns
+Clock pin slew                       34 ps               60 ps
+Placed cells                         30,333
+Utilization                          66.9%
+Router violations, DRC               0, 0
+Virus power (typical)                5.95 mW
+Static IR drop                       0.288% (2.0 mV)     0.5%
+Lines, branches covered              100%, 100%          90%, 90%
+Mutants killed                       96.7%
+==================================== =================== =============
+
+The own checks on the same layout: the floorplan and scan targets pass
+(placed utilization 66.6%, LVT 27.8%, RVT 62.0%, SLVT 10.1%, four chains
+of 1,534), and the scan shift simulation shifts all four chains.
