@@ -16,7 +16,7 @@ include flow/fcv_top/top.mk
 include $(wildcard checks/*/*.mk)
 
 .PHONY: help test model-test function-slice function-top early-top signoff signoff-slice \
-        top-signoff-build signoff-top own-checks clean
+        top-signoff-build signoff-top own-checks layout-picture clean
 
 help:
 	@echo "make test        landing checks (model, bench, mutants, slice to global placement, early sign-off)"
@@ -63,6 +63,14 @@ top-signoff-build:
 
 signoff-top:
 	signoff run signoff/fcv_top.toml --out build/signoff/fcv_top
+
+# ---------------------------------------------------------------- layout picture
+# The final slice above the final top, for the README
+layout-picture:
+	$(MAKE) --no-print-directory slice-picture SLICE_PICTURE_DB=$(SLICE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory top-image TOP_IMAGE_DB=$(TOP_RESULTS)/6_final.odb
+	$(PYTHON_EXE) flow/scripts/layout_picture.py build/fcv_slice/fcv_slice_placed.png \
+	  $(TOP_BUILD)/fcv_top_floorplan.png runs/layout.png
 
 # ---------------------------------------------------------------- own checks
 # The project's own checks of what signoff does not judge, each after the

@@ -2,7 +2,9 @@
 # fcv_top_place.sdc    top constraints for placement and repair only
 # ============================================================================
 
-source [file join [file dirname [info script]] fcv_top_flow.sdc]
+# ORFS reads a copy of this file from its results folder, so the folder of
+# the project's constraints comes from the flow's settings.
+source $::env(FCV_CONSTRAINTS)/fcv_top_flow.sdc
 
 # ---------------------------------------------------------------- scan enable
 # scan_en is left free so that repair fixes hold on the chains, but its

@@ -74,8 +74,10 @@ slice-checks-final:
 slice-early: slice-place
 	signoff run signoff/fcv_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice
 
+SLICE_PICTURE_DB ?= $(SLICE_RESULTS)/3_place.odb
+
 slice-picture:
 	openroad -no_init -exit -python flow/scripts/placement_picture.py dump \
-	  --db $(SLICE_RESULTS)/3_place.odb --boxes $(SLICE_WORK)/placed_boxes.txt
+	  --db $(SLICE_PICTURE_DB) --boxes $(SLICE_WORK)/placed_boxes.txt
 	$(PYTHON_EXE) flow/scripts/placement_picture.py draw \
 	  --boxes $(SLICE_WORK)/placed_boxes.txt --png $(SLICE_WORK)/fcv_slice_placed.png

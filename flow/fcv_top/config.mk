@@ -19,6 +19,7 @@ export VERILOG_FILES = $(filter-out %/fcv_slice.sv,$(if $(strip $(FCV_TOP_FILES)
 
 # The flow reads its own SDC, with scan_en and test_mode left free for hold.
 export SDC_FILE = $(FCV_ROOT)/constraints/fcv_top_place.sdc
+export FCV_CONSTRAINTS = $(FCV_ROOT)/constraints
 
 # ---------------------------------------------------------------- slice abstract
 export ADDITIONAL_LEFS = $(FCV_SLICE_VIEWS)/fcv_slice.lef

@@ -21,3 +21,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 941 "[llength $::slice_clock_pins] slice clock pins taken off the tree."
+
+# ---------------------------------------------------------------- legalizing the tree
+# Branch points of the tree can fall over a slice, 30 um from the nearest
+# row, beyond the legalizer's default reach of 100 rows. The stage's own
+# detailed_placement call is widened, since ORFS gives it no arguments.
+if { [info commands ::fcv_detailed_placement] eq "" } {
+  rename ::detailed_placement ::fcv_detailed_placement
+  proc ::detailed_placement { args } {
+    ::fcv_detailed_placement -max_displacement {1000 300} {*}$args
+  }
+}

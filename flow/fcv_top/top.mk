@@ -74,7 +74,7 @@ top-cts: top-place
 	if [ ! -f $(TOP_REPAIR_LOG) ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_REPAIR_LOG) ]; then \
 	  SLOW_LIB_FILES="$(call TOP_LIB_LIST,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call TOP_LIB_LIST,FAST_LIB_FILES)" \
 	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
-	  TOP_RESULTS=$(TOP_RESULTS) TOP_REPAIR_SDC=constraints/fcv_top_place.sdc \
+	  TOP_RESULTS=$(TOP_RESULTS) TOP_REPAIR_SDC=constraints/fcv_top_place.sdc FCV_CONSTRAINTS=constraints \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts_repair.tcl > $(TOP_REPAIR_LOG).tmp 2>&1 \
 	  && mv $(TOP_REPAIR_LOG).tmp $(TOP_REPAIR_LOG) || { tail -20 $(TOP_REPAIR_LOG).tmp; exit 1; }; \
 	fi
@@ -116,6 +116,8 @@ top-ir: top-slice-power
 	  || { tail -20 $(TOP_BUILD)/ir/$(TOP_IR_STAGE)/ir.log; exit 1; }
 	grep -E "^FIGURE|^Net|Worstcase IR|Percentage drop" $(TOP_BUILD)/ir/$(TOP_IR_STAGE)/ir.log
 
+TOP_IMAGE_DB ?= $(TOP_RESULTS)/3_place.odb
+
 top-image:
-	$(TOP_OPENROAD) -python $(TOP_FLOW)/floorplan_image.py --odb $(TOP_RESULTS)/3_place.odb \
+	$(TOP_OPENROAD) -python $(TOP_FLOW)/floorplan_image.py --odb $(TOP_IMAGE_DB) \
 	  --png $(TOP_BUILD)/fcv_top_floorplan.png
