@@ -75,6 +75,15 @@ Lines, branches covered              100%, 100%          90%, 90%
 Mutants killed                       96.7%
 ==================================== =================== =============
 
+The second run (``signoff run signoff/fcv_slice.toml --record``, on the
+same layout with the spare bits listed) ended::
+
+    SIGNOFF PASS fcv_slice: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+Its group lines are kept in runs/signoff_fcv_slice.txt, and its figures in
+runs/signoff.csv, which ``signoff`` writes.
+
 The own checks on the same layout: the floorplan and scan targets pass
 (placed utilization 66.6%, LVT 27.8%, RVT 62.0%, SLVT 10.1%, four chains
 of 1,534), and the scan shift simulation shifts all four chains.
