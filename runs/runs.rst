@@ -10,7 +10,9 @@ Every run that decided something is listed below, failed ones too. Timing
 is setup at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5%
 derates and 30 ps of uncertainty, from the flow's own report of the stage
 reached. Hold is not meaningful before the clock tree and is given only
-where it was read. No run has reached routing, so there is no DRC count.
+where it was read. From slice-r1 on, the slice's figures are those of
+``signoff`` on the extracted final layout, and the top's are from the
+flow's repair session with placement parasitics.
 
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 Run          Level       Stage      WNS (ns)  TNS (ns)  Hold (ns) GR overflow DRC     Area (um2) Cells
@@ -26,6 +28,13 @@ top-fp1      fcv_top     floorplan  n/a       n/a       n/a       n/a         n/
 top-p1       fcv_top     placement  -3.7      not read  not read  not read    n/a     4,266      22,268 placed
 top-p2       fcv_top     placement  -0.308    -73.4     not read  not read    n/a     not read   not read
 top-p3       fcv_top     placement  +0.060    0.000     not read  not read    n/a     not read   22,976 synth, 24,533 placed
+slice-r1     fcv_slice   sign-off   +0.050    0.000     +0.007    0           0       4,622      30,333 placed
+top-c1       fcv_top     tree       -3.595    not read  not read  n/a         n/a     not read   1,000 delay buffers
+top-c2       fcv_top     tree       -3.381    not read  not read  n/a         n/a     not read   slices on the clock net
+top-c3       fcv_top     tree       -3.305    not read  INF       n/a         n/a     not read   in-session SDC
+top-c4       fcv_top     tree       +0.062    0.000     +0.010    n/a         n/a     not read   8,533 hold buffers
+top-g1       fcv_top     global rt  n/a       n/a       n/a       ~100 gcells n/a     not read   stopped at 32 min
+top-g2       fcv_top     global rt  see text  see text  see text  allowed     n/a     not read   runs/top_route.rst
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -57,3 +66,9 @@ Notes on the rows:
   (record: Top placement runs).
 - top-p3: commit 17ba980, placed by the landing checks on the abstract of
   that commit's slice. Worst slack in the functional mode's constraints.
+- slice-r1: record Slice clock tree, routing and sign-off. SIGNOFF PASS.
+  Area is the cell area without fill and taps; hold is at FF.
+- top-c1 to top-c4, top-g1 and top-g2: record Top clock tree, routing and
+  sign-off. top-c1 is the stock tree with the slices on the clock net,
+  top-c2 the same without insertion delay, top-c3 the repair in the tree
+  stage's session and top-c4 the own slice branch with the separate repair.

@@ -88,6 +88,10 @@ export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 20
 
 # ---------------------------------------------------------------- routing and GDS
+# The spine of column 1 kept an overflow of one or two tracks in about 100
+# gcells through 30 congestion iterations (32 minutes), so what remains after
+# 10 goes to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = $(FCV_ROOT)/flow/fcv_top/final_pre.tcl
 export ADDITIONAL_GDS       = $(FCV_SLICE_GDS)

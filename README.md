@@ -12,37 +12,41 @@ top (`fcv_top`) over eight copies of one hardened slice (`fcv_slice`).
 
 ![Placed slice above, top floorplan below](runs/layout.png)
 
-The picture shows the placed slice above (polygon rasterizer west, shot
+The picture shows the final slice above (polygon rasterizer west, shot
 rasterizer east, compare between them, ports and reporter along the north
-pin edge) and the top's floorplan below (eight slice abstracts in two
-mirrored rows across the spine, with bump pads over the block). It is drawn
-by `flow/scripts/layout_picture.py` from the pictures of `make slice-picture`
-and `make top-image`.
+pin edge; grey cells are clock and hold buffers) and the top below (eight
+slices in two mirrored rows across the spine, with bump pads over the
+block). It is drawn by `make layout-picture` from the final databases.
 
-**Status: not signed off.** Both levels are placed at 1.0 GHz. Clock trees,
-routing, GDS and the full `signoff run` of either level have not been done,
-so no sign-off verdict exists yet.
+**Status: not signed off.** The slice is signed off: `signoff run
+signoff/fcv_slice.toml` gave SIGNOFF PASS on the routed slice of run
+slice-r1 (runs/slice_route.rst). The top is signed off only when its own
+run passes; what it found is in runs/top_route.rst and every miss stands in
+signoff/pending.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst) and the commit.
+Each figure names the run that made it (runs/runs.rst). The slice figures
+come from `signoff` on the final layout of slice-r1.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, WNS >= 0 | +0.084 ns at placement, func mode, ideal clocks | slice-p3, 37916a8 |
-| Core clock at SS, top's own paths | 1.0 ns, WNS >= 0 | +0.060 ns at placement, func mode, ideal clocks | top-p3, 17ba980 |
-| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period | early sign-off |
-| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; early sign-off `sdc` passes | early sign-off |
-| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; early sign-off passes | early sign-off |
-| Modes | func and shift | SDC for both at both levels; early sign-off passes both | early sign-off |
-| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534 flip-flops; the top's own chains are not stitched yet | slice-p3, 37916a8 |
-| SLVT share | at most 35% of cells | slice 11.5% at placement | slice-p3, 37916a8 |
-| Static IR, 3% at 1.25 x virus | top 1.9%, slice 0.5% at virus power | top 0.68% VDD, 0.81% VSS at an estimated virus power; slice not analysed | top-p1, 3f5d0f5 |
-| Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | signoff `bench`, 1d5440d |
-| Report latency | at most 10 cycles after rasterizing | 5 cycles; an RTL assertion holds every report in every run | signoff `bench`, 1d5440d |
-| Slice size | about 26,000 cells | 25,445 cells at synthesis, 26,292 placed instances | slice-p3, 37916a8 |
-| Top's own logic | about 14,000 cells | 22,976 at synthesis, mostly the report buffers | top-p3, 17ba980 |
-| Block size | about 222,000 placed instances | 8 x 26,292 + 24,533 = 234,869 | slice-p3, top-p3 |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +0.050 ns setup (SS), +0.007 ns hold (FF), extracted, func | slice-r1, signoff |
+| Core clock at SS, top | 1.0 ns, setup slack >= 0 | +0.062 ns setup, +0.010 ns hold after the tree, placement parasitics; routed figure not yet measured | top-c4 |
+| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at the slice and in early sign-off of the top | slice-r1, CI |
+| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r1 |
+| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; early sign-off passes | CI |
+| Modes | func and shift | slice: setup +5.77 ns and hold +0.007 ns in shift | slice-r1 |
+| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534, all shift in simulation; top: chains 0 to 7 through the slices, chain 8 of 7,906 and chain 9 of 65; 6 asynchronous reset flip-flops outside | slice-r1, top-c4 |
+| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r1 |
+| SLVT share | at most 35% of cells | slice 10.1%; top 6.2% at placement | slice-r1, top-c4 |
+| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.288% (2.0 mV) at 5.95 mW; top not yet analysed on the routed layout (0.68% VDD, 0.81% VSS at floorplan) | slice-r1, top-p1 |
+| Port register skew | within 30 ps of the mean | slice 9 ps | slice-r1 |
+| Slice clock balance (R9) | slice pins early by the slice's insertion delay | 3 ps early at SS, 5 ps late at FF, placement parasitics | top-c4 |
+| Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | slice-r1, signoff `bench` |
+| Report latency | at most 10 cycles after rasterizing | 5 cycles; an RTL assertion holds every report in every run | signoff `bench` |
+| Slice size | about 26,000 cells | 25,445 cells at synthesis, 30,333 placed instances after tree and repair | slice-r1 |
+| Block size | about 222,000 placed instances | 8 x 30,333 slice instances + the top's own; top count after routing not yet read | slice-r1 |
 
 ## Using the repository
 
@@ -57,7 +61,11 @@ sign-off verdict.
 | `make test` | The landing checks that CI runs: model tests, the testbench and mutants of both levels through `signoff`, the slice and the top through placement with their floorplan and scan checks, the bad-input runs of those checks, and early sign-off of both levels |
 | `make slice-place` | Slice from RTL through detailed placement |
 | `make top-place` | Top on the slice's abstract through placement |
-| `make top-ir` | Static drop of the top's grid on the bump sources |
+| `make slice-final` | Slice through clock tree, routing, fill and GDS |
+| `make top-signoff-build` | Top views from the routed slice, then the top through GDS |
+| `make signoff` | Every level to GDS, `signoff run` on both levels, then `make own-checks` |
+| `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
+| `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `python3 tests/make_cases.py` | Regenerates the testbench's cases from the reference model |
 
 ## Contents
@@ -70,29 +78,39 @@ sign-off verdict.
 | `tb/`, `tests/` | Self-checking testbench, case generator, generated cases and bad inputs of the project's checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations, Tcl hooks and Python generators of both levels |
+| `checks/` | The project's own sign-off checks and their benches |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `runs/` | Run table, run records and pictures |
 
 ## Open items
 
-- Clock trees, routing, GDS, abstracts from the routed slice and the full
-  sign-off run of both levels; until then every layout, timing and deck
-  check of `signoff` is open.
-- The top's own scan chains are not stitched, and the top's reset
-  synchronizer flip-flops (asynchronous reset, no scan twin) stay outside
-  the chains.
-- The IR figures rest on an estimated virus activity and the slice abstract.
-  At the plan's sizing point of 5.4 W/mm2 over the larger slice, VSS reads
-  2.00% against the top's 1.9% share.
+- The top has not been through `signoff run` on a routed layout. Its global
+  routing needed an allowance of overflow over the spine of column 1, and
+  its detailed routing, GDS and sign-off run had not ended when this state
+  was committed (runs/top_route.rst). signoff/pending lists it.
+- `make signoff` has not yet run from a clean checkout. The slice's sign-off
+  ran on a layout built stage by stage in the work tree with the committed
+  scripts; the top's clock-tree repair was first run by hand and is now
+  part of `make top-cts`.
+- The own checks have run on the slice (floorplan and scan targets, scan
+  shift), on the RTL (four-state reset) and on development netlists of the
+  top; flat timing, the top's scan shift, the netlist reset run and the IR
+  maps wait for the top's final layout and sign-off run.
+- The top needed 8,533 hold buffers after its tree, mostly on chain 8's
+  links between gated branches and on the record inputs, against the
+  review's estimate of 6,700 for the unbalanced case. The spine of column 1
+  is the most crowded region of the block.
+- In the four-state netlist run, the slot edge registers (no reset) are set
+  to 0 when `rst_n` first rises, because the merged load multiplexer in
+  gates passes an unknown that the RTL does not; `scan_out` is not checked,
+  since it shows chain contents outside shift (interface, section 7).
 - The power virus fills all 12 slots and therefore runs at the full record
   rate, 341 pixels per cycle; the full-rate figures come from the workload
   run (specification, section 5.3).
-- Two mutant survivors of the slice's draw change no output in a zero-delay
-  simulation, so no test can catch them (runs/mutants.rst).
-- The landing checks take about 35 minutes against the 20 aimed at, most
-  of it the slice's placement and the top's placement in series.
-- The top's mutants check keeps the hardened slice out of its draw, because
-  the slice's own configuration draws it through the same bench and the
-  whole design in one mutated model did not compile within the check's
-  hour. Six survivors of the top's draw are open (runs/mutants.rst).
-- Coverage is not yet part of the landing checks; it joins at RTL freeze.
+- Mutant survivors: two in the slice's draw change no output in a
+  zero-delay simulation; four in the top's draw (reset pipeline stage 1,
+  one slice's `scan_en`, the GAP_REPORTS carry into bit 24 and counter
+  saturation) need 2^24 to 2^32 events or are not visible at the ports
+  (runs/mutants.rst).
+- The landing checks took 38 minutes on a shared machine against the 20
+  aimed at; the slice's and the top's placements dominate.
