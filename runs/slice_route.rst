@@ -87,3 +87,19 @@ runs/signoff.csv, which ``signoff`` writes.
 The own checks on the same layout: the floorplan and scan targets pass
 (placed utilization 66.6%, LVT 27.8%, RVT 62.0%, SLVT 10.1%, four chains
 of 1,534), and the scan shift simulation shifts all four chains.
+
+IR maps before the hot-spot work
+================================
+
+``checks/ir_maps/ir_maps.py`` drew the slice's maps from the voltage files
+of the second sign-off run (runs/ir_fcv_slice_VDD_before.png and
+runs/ir_fcv_slice_VSS_before.png). The drop is given against the 0.70 V
+of signoff's typical power corner, the supply of its ir run::
+
+    fcv_slice VDD: worst drop 1.656 mV (0.237% of 0.7 V) at clkbuf_3_6__f_clk_regs
+    fcv_slice VSS: worst drop 2.015 mV (0.288% of 0.7 V) at clkbuf_3_1__f_clk_regs
+
+Both worst points are leaf buffers of the clock tree in the middle rows,
+where the M5 straps are farthest from the M6 pins, so the clock tree is
+the first place for the hot-spot work. The top's maps wait for its
+sign-off run.

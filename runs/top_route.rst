@@ -86,3 +86,22 @@ the record stage and their hold buffers::
 
 top-g2 allows the remaining overflow to detailed routing after 10
 iterations.
+
+Own checks before routing
+=========================
+
+The top's netlist after the tree and its repair (written from 4_cts.odb
+without tap cells), with the final netlist of slice-r1, was run through
+two of the own checks while the top was routed:
+
+- ``make scan-shift-top``: all ten chains shift, chains 0 to 7 with 6,136
+  flip-flops each through the slices, chain 8 with 7,906 and chain 9 with
+  65 (inverted, odd length)::
+
+      scan_shift fcv_top: PASS, 10 of 10 chains shift
+
+- ``make reset-x-netlist``: no control output unknown after each reset
+  (compile 75 s, run 264 s).
+
+Both must run again on the top's final netlist, which routing does not
+change in function but may change in buffering.
