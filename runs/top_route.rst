@@ -85,7 +85,22 @@ the record stage and their hold buffers::
     bbox = (174.9900, 68.4000) - (175.5600, 68.9700)
 
 top-g2 allows the remaining overflow to detailed routing after 10
-iterations.
+iterations. Its router then disabled the double-spacing rule on the clock
+nets of the column 1 report buffers one group after another and repeated
+its iterations; after 35 minutes it was still at that work. The picture
+runs/top_congestion.png (``floorplan_image.py --congestion``, from the
+report of its fifth iteration) shows the gcells over capacity in orange:
+they fill the spine of column 1 and run along the spine of the other
+columns, and some long boxes lie on M7 over the slices, where the slices
+leave only M7 free.
+
+The spine is 15.9 um high and carries, for each column, the record stage,
+the two 16-entry report buffers with their 32 gated clock nets, the merge
+and, since the tree, its share of the 8,533 hold buffers. The next pass
+should remove the cause, not route around it: stitch chain 8 within each
+gated group, so that most scan links no longer need hold buffers, take
+the double-spacing rule off the leaf clock nets of the report buffers, and
+widen the spine if the overflow remains at placement's global route.
 
 Own checks before routing
 =========================

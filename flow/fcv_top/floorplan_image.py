@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import re
 import struct
 import zlib
 
@@ -16,6 +17,7 @@ COLOURS = {
     "VDD":        (210, 60, 50),
     "VSS":        (40, 140, 70),
     "pin":        (0, 0, 0),
+    "overflow":   (230, 120, 0),
 }
 
 
@@ -54,6 +56,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--congestion", help="global route congestion report to draw over the floorplan")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -92,6 +95,19 @@ def main():
             else:
                 for box in boxes:
                     canvas.fill([0, box.yMin() * scale, 3, box.yMax() * scale], "pin")
+
+    # gcells that global routing left over capacity
+    if args.congestion:
+        dbu = block.getDbUnitsPerMicron()
+        found = 0
+        for line in open(args.congestion):
+            box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if box:
+                canvas.fill([float(v) * dbu * scale for v in box.groups()], "overflow")
+                found += 1
+        if found == 0:
+            raise SystemExit(f"{args.congestion}: no gcell box found")
+        print(f"{found} congested gcells drawn")
 
     canvas.write(args.png)
     print(f"wrote {args.png}, {canvas.width} x {canvas.height} pixels")
