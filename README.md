@@ -12,11 +12,14 @@ top (`fcv_top`) over eight copies of one hardened slice (`fcv_slice`).
 
 ![Placed slice above, top floorplan below](runs/layout.png)
 
-The picture shows the final slice above (polygon rasterizer west, shot
+The picture shows the routed slice above (polygon rasterizer west, shot
 rasterizer east, compare between them, ports and reporter along the north
-pin edge; grey cells are clock and hold buffers) and the top below (eight
-slices in two mirrored rows across the spine, with bump pads over the
-block). It is drawn by `make layout-picture` from the final databases.
+pin edge; grey cells are clock and hold buffers) and the top after its
+clock tree below (eight slices in two mirrored rows across the spine, with
+bump pads over the block). It is drawn by `flow/scripts/layout_picture.py`
+from `make slice-picture` on the slice's final database and `make
+top-image` on the top's 4_cts database; `make layout-picture` draws it from
+both final databases.
 
 **Status: not signed off.** The slice is signed off: `signoff run
 signoff/fcv_slice.toml` gave SIGNOFF PASS on the routed slice of run
