@@ -859,8 +859,8 @@ assertion in the slice RTL on every report of every run.
 =============
 
 The RTL is frozen at commit 37916a8, the last change to any file under
-``rtl/``, after the first full pass of both levels through clock tree,
-routing and sign-off found no fault that needed an RTL change. From the
+``rtl/``. The slice's sign-off, the top's clock tree and the own checks
+run so far found no fault that needed an RTL change. From the
 freeze on, coverage is part of the landing checks, and any RTL change needs
 a reason from a report, a review or a failing test, recorded in the run
 records.
