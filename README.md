@@ -27,6 +27,11 @@ slice-r1 (runs/slice_route.rst). The top is signed off only when its own
 run passes; what it found is in runs/top_route.rst and every miss stands in
 signoff/pending.
 
+**RTL freeze:** the RTL is frozen at commit 37916a8 (specification,
+section 13). Coverage runs in the landing checks from the freeze on, and
+an RTL change now needs a reason from a report, a review or a failing
+test, recorded in runs/.
+
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.rst). The slice figures
