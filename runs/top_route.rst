@@ -87,7 +87,8 @@ the record stage and their hold buffers::
 top-g2 allows the remaining overflow to detailed routing after 10
 iterations. Its router then disabled the double-spacing rule on the clock
 nets of the column 1 report buffers one group after another and repeated
-its iterations; after 35 minutes it was still at that work. The picture
+its iterations; after 47 minutes it was still at that work and was
+stopped, since it was not converging. The picture
 runs/top_congestion.png (``floorplan_image.py --congestion``, from the
 report of its fifth iteration) shows the gcells over capacity in orange:
 they fill the spine of column 1 and run along the spine of the other

@@ -23,9 +23,10 @@ both final databases.
 
 **Status: not signed off.** The slice is signed off: `signoff run
 signoff/fcv_slice.toml` gave SIGNOFF PASS on the routed slice of run
-slice-r1 (runs/slice_route.rst). The top is signed off only when its own
-run passes; what it found is in runs/top_route.rst and every miss stands in
-signoff/pending.
+slice-r1 (runs/slice_route.rst). The top is placed and has its clock tree,
+but its global routing did not converge (runs/top_route.rst), so it has
+no final layout and no sign-off run; every check that waits for it stands
+in signoff/pending.
 
 **RTL freeze:** the RTL is frozen at commit 37916a8 (specification,
 section 13). Coverage runs in the landing checks from the freeze on, and
@@ -92,10 +93,11 @@ sign-off verdict.
 
 ## Open items
 
-- The top has not been through `signoff run` on a routed layout. Its global
-  routing needed an allowance of overflow over the spine of column 1, and
-  its detailed routing, GDS and sign-off run had not ended when this state
-  was committed (runs/top_route.rst). signoff/pending lists it.
+- The top has not been routed, so it has no GDS and no `signoff run` on a
+  final layout. Its global routing did not converge over the spine of
+  column 1 (overflow of one or two tracks, still there after 47 minutes)
+  and was stopped; runs/top_route.rst gives the cause and the changes for
+  the next pass, and signoff/pending lists every check that waits for it.
 - `make signoff` has not yet run from a clean checkout. The slice's sign-off
   ran on a layout built stage by stage in the work tree with the committed
   scripts; the top's clock-tree repair was first run by hand and is now
