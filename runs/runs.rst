@@ -34,7 +34,8 @@ top-c2       fcv_top     tree       -3.381    not read  not read  n/a         n/
 top-c3       fcv_top     tree       -3.305    not read  INF       n/a         n/a     not read   in-session SDC
 top-c4       fcv_top     tree       +0.062    0.000     +0.010    n/a         n/a     not read   8,533 hold buffers
 top-g1       fcv_top     global rt  n/a       n/a       n/a       ~100 gcells n/a     not read   stopped at 32 min
-top-g2       fcv_top     global rt  see text  see text  see text  allowed     n/a     not read   runs/top_route.rst
+top-g2       fcv_top     global rt  n/a       n/a       n/a       allowed     n/a     not read   stopped at 47 min
+top-g3       fcv_top     global rt  n/a       n/a       n/a       805 tracks  n/a     not read   probe, no clock NDR
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -68,7 +69,7 @@ Notes on the rows:
   that commit's slice. Worst slack in the functional mode's constraints.
 - slice-r1: record Slice clock tree, routing and sign-off. SIGNOFF PASS.
   Area is the cell area without fill and taps; hold is at FF.
-- top-c1 to top-c4, top-g1 and top-g2: record Top clock tree, routing and
+- top-c1 to top-c4 and top-g1 to top-g3: record Top clock tree, routing and
   sign-off. top-c1 is the stock tree with the slices on the clock net,
   top-c2 the same without insertion delay, top-c3 the repair in the tree
   stage's session and top-c4 the own slice branch with the separate repair.

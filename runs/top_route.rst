@@ -95,6 +95,18 @@ they fill the spine of column 1 and run along the spine of the other
 columns, and some long boxes lie on M7 over the slices, where the slices
 leave only M7 free.
 
+top-g3 was a probe on the same 4_cts database in a session of its own:
+with the double-spacing rule taken off all 322 clock nets that had it,
+global routing ended in 8 minutes with 10 iterations, but with overflow
+left on the horizontal layers of the spine, so the rule was not the whole
+cause::
+
+    M2   50.55%   4 /  0 / 255
+    M4   52.95%   3 /  0 / 321
+    M6   40.20%   2 /  0 / 75
+    Total         10 /  4 / 805
+    [WARNING GRT-0115] Global routing finished with congestion.
+
 The spine is 15.9 um high and carries, for each column, the record stage,
 the two 16-entry report buffers with their 32 gated clock nets, the merge
 and, since the tree, its share of the 8,533 hold buffers. The next pass
