@@ -112,8 +112,9 @@ the two 16-entry report buffers with their 32 gated clock nets, the merge
 and, since the tree, its share of the 8,533 hold buffers. The next pass
 should remove the cause, not route around it: stitch chain 8 within each
 gated group, so that most scan links no longer need hold buffers, take
-the double-spacing rule off the leaf clock nets of the report buffers, and
-widen the spine if the overflow remains at placement's global route.
+the double-spacing rule off the leaf clock nets of the report buffers, and,
+since top-g3 shows overflow without that rule, widen the spine and judge
+the result at placement's global route before the tree.
 
 Own checks before routing
 =========================
