@@ -122,5 +122,5 @@ sign-off verdict.
   one slice's `scan_en`, the GAP_REPORTS carry into bit 24 and counter
   saturation) need 2^24 to 2^32 events or are not visible at the ports
   (runs/mutants.rst).
-- The landing checks took 38 minutes on a shared machine against the 20
+- The landing checks took 38 to 42 minutes on a shared machine against the 20
   aimed at; the slice's and the top's placements dominate.
