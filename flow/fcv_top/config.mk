@@ -86,12 +86,22 @@ export FCV_TOP_FLOW_SDC       = $(FCV_ROOT)/constraints/fcv_top_place.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 20
+# The builder's default puts double spacing on the first half of each tree's
+# levels, and every clock gate starts a tree of its own, so all 156 gated
+# clocks of the report buffers and stages got the rule. The global router
+# then spent its congestion iterations dropping it net by net (top-g2,
+# runs/top_route.rst). The top's tree is built without the rule. CTS_ARGS
+# replaces the stage's flags, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {$(CTS_BUF_LIST)} -apply_ndr none
 
 # ---------------------------------------------------------------- routing and GDS
-# The spine of column 1 kept an overflow of one or two tracks in about 100
-# gcells through 30 congestion iterations (32 minutes), so what remains after
-# 10 goes to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# top-g1 kept an overflow over the 15.9 um spine of column 1 through 30
+# congestion iterations, and top-g2, with overflow allowed after 10, did not
+# converge (runs/top_route.rst). The spine is now sized for its wiring and
+# the tree has no double-spacing rule, so overflow is not allowed through.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = $(FCV_ROOT)/flow/fcv_top/final_pre.tcl
 export ADDITIONAL_GDS       = $(FCV_SLICE_GDS)

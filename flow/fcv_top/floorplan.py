@@ -30,6 +30,12 @@ FLOP_AREA = 0.36
 SCAN_SWAP_GROWTH = 1.35 * 0.27 - 1.08 * 0.27
 LOGIC_PER_FLOP = 0.30
 TARGET_UTILIZATION = 0.55
+# The spine is sized for its wiring as well as its cells. At 0.55 it was
+# 15.9 um high and its global route overflowed on the horizontal layers, even
+# without the clock non-default rules (top-g3, runs/top_route.rst). Every
+# bus between the columns and the report buffers' gated clocks, which span
+# their column, run along it.
+SPINE_UTILIZATION = 0.33
 COLUMN_BITS = 2 * 16 * 40 + 2 * 2 * 98 + 2 * 42
 HEAD_BITS = 2 * 2 * 98 + 2 * 42 + 2 * 9 * 32 + 150
 
@@ -108,7 +114,7 @@ def main():
     # spine between the rows
     column_pitch = snap(slice_width + MIN_CHANNEL, MACRO_STEP_X, up=True)
     channel = column_pitch - slice_width
-    spine_rows = column_area / TARGET_UTILIZATION / (column_pitch / DBU) / (ROW_HEIGHT / DBU)
+    spine_rows = column_area / SPINE_UTILIZATION / (column_pitch / DBU) / (ROW_HEIGHT / DBU)
     spine_height = snap(spine_rows * ROW_HEIGHT + 2 * HALO_Y, ROW_HEIGHT, up=True)
 
     # head at the west end

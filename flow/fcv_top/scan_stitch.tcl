@@ -42,34 +42,106 @@ foreach inst [$block getInsts] {
   lappend flops($port) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# ---------------------------------------------------------------- order by location
-# Columns of 10.8 um are walked in a serpentine, west to east on the way out
-# and east to west on the way back.
-proc serpentine {flops outward} {
-  set keyed {}
+# ---------------------------------------------------------------- order by clock group
+# A scan link between two branches of the gated tree needs hold buffers:
+# top-c4 put 7,284 of its 8,533 on such links (runs/top_route.rst). The
+# chain therefore walks each clock gate's flip-flops as one segment, and the
+# ungated flip-flops in squares of 10.8 um on either side of the
+# core's middle. A gated segment is
+# walked along its longer side; the report buffers' entries span their
+# column. From the scan-in port at the west edge the chain takes the nearest
+# free segment end, preferring the south half and eastward steps on the way
+# out and the north half and westward steps on the way back, so both ends
+# lie at the head.
+proc clock_group {inst} {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc segments {flops middle} {
+  array set members {}
   foreach flop $flops {
     lassign $flop inst x y
-    set col [expr {$x / $::column}]
-    if {!$outward} { set col [expr {-$col}] }
-    set along [expr {$col % 2 ? -$y : $y}]
-    lappend keyed [list $inst $col $along]
+    set group [clock_group $inst]
+    if {$group eq ""} {
+      set half [expr {$y < $middle ? "s" : "n"}]
+      set group "bin [expr {$x / $::column}] [expr {abs($y - $middle) / $::column}] $half"
+    }
+    lappend members($group) $flop
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-    lappend ordered [lindex $entry 0]
+  set result {}
+  foreach group [lsort [array names members]] {
+    set xs {}; set ys {}
+    foreach flop $members($group) { lappend xs [lindex $flop 1]; lappend ys [lindex $flop 2] }
+    set x0 [tcl::mathfunc::min {*}$xs]; set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]; set y1 [tcl::mathfunc::max {*}$ys]
+    set xm [expr {($x0 + $x1) / 2}]; set ym [expr {($y0 + $y1) / 2}]
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set index 1; set ends [list $x0 $ym $x1 $ym]
+    } else {
+      set index 2; set ends [list $xm $y0 $xm $y1]
+    }
+    set walk {}
+    foreach flop [lsort -integer -index $index $members($group)] { lappend walk [lindex $flop 0] }
+    lappend result [list $walk $ends $ym]
   }
-  return $ordered
+  return $result
+}
+
+# Greedy walk over segment ends. On the way out a step west costs three
+# times its length, on the way back a step east does.
+proc walk_segments {segments x y outward} {
+  set order {}
+  while {[llength $segments] > 0} {
+    set best -1; set best_cost 0; set best_reverse 0
+    set i 0
+    foreach segment $segments {
+      lassign [lindex $segment 1] ax ay bx by
+      foreach {ex ey reverse} [list $ax $ay 0 $bx $by 1] {
+        set dx [expr {$ex - $x}]
+        set back [expr {$outward ? max(0, -$dx) : max(0, $dx)}]
+        set cost [expr {abs($dx) + abs($ey - $y) + 2 * $back}]
+        if {$best < 0 || $cost < $best_cost} {
+          set best $i; set best_cost $cost; set best_reverse $reverse
+        }
+      }
+      incr i
+    }
+    set segment [lindex $segments $best]
+    set segments [lreplace $segments $best $best]
+    lassign [lindex $segment 1] ax ay bx by
+    set walk [lindex $segment 0]
+    if {$best_reverse} {
+      set walk [lreverse $walk]; set x $ax; set y $ay
+    } else {
+      set x $bx; set y $by
+    }
+    lappend order {*}$walk
+  }
+  return [list $order $x $y]
+}
+
+proc chain_order {flops middle start_x start_y} {
+  set south {}
+  set north {}
+  foreach segment [segments $flops $middle] {
+    if {[lindex $segment 2] < $middle} { lappend south $segment } else { lappend north $segment }
+  }
+  lassign [walk_segments $south $start_x $start_y 1] out x y
+  lassign [walk_segments $north $x $y 0] back x y
+  return [concat $out $back]
 }
 
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set south {}
-set north {}
-foreach flop $flops(clk) {
-  if {[lindex $flop 2] < $middle} { lappend south $flop } else { lappend north $flop }
+foreach chain {8 9} port {clk pclk} {
+  set pin [[$block findBTerm "scan_in\[$chain\]"] getBPins]
+  set box [[lindex $pin 0] getBBox]
+  set order($chain) [chain_order $flops($port) $middle [$box xMin] [$box yMin]]
 }
-set order(8) [concat [serpentine $south 1] [serpentine $north 0]]
-set order(9) [serpentine $flops(pclk) 1]
 
 # A chain may not end on a synchronizer's first stage, whose input is
 # asynchronous to the chain's clock. Such a last flip-flop trades places with
