@@ -5,6 +5,10 @@
 include = ["signoff/fcv_top.limits.toml", "signoff/fcv_top.sources.toml"]
 design  = "designs/fcv_top.json"
 
+# The top holds eight slices, about 222,000 instances read flat, so every
+# tool's time-out is tripled.
+patience = 3
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -77,21 +77,29 @@ def synth_counts(stat_path):
     return counts, area
 
 
-def write_area(stat_path, lef_paths, out_path):
-    counts, area = synth_counts(stat_path)
-    areas = master_areas(lef_paths)
-
+def scan_growth(counts, areas):
     # Flip-flops are swapped for scan cells of the same drive after synthesis
-    scan_growth = 0.0
+    growth = 0.0
     flops = 0
     for cell, count in counts.items():
         found = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", cell)
         if found:
             flops += count
             scan_cell = f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}"
-            scan_growth += count * (areas[scan_cell] - areas[cell])
+            growth += count * (areas[scan_cell] - areas[cell])
+    return growth, flops
 
-    cell_area = area + scan_growth
+
+def scan_cell_area(stat_path, lef_paths):
+    counts, area = synth_counts(stat_path)
+    growth, _ = scan_growth(counts, master_areas(lef_paths))
+    return area + growth
+
+
+def write_area(stat_path, lef_paths, out_path):
+    counts, area = synth_counts(stat_path)
+    growth, flops = scan_growth(counts, master_areas(lef_paths))
+    cell_area = area + growth
     core_area = cell_area / UTILIZATION
     height = round(math.sqrt(core_area / ASPECT) / ROW_PAIR) * ROW_PAIR
     width = round(height * ASPECT / WIDTH_STEP) * WIDTH_STEP

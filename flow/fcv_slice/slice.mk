@@ -21,7 +21,8 @@ SLICE_SETUP     = SETUP_DB=$(SLICE_RESULTS)/3_place.odb SETUP_LIBS="$(SLICE_SLOW
 SLICE_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
 SLICE_TARGETS   = openroad -no_init -exit -python flow/scripts/check_slice_floorplan.py \
                   --db $(SLICE_CHECK_DB) --config flow/fcv_slice/config.mk \
-                  --floorplan $(SLICE_WORK)/floorplan.mk
+                  --floorplan $(SLICE_WORK)/floorplan.mk \
+                  --synth-stat $(SLICE_REPORTS)/synth_stat.txt --lef $(SLICE_LEFS)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-final-checks slice-checks-final slice-checks slice-ci slice-ci-bad slice-early slice-picture
 
@@ -63,6 +64,9 @@ slice-ci-bad:
 	! SETUP_SDC=constraints/fcv_slice_flow.sdc SETUP_DAMAGE=tests/cases/slice_floating_supply.tcl $(SLICE_SETUP)
 	! SETUP_SDC=constraints/fcv_slice_flow.sdc SETUP_DAMAGE=tests/cases/slice_overlapping_cell.tcl $(SLICE_SETUP)
 	! $(SLICE_TARGETS) --pin-order tests/cases/slice_pin_order_swapped.txt
+	! $(SLICE_TARGETS) --pin-order flow/fcv_slice/pin_order.txt \
+	  --floorplan tests/cases/slice_floorplan_stale.mk > $(SLICE_WORK)/stale_floorplan.log 2>&1
+	grep -q "written from another synthesis" $(SLICE_WORK)/stale_floorplan.log
 
 # The same floorplan and scan targets on the final layout
 slice-final-checks:

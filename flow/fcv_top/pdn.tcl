@@ -54,8 +54,13 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width(M9) -pitch $strap_pitch(M
 
 add_pdn_connect -grid top -layers {M1 M2}
 # Default V6 and V8 arrays break the deck's spacing, so their cuts are
-# spread to 78 nm and 114 nm.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# spread to 78 nm and 114 nm. The stack from each rail to each M7 strap is
+# two cuts wide: seven, across the strap's full 0.544 um, left pads on M3
+# to M6 at every rail under every strap, over a third of the spine's M3
+# tracks, and detailed routing stalled at about 220 shorts against them
+# (top-r1 first attempt, runs/top_route.rst). The slices are fed through
+# M6 to M7 and do not use these stacks.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

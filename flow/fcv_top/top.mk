@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_THREADS) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-final top-final-checks top-check-floorplan \
+.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-final top-final-checks top-check-floorplan top-grid-rebuild \
         top-slice-power top-ir top-image top-ci
 
 # ---------------------------------------------------------------- slice abstract
@@ -78,6 +78,18 @@ top-cts: top-place
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts_repair.tcl > $(TOP_REPAIR_LOG).tmp 2>&1 \
 	  && mv $(TOP_REPAIR_LOG).tmp $(TOP_REPAIR_LOG) || { tail -20 $(TOP_REPAIR_LOG).tmp; exit 1; }; \
 	fi
+
+# Development shortcut: the grid of the routed stage's input rebuilt by
+# pdn.tcl, for a change to the grid's vias only (flow/fcv_top/grid_rebuild.tcl).
+# make signoff never runs it.
+TOP_GRID_ODB ?= $(TOP_RESULTS)/5_1_grt.odb
+
+top-grid-rebuild:
+	GRID_ODB=$(TOP_GRID_ODB) GRID_OUT=$(TOP_GRID_ODB).grid PDN_TCL=$(TOP_FLOW)/pdn.tcl \
+	  FCV_TOP_FLOORPLAN_TCL=$(abspath $(TOP_PLAN))/floorplan.tcl \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/grid_rebuild.tcl > $(TOP_BUILD)/grid_rebuild.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/grid_rebuild.log; exit 1; }
+	mv $(TOP_GRID_ODB).grid $(TOP_GRID_ODB)
 
 top-route: top-cts
 	$(TOP_ORFS) route

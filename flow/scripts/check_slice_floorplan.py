@@ -5,6 +5,7 @@
 # Run as: openroad -python -exit check_slice_floorplan.py --db ... (odb only)
 
 import argparse
+import os
 import re
 import sys
 
@@ -85,7 +86,7 @@ def scan_loads(net):
 
 
 # ---------------------------------------------------------------- checks
-def check_outline(block, floorplan_text):
+def check_outline(block, floorplan_text, synth_area=None):
     core = block.getCoreArea()
     aspect = core.dx() / core.dy()
     if abs(aspect - ASPECT) > ASPECT * ASPECT_ERROR:
@@ -99,6 +100,17 @@ def check_outline(block, floorplan_text):
     elif abs(float(found.group(1)) - START_UTIL) > START_ERROR:
         fail(f"starting utilization {found.group(1)}%, target {START_UTIL}%")
     micron = block.getDbUnitsPerMicron()
+    if synth_area is not None:
+        # The starting utilization counts the synthesized cells, with scan
+        # cells for flip-flops, against the core that was built. floorplan.mk
+        # must state the same figure, or it was written from another netlist.
+        actual_util = 100.0 * synth_area * micron * micron / (core.dx() * core.dy())
+        print(f"starting utilization {actual_util:.1f}% of the synthesized netlist")
+        if abs(actual_util - START_UTIL) > START_ERROR:
+            fail(f"starting utilization {actual_util:.1f}% of the synthesized netlist, target {START_UTIL}%")
+        if found and abs(float(found.group(1)) - actual_util) > 0.1:
+            fail(f"floorplan.mk states {found.group(1)}% but the synthesized netlist gives "
+                 f"{actual_util:.1f}%: it was written from another synthesis")
     stated = make_variable(floorplan_text, "CORE_AREA")
     actual = [core.xMin(), core.yMin(), core.xMax(), core.yMax()]
     if stated is None or [round(float(v) * micron) for v in stated.split()] != actual:
@@ -229,6 +241,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan")
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--synth-stat", help="synthesis report, for the starting utilization")
+    parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs, for the scan cells' area")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -240,7 +254,12 @@ def main():
     config_text = open(args.config).read()
     floorplan_text = open(args.floorplan).read() if args.floorplan else None
 
-    check_outline(block, floorplan_text)
+    synth_area = None
+    if args.synth_stat:
+        sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "fcv_slice"))
+        import floorplan
+        synth_area = floorplan.scan_cell_area(args.synth_stat, args.lef)
+    check_outline(block, floorplan_text, synth_area)
     check_utilization(block)
     check_threshold_mix(block)
     check_pins(block, order)
