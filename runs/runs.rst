@@ -36,6 +36,11 @@ top-c4       fcv_top     tree       +0.062    0.000     +0.010    n/a         n/
 top-g1       fcv_top     global rt  n/a       n/a       n/a       ~100 gcells n/a     not read   stopped at 32 min
 top-g2       fcv_top     global rt  n/a       n/a       n/a       allowed     n/a     not read   stopped at 47 min
 top-g3       fcv_top     global rt  n/a       n/a       n/a       805 tracks  n/a     not read   probe, no clock NDR
+top-c5       fcv_top     tree       +0.007    0.000     +0.009    n/a         n/a     not read   spine 21.1 um, 1,742 hold buffers
+top-g4       fcv_top     global rt  n/a       n/a       n/a       0           n/a     not read   9 min 41 s, 531,719 um
+top-c6       fcv_top     tree       +0.024    0.000     +0.010    n/a         n/a     not read   spine 25.1 um, 1,427 hold buffers
+top-g5       fcv_top     global rt  +0.001    0.000     +0.010    0           n/a     not read   54 s, 373,773 um
+top-r1       fcv_top     sign-off   -0.006    -0.011    -0.009    0           0       4,826      26,831 placed
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -73,3 +78,13 @@ Notes on the rows:
   sign-off. top-c1 is the stock tree with the slices on the clock net,
   top-c2 the same without insertion delay, top-c3 the repair in the tree
   stage's session and top-c4 the own slice branch with the separate repair.
+- top-c5, top-g4, top-c6 and top-g5: record Top clock tree, routing and
+  sign-off, section Second pass (commit e3cfe4d). Chain 8 stitched by clock
+  group and the tree without double spacing; top-c5 and top-g4 with a
+  spine of 21.1 um, top-c6 and top-g5 with the 25.1 um spine that was kept.
+  top-g5's slack is the flow's after its repair at global routing.
+- top-r1: record Top clock tree, routing and sign-off, sections Detailed
+  routing and GDS and Sign-off of top-r1 (commit fbd5da3; grid rebuilt on
+  top-g5's database). Figures from ``signoff run --record`` on the final
+  layout, timed by the slices' Liberty views; hold at FF. SIGNOFF FAIL,
+  with electrical, slack and clocks open (signoff/pending).

@@ -2,9 +2,9 @@
 .. slice_route.rst    slice clock tree, routing and sign-off, run slice-r1
 .. ============================================================================
 
-=====================================
+======================================
 Slice clock tree, routing and sign-off
-=====================================
+======================================
 
 Run slice-r1 took the slice from synthesis to GDS with the settings of
 commit 0ea299f (flow/fcv_slice/config.mk), on eight threads, and was then
@@ -103,3 +103,34 @@ Both worst points are leaf buffers of the clock tree in the middle rows,
 where the M5 straps are farthest from the M6 pins, so the clock tree is
 the first place for the hot-spot work. The top's maps wait for its
 sign-off run.
+
+Rebuilt from a clean checkout
+=============================
+
+``make signoff`` was started in a clean clone of commit 9b6ab85 (the slice
+files are unchanged in e3cfe4d, which it was brought to before its top
+steps). Its slice steps ran through and its sign-off run of the rebuilt
+slice ended::
+
+    SIGNOFF FAIL fcv_slice (not signed off): 24 passed; failed: electrical, record
+
+The rebuilt slice is not slice-r1. ``make slice-synth`` writes the slice's
+outline from the synthesized area each time, and the clean synthesis
+(25,445 cells, 3,683.8 um2, 4,131.1 um2 with scan cells) gave a core of
+120.096 x 59.940 um at 57.4%. slice-r1 was built stage by stage on the
+floorplan.mk of an earlier synthesis (24,218 cells, 3,582.5 um2), whose
+core of 117.936 x 58.860 um it kept; its netlist was that of the freeze,
+so its true starting utilization was 59.5%, outside the own check's
+58 +/- 1%, which reads the figure from floorplan.mk's comment and so
+passed. The two misses of the rebuilt slice:
+
+- ``record``: core 7,198.6 um2 and die 7,394.2 um2 against slice-r1's
+  recorded 6,941.7 and 7,133.8.
+- ``electrical``: 101 scan-enable pins of the polygon record FIFO at a
+  slew of 0.658 ns at SS (limit 0.32 ns), in func and shift at every
+  corner; slice-r1 had none. The cause was not traced in this session.
+
+The top of this pass was planned and routed on slice-r1's views, so
+slice-r1 stays the slice of record; the next pass rebuilds the slice at
+its true outline from ``make``, mends the scan-enable slew and plans the
+top on that slice's views.

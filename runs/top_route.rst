@@ -2,9 +2,9 @@
 .. top_route.rst    top clock tree, routing and sign-off, runs top-c1 to top-r1
 .. ============================================================================
 
-==================================
+====================================
 Top clock tree, routing and sign-off
-==================================
+====================================
 
 The top was taken from placement to GDS on the views of the routed slice
 of run slice-r1 (slow insertion delay 178 to 223 ps, fast 107 to 136 ps,
@@ -115,6 +115,174 @@ gated group, so that most scan links no longer need hold buffers, take
 the double-spacing rule off the leaf clock nets of the report buffers, and,
 since top-g3 shows overflow without that rule, widen the spine and judge
 the result at placement's global route before the tree.
+
+Second pass: chain order, spine height and tree rule
+=====================================================
+
+Three causes were read from top-c4 and top-g1 to top-g3 and removed
+together in commit e3cfe4d, each from its own report:
+
+- Scan links between gated branches. A probe of top-c4's database traced
+  every hold buffer to its link: 7,284 of the 8,533 sat on 5,309 chain 8
+  links whose two flip-flops hang on different clock gates, against 26 on
+  the 1,639 links within one gate. scan_stitch.tcl now walks each clock
+  gate's flip-flops as one segment, and the ungated ones in squares of
+  10.8 um, taking the nearest free segment end from the scan-in port. On
+  the same placement the order has 177 links between groups, against
+  6,188, for 36.9 mm of scan wire against 27.1 mm.
+- The clock tree's double-spacing rule. Every clock gate starts a tree of
+  its own in the builder, so each gated clock got the rule, and the
+  global router spent its iterations dropping it net by net (top-g2). The
+  top's tree is now built with ``-apply_ndr none``.
+- The spine's height. top-g3 overflowed on the horizontal layers without
+  the rule. The spine was sized by cell area alone, at 55%; floorplan.py
+  now sizes it at its own utilization.
+
+Two spine heights were run side by side from the same netlist, each
+through placement, tree, repair and global routing (six threads each):
+
+=============================== ================ ================
+Figure                          top-g4           top-g5
+=============================== ================ ================
+Spine utilization, height       40%, 21.06 um    33%, 25.11 um
+Die (um)                        509.3 x 145.3    509.3 x 149.3
+Slice gap, SS / FF (1)          -7.0 / -2.2 ps   +8.7 / +7.0 ps
+Setup after repair (placement)  +7.4 ps          +23.6 ps
+Hold buffers after the tree     1,742            1,427
+Global route overflow           0                0
+Global route time               9 min 41 s       54 s
+Wirelength                      531,719 um       373,773 um
+Layer usage M2 / M4 / M6        42 / 46 / 40%    24 / 28 / 33%
+=============================== ================ ================
+
+(1) The slices' pin arrival plus their insertion delay, less the register
+tree's mean arrival; positive when the slices are later.
+
+top-g4 needed 10 and more congestion iterations over column 0's report
+buffers, east of the head, before its overflow cleared; top-g5 cleared its
+overflow within a minute, with 30% less wire. Its placement was already
+shorter: half-perimeter wirelength 280,743 um after the tree's repair,
+against 353,071 um for top-g4; why the taller spine shortens it this much
+was not traced further. top-g5's spine was kept
+(SPINE_UTILIZATION = 0.33; top-c6 is its tree). Its setup slack after
+global routing and repair was +0.8 ps, on the enable of column 2's merge
+skid clock gate, whose clock pin sits high in the tree; hold +9.6 ps.
+The scan shift simulation on top-g5's netlist (written from 5_1_grt.odb
+without tap cells, with slice-r1's final netlist) shifted all ten chains::
+
+    scan_shift fcv_top: PASS, 10 of 10 chains shift
+
+Hold buffers in the spine (review finding R9) on top-g5's database: 2,118
+in all after the tree's repair and global routing's, 1,406 in the spine
+and 712 in the head; their chains end on 2,632 register data pins, 224
+scan inputs, 47 scan enables, 408 logic pins and 4 slice pins
+(``cfg_min_shot``). The slice inputs, which the review feared would take
+some 6,700, take 4.
+
+Detailed routing and GDS, run top-r1
+=====================================
+
+The first detailed route of top-g5 (10 threads) cut its violations from
+33,702 to 377 in eight iterations and then stalled: 312, 301, 265, 234,
+227, 221, 222 at iterations 8 to 14, about five minutes each, and was
+stopped. Its report of iteration 10 held 250 of 265 violations on M3,
+171 of them shorts against VDD or VSS, in clusters along the spine, each
+lying under an M7 strap::
+
+    Short M3 164.196 82.333 net:_01732_ net:VDD
+    Short M3 164.304 81.253 net:_10425_ net:VDD
+    Short M3 165.708 83.143 net:_11361_ net:VSS
+
+The grid joined every M1/M2 rail to every M7 strap with a stack of seven
+cuts across the strap's 0.544 um width (VIA23_1_7 to via6_7_1_7), so each
+strap, every 1.39 um, left a 0.5 um pad on M3 to M6 at every rail, over a
+third of the spine's M3 tracks. pdn.tcl now limits those stacks to two
+cuts (``-max_columns 2``, commit fbd5da3); the slices take their supply
+through M6 to M7 and are not fed by them. To save the 36 minutes of
+placement, tree and global routing, the grid of top-g5's database was
+rebuilt in place by ``make top-grid-rebuild`` (flow/fcv_top/grid_rebuild.tcl,
+placement and global routes unchanged), and run top-r1 routed that
+database. ``make signoff`` builds the same grid from the floorplan stage
+and never runs the rebuild.
+
+top-r1's detailed route (10 threads) ended with no violation after four
+iterations, in 33 minutes 38 seconds::
+
+    Number of violations = 19723, 3089, 2247, 134, 0
+
+Antenna checks found no violation; fill, the final report and the GDS
+merge with slice-r1's GDS followed (6_final.gds). The top has 26,831
+placed cells of its own besides 1,944 taps and 47,538 fill cells: 7,977
+flip-flops, 156 clock gates, 1,504 clock buffers and inverters and 3,789
+repair buffers. With eight slices of 30,333 the block has 269,495 placed
+instances, against the architecture's estimate of about 222,000.
+
+Sign-off of top-r1
+==================
+
+``signoff run signoff/fcv_top.toml --record -j 10`` on top-r1 ran every
+group in 58 minutes, drc taking most of it (figures in runs/signoff.csv,
+group lines in runs/signoff_fcv_top.txt). It ended ``SIGNOFF FAIL``,
+mostly on rows of signoff/pending that it cleared and that are now
+removed. Its real misses:
+
+=============== ========================================================
+Check           top-r1
+=============== ========================================================
+structure       26 unread inputs: paddr[1:0] and pwdata bits 7:2 and
+                31:14, which the interface leaves unused (section 5);
+                listed under [[allow]] after the run, and
+                ``--only structure`` then passed
+electrical      ``test_mode``: 1.645 ns slew at SS, the port driving 10
+                pins over 455 um with no buffer, since the flow holds it
+                by case analysis and neither buffer_ports nor
+                repair_design touches it; ``scan_in[2]`` 0.331 ns, against
+                0.32 ns
+slack           setup -6.2 ps at SS, from ``flag_ready`` to the enable of
+                column 0's merge skid clock gate, 4 endpoints; hold
+                -9.1 ps at FF on chain 8 links in column 3, 3 endpoints
+clocks          clock pin slew 175 ps at TT on 16 of 7,977 pins, and one
+                port register (column 3's poly stage ``skid_valid``)
+                100 ps after the mean, against 50 ps: the column 3 report
+                buffer's ``credit`` flip-flop and the leaf buffers of its
+                region hang on a trunk net that repair split with wire
+                buffers (``wire3506`` to ``wire3508``)
+=============== ========================================================
+
+electrical, slack and clocks stay in signoff/pending. Every other group
+passed: lvs, drc (0 violations on 153 of the die's 765 windows, the
+deck's sample), routing (0 router violations), antenna, grid, placement,
+macros, ir (0.344% on VDD and 0.393% on VSS, 2.75 mV, at 51.8 mW of the
+power virus, against 1.9%), power, equiv, gatesim, rtl, crossings, bench
+(512 pixels and 1.0 record a cycle), coverage (99.6% of lines), mutants
+(90%), levels and goals. The misses are
+small and local, and are the work of an ECO round on the routed database:
+an input buffer tree on ``test_mode`` and ``scan_in[2]`` by insert_buffer,
+hold buffers on the three links, a resized driver on the clock gate
+enable, and the credit flip-flop moved to a leaf of the tree.
+
+Own checks on top-r1
+====================
+
+On top-r1's final netlist and SPEF, with slice-r1's:
+
+- ``make scan-shift-top``: all ten chains shift.
+- ``make reset-x-netlist``: no control output unknown after reset
+  (2,758 clk and 276 pclk edges, compile 78 s, run 272 s).
+- ``make top-final-checks``: outline, channels (4.536 um), pins, bumps,
+  chains, scan cells and SLVT share (LVT 42.1%, RVT 52.0%, SLVT 5.9%)
+  pass, and the bump feed points equal signoff/fcv_top.sources.toml.
+- ``make flat-timing`` fails: func at SS has -41.9 ps of setup on five
+  ``scan_in[k]`` paths into the slices' scan inputs, which signoff, timing
+  the slices by their Liberty views, does not show; FF has -9.1 ps of hold
+  on 9 endpoints; and at every corner one port register of the top
+  (column 3's poly stage ``skid_valid``) lies 96 to 100 ps from their
+  mean, against the check's 30 ps. The slices' registers sit -4 to +12 ps
+  from the top's mean at SS (columns 2 and 3 later than 0 and 1), with
+  2,118 hold buffers in the top and 3,956 in each slice.
+- ``make ir-maps`` drew runs/ir_fcv_top_VDD_before.png and
+  runs/ir_fcv_top_VSS_before.png; the worst points are over slice 5 (VDD,
+  2.41 mV) and on a repair buffer in the spine (VSS, 2.75 mV).
 
 Own checks before routing
 =========================

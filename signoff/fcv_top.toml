@@ -40,6 +40,19 @@ synth = "build/top_flow/results/asap7/fcv_top/base/1_2_yosys.v"
 odb   = "build/top_flow/results/asap7/fcv_top/base/6_final.odb"
 gds   = "build/top_flow/results/asap7/fcv_top/base/6_final.gds"
 
+# ---------------------------------------------------------------- unread inputs
+# Interface document, sections 2 and 5: the APB address is word aligned and
+# CONFIG holds TOLERANCE in bits 1:0 and MIN_SHOT in bits 13:8; no other
+# register is written, so the other write data bits are read by no logic.
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]",
+          "pwdata[6]", "pwdata[7]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]",
+          "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+          "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]",
+          "pwdata[30]", "pwdata[31]"]
+reason = "paddr bits 1:0 are ignored (word access) and pwdata bits 7:2 and 31:14 are reserved in CONFIG, the only writable register"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
