@@ -239,7 +239,9 @@ electrical      ``test_mode``: 1.645 ns slew at SS, the port driving 10
                 repair_design touches it; ``scan_in[2]`` 0.331 ns, against
                 0.32 ns
 slack           setup -6.2 ps at SS, from ``flag_ready`` to the enable of
-                column 0's merge skid clock gate, 4 endpoints; hold
+                column 0's merge skid clock gate, and -2.7 to -0.8 ps
+                on 3 paths from report buffer read pointers to the
+                merges of columns 2 and 3; hold
                 -9.1 ps at FF on chain 8 links in column 3, 3 endpoints
 clocks          clock pin slew 175 ps at TT on 16 of 7,977 pins, and one
                 port register (column 3's poly stage ``skid_valid``)

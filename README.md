@@ -48,9 +48,9 @@ and from the own checks on it.
 |---|---|---|---|
 | Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +0.050 ns setup (SS), +0.007 ns hold (FF), extracted, func | slice-r1, signoff |
 | Core clock at SS, top | 1.0 ns, setup slack >= 0 | -0.006 ns setup (SS, 4 endpoints), -0.009 ns hold (FF, 3 endpoints), extracted; flat with the slices' netlists and SPEF: -0.042 ns setup on 5 `scan_in` paths in func mode, -0.009 ns hold | top-r1, signoff and flat timing |
-| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at the slice and in early sign-off of the top | slice-r1, CI |
+| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r1, top-r1 |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r1 |
-| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; early sign-off passes | CI |
+| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; `flag_ready` misses by 6.2 ps at SS into the enable of column 0's merge skid clock gate, every other port path meets | top-r1 |
 | Modes | func and shift | slice: setup +5.77 ns and hold +0.007 ns in shift; top: setup +5.13 ns, hold -0.009 ns (FF) in shift | slice-r1, top-r1 |
 | Full scan | every flip-flop on a chain | slice: 4 chains of 1,534, all shift in simulation; top: chains 0 to 7 through the slices, chain 8 of 7,906 (stitched by clock gate) and chain 9 of 65, all ten shift in simulation of the final netlists; 6 asynchronous reset flip-flops outside | slice-r1, top-r1 |
 | Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r1 |
