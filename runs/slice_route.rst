@@ -101,8 +101,8 @@ of signoff's typical power corner, the supply of its ir run::
 
 Both worst points are leaf buffers of the clock tree in the middle rows,
 where the M5 straps are farthest from the M6 pins, so the clock tree is
-the first place for the hot-spot work. The top's maps wait for its
-sign-off run.
+the first place for the hot-spot work. The top's maps, from the sign-off
+run of top-r1, are described in runs/top_route.rst.
 
 Rebuilt from a clean checkout
 =============================
