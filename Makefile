@@ -45,6 +45,10 @@ early-top:
 SIGNOFF_STEPS = slice-final signoff-slice top-signoff-build signoff-top \
                 own-checks
 
+# Each sign-off run writes its figures to runs/signoff.csv, which the
+# record check of the next run compares against
+SIGNOFF_FLAGS ?= --record -j 10
+
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -54,7 +58,7 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-slice:
-	signoff run signoff/fcv_slice.toml --out build/signoff/fcv_slice
+	signoff run signoff/fcv_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/fcv_slice
 
 # The top is built on the views of the routed slice
 top-signoff-build:
@@ -62,7 +66,7 @@ top-signoff-build:
 	  TOP_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb TOP_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
 
 signoff-top:
-	signoff run signoff/fcv_top.toml --out build/signoff/fcv_top
+	signoff run signoff/fcv_top.toml $(SIGNOFF_FLAGS) --out build/signoff/fcv_top
 
 # ---------------------------------------------------------------- layout picture
 # The final slice above the final top, for the README
