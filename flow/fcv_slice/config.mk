@@ -14,7 +14,9 @@ export PLATFORM           = asap7
 SLICE_SOURCES ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/fcv_slice.json'))['files']))")
 export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/,$(SLICE_SOURCES))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(PROJECT_ROOT)/constraints/fcv_slice_flow.sdc
+# The flow reads its own SDC, with the scan controls free for hold repair
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/fcv_slice_place.sdc
+export FCV_CONSTRAINTS    = $(PROJECT_ROOT)/constraints
 
 # ---------------------------------------------------------------- libraries
 # LVT comes first, so flip-flops and clock buffers are LVT. Synthesis and
@@ -65,7 +67,7 @@ export TNS_END_PERCENT    = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/cts_post.tcl
-export FCV_SLICE_FLOW_SDC     = $(PROJECT_ROOT)/constraints/fcv_slice_flow.sdc
+export FCV_SLICE_FLOW_SDC     = $(PROJECT_ROOT)/constraints/fcv_slice_place.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 20
