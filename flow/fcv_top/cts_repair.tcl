@@ -26,7 +26,12 @@ report_worst_slack -min
 # ---------------------------------------------------------------- repair
 # Chain 8 crosses many gated branches of the spine, and its hold repair
 # needed more buffers than the default fifth of the instance count.
+# The flow SDC holds test_mode by case analysis, which hides its net's slew
+# from repair_design: top-r1 signed off with the port driving 10 pins over
+# 455 um at 1.645 ns. The case analysis is lifted for the electrical repair.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -max_buffer_percent 60
 set_placement_padding -global -left 0 -right 0
 detailed_placement

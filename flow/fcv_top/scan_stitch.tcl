@@ -10,6 +10,7 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set ::column [expr {round(10.8 * $micron)}]
+set ::sweep_window [expr {5 * $::column}]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -91,15 +92,29 @@ proc segments {flops middle} {
   return $result
 }
 
-# Greedy walk over segment ends. On the way out a step west costs three
-# times its length, on the way back a step east does.
+# Greedy walk over segment ends within a sweep. On the way out a step west
+# costs three times its length, on the way back a step east does. Only the
+# segments within a sweep window of the frontier (the westmost remaining
+# segment on the way out, the eastmost on the way back) are candidates:
+# plain greedy left far segments for last, and top-r1 and the first clean
+# rebuild ended chain 8 at the east end of column 3, 459 um from scan_out[8]
+# at the west edge, which missed its functional output budget by 104 ps at
+# placement.
 proc walk_segments {segments x y outward} {
   set order {}
   while {[llength $segments] > 0} {
+    set frontier ""
+    foreach segment $segments {
+      lassign [lindex $segment 1] ax ay bx by
+      set edge [expr {$outward ? min($ax, $bx) : max($ax, $bx)}]
+      if {$frontier eq "" || ($outward ? $edge < $frontier : $edge > $frontier)} { set frontier $edge }
+    }
     set best -1; set best_cost 0; set best_reverse 0
     set i 0
     foreach segment $segments {
       lassign [lindex $segment 1] ax ay bx by
+      set edge [expr {$outward ? min($ax, $bx) : max($ax, $bx)}]
+      if {abs($edge - $frontier) > $::sweep_window} { incr i; continue }
       foreach {ex ey reverse} [list $ax $ay 0 $bx $by 1] {
         set dx [expr {$ex - $x}]
         set back [expr {$outward ? max(0, -$dx) : max(0, $dx)}]
