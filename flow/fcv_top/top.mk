@@ -19,11 +19,12 @@ TOP_OPENROAD    := openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(TOP_BUILD)) \
+  FCV_TOP_BUILD=$(abspath $(TOP_BUILD)) \
   FCV_SLICE_VIEWS=$(abspath $(TOP_VIEWS)) \
   NUM_CORES=$(TOP_THREADS) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-final top-final-checks top-check-floorplan top-grid-rebuild \
+.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-eco top-eco-dry top-final top-final-checks top-check-floorplan top-grid-rebuild \
         top-slice-power top-ir top-image top-ci
 
 # ---------------------------------------------------------------- slice abstract
@@ -94,7 +95,33 @@ top-grid-rebuild:
 top-route: top-cts
 	$(TOP_ORFS) route
 
-top-final: top-route
+# ECO round on the routed database (flow/fcv_top/eco.tcl). It reads the
+# router's output, so it runs again only when routing or the script changed,
+# and its result replaces 5_route.odb for the finish stages.
+TOP_ECO_LOG      = $(TOP_BUILD)/logs/asap7/fcv_top/base/5_4_eco.log
+TOP_ECO_SETTINGS = FCV_ECO_SETUP_MARGIN=10 FCV_ECO_HOLD_MARGIN=5 \
+                   FCV_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) FCV_ECO_REPEATER_SPAN=40 \
+                   FCV_ECO_REPEATER_CELL=BUFx24_ASAP7_75t_L
+TOP_ECO_CLOCK_SLEW ?= 60
+
+top-eco: top-route
+	if [ ! -f $(TOP_ECO_LOG) ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_LOG) ] \
+	   || [ $(TOP_FLOW)/eco.tcl -nt $(TOP_ECO_LOG) ]; then \
+	  rm -f $(TOP_RESULTS)/5_4_eco.odb; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco.tmp \
+	    $(TOP_ECO_SETTINGS) > /dev/null \
+	  && [ -f $(TOP_RESULTS)/5_4_eco.odb ] \
+	  && cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
+	  && mv $(TOP_ECO_LOG:.log=.tmp.log) $(TOP_ECO_LOG) \
+	  || { tail -20 $(TOP_ECO_LOG:.log=.tmp.log); exit 1; }; \
+	fi
+
+# Development look at the ECO's edits, without routing them
+top-eco-dry:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_dry \
+	  $(TOP_ECO_SETTINGS) FCV_ECO_DRY=1 > /dev/null
+
+top-final: top-eco
 	$(TOP_ORFS) finish
 
 # The same floorplan, scan and threshold targets on the final layout, and
