@@ -97,7 +97,11 @@ top-route: top-cts
 
 # ECO round on the routed database (flow/fcv_top/eco.tcl). It reads the
 # router's output, so it runs again only when routing or the script changed,
-# and its result replaces 5_route.odb for the finish stages.
+# and its result replaces 5_route.odb for a following 'make top-final'.
+# make signoff does not run it: on top-r2 its whole-top reroute broke
+# sign-off's routing rules (corner spacing) and lost eight M2 shapes in the
+# GDS, and hold came out worse than before (runs/top_route.rst, run
+# top-r2-e1).
 TOP_ECO_LOG      = $(TOP_BUILD)/logs/asap7/fcv_top/base/5_4_eco.log
 TOP_ECO_SETTINGS = FCV_ECO_SETUP_MARGIN=10 FCV_ECO_HOLD_MARGIN=5 \
                    FCV_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) FCV_ECO_REPEATER_SPAN=40 \
@@ -121,7 +125,7 @@ top-eco-dry:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_dry \
 	  $(TOP_ECO_SETTINGS) FCV_ECO_DRY=1 > /dev/null
 
-top-final: top-eco
+top-final: top-route
 	$(TOP_ORFS) finish
 
 # The same floorplan, scan and threshold targets on the final layout, and
