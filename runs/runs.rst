@@ -41,6 +41,12 @@ top-g4       fcv_top     global rt  n/a       n/a       n/a       0           n/
 top-c6       fcv_top     tree       +0.024    0.000     +0.010    n/a         n/a     not read   spine 25.1 um, 1,427 hold buffers
 top-g5       fcv_top     global rt  +0.001    0.000     +0.010    0           n/a     not read   54 s, 373,773 um
 top-r1       fcv_top     sign-off   -0.006    -0.011    -0.009    0           0       4,826      26,831 placed
+slice-r2     fcv_slice   sign-off   +0.052    0.000     +0.003    0           0       4,623      30,290 placed
+slice-g2     fcv_slice   global rt  +0.013    0.000     not read  0           n/a     not read   0 slew misses (95 in r2)
+top-p4       fcv_top     placement  +0.101    not read  not read  not read    n/a     not read   chain 8 ends at the head
+top-r2       fcv_top     sign-off   -0.071    -0.768    -0.024    0           0       4,904      27,873 placed
+top-r1-e1    fcv_top     ECO        -0.006    -0.006    -0.011    0           n/a     not read   80 cells, whole reroute
+top-r2-e1    fcv_top     ECO        -0.043    -0.167    -0.030    0           7,341+  not read   92 cells, sign-off stopped
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -88,3 +94,18 @@ Notes on the rows:
   top-g5's database). Figures from ``signoff run --record`` on the final
   layout, timed by the slices' Liberty views; hold at FF. SIGNOFF FAIL,
   with electrical, slack and clocks open (signoff/pending).
+- slice-r2: record Slice clock tree, routing and sign-off, section Run
+  slice-r2 (clean rebuild of commit 9b6ab85, judged at 009ef6f). SIGNOFF
+  FAIL on electrical only (scan-enable slew). Hold is at FF.
+- slice-g2: same record, section Scan-enable slew traced (work tree at
+  501f5a2), synthesis to global route; slack is the flow's at global route.
+- top-p4: record Top clock tree, routing and sign-off, section Clean
+  rebuild (work tree at 991cb55), on slice-r2's views; slack is that of
+  the flow's SDC with placement parasitics and ideal clocks.
+- top-r2: same record, sections Clean rebuild and Sign-off of top-r2
+  (``make signoff`` steps of commit 009ef6f on slice-r2). Figures from
+  ``signoff run --record``; hold at FF.
+- top-r1-e1 and top-r2-e1: same record, section ECO round on the routed
+  top (commit eb4ecfc). Slack from the ECO's own extraction after the
+  round (hold at FF); top-r2-e1's DRC column is sign-off's routing rule
+  count, its sign-off stopped during drc.

@@ -91,8 +91,9 @@ of 1,534), and the scan shift simulation shifts all four chains.
 IR maps before the hot-spot work
 ================================
 
-``checks/ir_maps/ir_maps.py`` drew the slice's maps from the voltage files
-of the second sign-off run (runs/ir_fcv_slice_VDD_before.png and
+``checks/ir_maps/ir_maps.py`` drew slice-r1's maps from the voltage files
+of its second sign-off run (since redrawn from slice-r2's, section Run
+slice-r2; runs/ir_fcv_slice_VDD_before.png and
 runs/ir_fcv_slice_VSS_before.png). The drop is given against the 0.70 V
 of signoff's typical power corner, the supply of its ir run::
 
@@ -134,3 +135,73 @@ The top of this pass was planned and routed on slice-r1's views, so
 slice-r1 stays the slice of record; the next pass rebuilds the slice at
 its true outline from ``make``, mends the scan-enable slew and plans the
 top on that slice's views.
+
+Run slice-r2: the clean rebuild, signed off again
+=================================================
+
+The slice of the clean clone (above) is now the slice of record, run
+slice-r2: ``make signoff`` rebuilt it from a clean checkout of commit
+9b6ab85, and its slice files are unchanged up to commit 009ef6f, whose
+``make signoff-slice`` (``signoff run signoff/fcv_slice.toml --record -j 6``,
+35 minutes) judged it again; floorplan.mk, written again from its synthesis
+by that commit's floorplan.py, is the same file. The top of the same clone
+was built on its views (runs/top_route.rst, run top-r2)::
+
+    SIGNOFF FAIL fcv_slice (not signed off): 24 passed; failed: electrical
+
+==================================== =================== =============
+Figure (signoff, slice-r2)           Measured            Limit
+==================================== =================== =============
+Setup slack, func, SS                +0.052 ns           >= 0
+Hold slack, func, FF                 +0.003 ns           >= 0
+Port register skew, SS               12.7 ps             50 ps
+Clock pin slew, TT                   39.6 ps             60 ps
+IR drop, VDD / VSS                   0.249% / 0.270%     0.5%
+Power (power virus)                  5.96 mW
+Die                                  121.176 x 61.020 um
+Placed cells, utilization            30,290, 64.6%
+Wire                                 142,244 um
+Router violations                    0                   0
+Lines, branches, mutants             100%, 100%, 96.7%
+==================================== =================== =============
+
+``electrical`` fails on 101 scan-enable pins of the polygon record FIFO
+(``u_poly_fifo``) at 0.658 ns of slew at SS (0.711 ns at FF), in both modes.
+It stays in signoff/pending as ``fcv_slice:electrical``.
+
+The own checks of ``make own-checks`` on slice-r2 (in the same clone)
+passed: the floorplan and scan targets on the final layout (now with the
+starting utilization read from the netlist, 57.4%; LVT 28.0%, RVT 61.7%,
+SLVT 10.2%), the scan shift simulation of all four chains, and the
+four-state reset simulation, each after its bad input. ``make ir-maps``
+redrew runs/ir_fcv_slice_VDD_before.png and runs/ir_fcv_slice_VSS_before.png
+from this run's voltage files::
+
+    fcv_slice VDD: worst drop 1.745 mV (0.249% of 0.7 V) at clkbuf_1_0__f_clk (41.634, 26.19) um
+    fcv_slice VSS: worst drop 1.889 mV (0.270% of 0.7 V) at FILLER_96_761 (41.661, 26.46) um
+
+Scan-enable slew traced (run slice-g2)
+--------------------------------------
+
+In slice-r2's databases the 142 SE pins hang on one net, driven by a
+BUFx16f (``place1580``), from 3_4 on through the tree: there, the same pins
+were split between two nets, one behind a BUFx10 (``place1579``, 62 pins).
+Global routing's repair (``repair_timing`` in ORFS's global_route.tcl)
+removed that buffer ("Removed 1 buffers"): the flow's SDC leaves
+``scan_en`` free so that hold repair sees the shift paths, so its path
+into the SE pins was timed at the core clock behind the 600 ps input
+budget, and buffer removal is one of the setup moves. The global route
+report then had 95 slew misses on those pins (430 ps), and detailed
+routing took them to 658 ps. ORFS runs no electrical repair after that
+move.
+
+Commit 501f5a2 gives the slice flow its own SDC,
+constraints/fcv_slice_place.sdc, which reads fcv_slice_flow.sdc and adds
+``set_false_path -setup -from`` the two scan controls, as the top's flow
+SDC does; sign-off never reads it, and both sign-off modes hold the two
+ports constant. Run slice-g2 took the same RTL from synthesis to global
+route with it (work tree at 501f5a2, eight threads): the global route
+report has 0 slew misses (95 in slice-r2), repair at global route found
+no setup violation, and worst setup is +12.75 ps there. The slice has not
+been routed with it yet; the next pass rebuilds slice and top from
+``make``.

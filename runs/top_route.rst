@@ -304,3 +304,220 @@ two of the own checks while the top was routed:
 
 Both must run again on the top's final netlist, which routing does not
 change in function but may change in buffering.
+
+Clean rebuild, run top-r2
+=========================
+
+``make signoff`` was taken up in the clean clone of the slice record
+(runs/slice_route.rst, run slice-r2) at commit 009ef6f: its
+``top-signoff-build`` step wrote the slice's views (one corner a session,
+from the SDC without ``set_driving_cell``), planned the top on them and
+took it to GDS on eight threads. The slice of slice-r2 is 121.2 x 61.0 um
+(slice-r1: 119.0 x 59.9), so the plan gave a die of 517.968 x 150.930 um
+and a spine of 24.57 um.
+
+==================================== =============================
+Figure (flow's reports, top-r2)      Value
+==================================== =============================
+Synthesis, placement, tree           1 min, 5 min, 3 min
+Repair after the tree                setup -194 ps to -103.8 ps on
+                                     one endpoint (``scan_out[8]``);
+                                     1,436 hold buffers for 1,480
+                                     endpoints
+Global route and its repair          38 min 37 s; 369,827 um, no
+                                     overflow; 1,717 hold buffers
+                                     for 5,327 endpoints (29 min)
+Detailed route                       53 min 23 s, violations 23,724,
+                                     5,118, 3,985, 251, 16, 11, 9,
+                                     9, 0
+Own cells at the final report        27,445 (7,977 flip-flops, 1,244
+                                     clock buffers, 2,545 inverters,
+                                     4,824 repair buffers), 1,936
+                                     taps, 47,469 fill
+==================================== =============================
+
+The one setup miss that the flow's repair read is the functional output
+budget of ``scan_out[8]``: -103.8 ps after the tree and -277.6 ps at
+global route, which its repair did not mend. Chain 8 ended at column 3's
+shot stage ``out_valid`` at x = 458 um, and the port is on the west edge.
+Sign-off passes the same path at +56.7 ps (``output_setup``, func, SS);
+the difference between the flow's reading and sign-off's was not traced.
+top-r1's chain also ended in column 3. The stitcher's greedy walk left far
+segments for last; commit 991cb55 holds its candidates to a 54 um window
+of the sweep's frontier.
+
+Run top-p4 placed the same top on slice-r2's views with that stitcher
+(work tree at 991cb55, four threads): chain 8 ends at the head
+(``u_dealer.u_poly_input.skid_data[33]``, x = 2.6 um), ``scan_out[8]``
+has +552 ps at placement against top-r2's -97.9 ps, worst setup at
+placement is +101 ps, and the chain's links total 33,747 um against
+33,373 um (11 links over 50 um against 9). ``make top-check-floorplan``
+passes on it. The next full build carries it.
+
+ECO round on the routed top, runs top-r1-e1 and top-r2-e1
+=========================================================
+
+``make top-eco`` (flow/fcv_top/eco.tcl, commit eb4ecfc) is the stage
+between routing and the finish stages. It reads the router's output with
+its fill, extracts it at both corners with the platform's rules, and then
+repairs slew and capacitance with ``test_mode``'s case analysis lifted,
+gives clock nets whose register pins see more than 60 ps at SS the largest
+driver of their kind and then one repeater at far sinks, repairs setup
+with 10 ps of margin and hold with 5 ps, and legalizes only new and
+resized cells. Its figures below are those of its own extraction at SS
+(setup) and FF (hold).
+
+Two ways of routing the edits were tried on top-r1:
+
+- Incremental: the changed nets' wires destroyed and routed again inside
+  ``global_route -start_incremental`` / ``-end_incremental``. The
+  router's first pass read guides for every net (330,174) and stood at
+  1,356,115 violations at 80% of it; the run was stopped.
+- Whole top again: every signal wire destroyed and the top routed from a
+  fresh global route with the route stage's settings. This is the
+  committed stage.
+
+Run top-r1-e1 took top-r1 through the committed stage (six threads, the
+machine shared with two other runs); its session stopped after writing
+5_4_eco.odb, on an edit of the script made while it ran, so the finish
+stages were not run on it:
+
+==================================== ============== ==============
+Figure (ECO's extraction)            Before         After
+==================================== ============== ==============
+Worst setup, SS                      -2.7 ps        -5.8 ps
+Worst hold, FF                       -10.3 ps       -10.8 ps
+Slew misses                          5 (test_mode   1 (a repair
+                                     1.645 ns)      buffer, 362 ps)
+Register clock pins over 60 ps, SS   34 (178 ps)    5 (63.9 ps)
+==================================== ============== ==============
+
+Its edits: 21 buffers and 4 resized cells from the electrical repair, 10
+clock drivers upsized and 4 repeaters, 2 setup endpoints repaired, 39 hold
+buffers; 80 cells new or resized in all. Global routing took 54 s (376,353
+um, no overflow) and detailed routing 55 min 43 s (21,187, 4,635, 3,585,
+251, 11, 3, 3, 0 violations). The electrical and clock repairs held
+through the new routes; the timing repairs, made on the old routes'
+parasitics and on estimates for the changed nets, did not.
+
+Sign-off of top-r2
+==================
+
+``make signoff-top`` of commit 009ef6f (``signoff run
+signoff/fcv_top.toml --record -j 5``) judged top-r2 in 80 minutes, drc
+taking most of it, while other runs shared the machine (figures in
+runs/signoff.csv, group lines in runs/signoff_fcv_top.txt)::
+
+    SIGNOFF FAIL fcv_top (not signed off): 23 passed; failed: ir, levels;
+    open: slack, clocks, electrical
+
+=============== ========================================================
+Check           top-r2
+=============== ========================================================
+ir              did not run: the committed bump feed points were those
+                of top-r1's die, and the first lay on no M9 wire of
+                top-r2's. Commit d372d95 writes them again from top-r2's
+                plan, and ``signoff run --only ir`` then gave the figures
+                in the next section
+levels          the slice's own verdict is FAIL (slice-r2, electrical)
+slack           setup -71.0 ps at SS on 26 endpoints (-0.768 ns in all),
+                from column 3's upper report buffer read pointers to its
+                merge stage's ``out_data``; hold -24.0 ps at FF on 32
+                endpoints (-0.190 ns), chain 8 links in column 3's upper
+                report buffer, in both modes
+electrical      ``test_mode`` at 1.380 ns of slew at SS (1.308 ns at TT),
+                still unbuffered (its repair after the tree, commit
+                991cb55, came after this build); 29 more pins at SS only,
+                up to 0.330 ns, the worst of them the SE pin of column
+                3's shot stage clock gate
+clocks          one port register (column 3's shot stage ``out_valid``)
+                89 ps after the mean at every corner, against 50 ps; 3 of
+                7,977 clock pins at 66.1 ps of slew at TT, against 60 ps
+=============== ========================================================
+
+Every other group passed: lvs, drc (0 violations on 167 of the die's
+832 windows, the deck's sample), routing (0 router violations, 0
+violations of the rules), grid, placement, macros, power (51.89 mW of
+the power virus at TT), equiv, gatesim, rtl, structure, crossings, bench
+(512 pixels and 1.0 record a cycle), coverage (99.6% of lines, 99.3% of
+branches), mutants (90%, control 95%), sdc, constrained, exceptions,
+corners, parasitics, size and goals. The top's own cells are 27,873
+placed cells at the sign-off count (4,903.5 um2); with eight slices of
+30,290 the block has 270,193 placed instances.
+
+Run top-r2-e1 took top-r2's routed database through the same stage in a
+clean clone of commit eb4ecfc (eight threads), whose stages up to routing
+are top-r2's own:
+
+==================================== ============== ==============
+Figure (ECO's extraction)            Before         After
+==================================== ============== ==============
+Worst setup, SS                      -71.0 ps       -43.3 ps
+Worst hold, FF                       -23.8 ps       -29.7 ps
+Setup TNS, SS                        -759.1 ps      -167.0 ps
+Slew misses, SS                      30 (test_mode  1 (326.7 ps)
+                                     1.381 ns)
+Register clock pins over 60 ps, SS   29             4 (85.0 ps)
+==================================== ============== ==============
+
+Its edits: 22 buffers and 1 resized cell from the electrical repair, 8
+clock drivers upsized and 5 repeaters, 16 cells resized for 12 setup
+endpoints, 43 hold buffers, 92 cells new or resized in all; the router
+reported 0 violations at the end. After the finish stages, ``make
+signoff-top`` on it was stopped during drc, once these groups had
+reported: ``routing`` failed with 7,341 corner-spacing misses (M2 to M6),
+28,419 minimum-area misses (M2 to M5) and 13 others that the router had
+not reported, and ``lvs`` failed with 8 M2 shapes of the database missing
+from the GDS, at the points where the GDS writer had joined paths with
+short end segments ("Joining path ... short-edged" in 6_1_merge.log, 11
+times; none in top-r1's or top-r2's merge). electrical, slack and clocks
+stayed open; ir, bench, equiv, gatesim and the rest passed. The cause of
+the rule misses was not traced: the stage calls the router with the route
+stage's arguments, but from the session that also ran the edits and the
+global route, where the route stage starts a session of its own.
+
+``make signoff`` therefore finishes the top from the router's output
+again (commit b6b8905); ``make top-eco`` stays as a development stage,
+and top-r2, without the ECO, is the top of record. Two ways forward are
+open: the route of the edits in a session of its own, as the route stage
+does, and hold and setup repair whose margins allow for the change of
+every net's route.
+
+Own checks on top-r2
+====================
+
+``make own-checks`` was run target by target in the clean clone on
+top-r2's and slice-r2's final netlists and SPEF (commit d372d95 for the
+committed bump points; the checks are those of 009ef6f), each after its
+bad input, which failed as it must:
+
+- ``make top-final-checks``: outline, channels, pins, bumps, chains,
+  scan cells and threshold mix (LVT 40.6%, RVT 53.8%, SLVT 5.6%) pass,
+  and the bump feed points equal signoff/fcv_top.sources.toml. Chain 8
+  still ends at column 3's shot stage ``out_valid``, as built before
+  commit 991cb55.
+- ``make scan-shift-top``: all ten chains shift (build 251 s, simulation
+  16 s).
+- ``make reset-x-netlist``: no control output unknown after reset.
+- ``make flat-timing`` fails, in the four sessions (func and shift, SS
+  and FF; 694 s): setup -71.0 ps at SS in func on 26 endpoints (-787.2
+  ps in all), the paths of sign-off's slack row; hold -24.0 ps at FF on 34
+  endpoints in both modes; and the top's port registers 88.8 to 89.2 ps
+  from their mean against the check's 30 ps. The ``scan_in`` paths into
+  the slices that failed on top-r1 pass (+41.6 ps, top to slice), and the
+  slices' register means lie +8.4 to +29.2 ps from the top's mean at SS
+  (slices 3 and 7, in column 3, earliest). Each slice's 246 port
+  registers lie -4.5 to +12.5 ps from their mean; the top's 444 lie
+  -41.8 to +88.8 ps from theirs. The check counts 3,153 hold buffers in
+  the top and 3,850 in each slice.
+- ``make ir-maps``, from the voltage files of ``signoff run --only ir`` on
+  the bump points of commit d372d95, redrew
+  runs/ir_fcv_top_VDD_before.png and runs/ir_fcv_top_VSS_before.png:
+
+  ::
+
+      fcv_top VDD: worst drop 2.572 mV (0.367% of 0.7 V) at u_slice_7 (452.844, 120.333) um
+      fcv_top VSS: worst drop 2.509 mV (0.358% of 0.7 V) at hold3636 (2.673, 88.02) um
+
+  The ir group passed there (1.9% allowed), and with it the top's last
+  group that the full run had left undecided.

@@ -15,22 +15,35 @@ top (`fcv_top`) over eight copies of one hardened slice (`fcv_slice`).
 The picture shows the routed slice above (polygon rasterizer west, shot
 rasterizer east, compare between them, ports and reporter along the north
 pin edge; grey cells are clock and hold buffers) and the routed top below
-(eight slices in two mirrored rows across the 25.1 um spine, the head at
+(eight slices in two mirrored rows across the 24.6 um spine, the head at
 the west edge, bump pads over the block). `make layout-picture` draws it
-with `flow/scripts/layout_picture.py` from both final databases (slice-r1
-and top-r1).
+with `flow/scripts/layout_picture.py` from both final databases (slice-r2
+and top-r2).
 
-**Status: not signed off.** The slice is signed off: `signoff run
-signoff/fcv_slice.toml` gave SIGNOFF PASS on the routed slice of run
-slice-r1 (runs/slice_route.rst). The top is routed to GDS with no routing
-violation (run top-r1) and has been through a whole `signoff run
-signoff/fcv_top.toml --record`; its misses are small and local (a few
-picoseconds of setup and hold, two unbuffered test ports, one clock net of
-column 3) and stand in signoff/pending with their figures
-(runs/top_route.rst). slice-r1 was built on the floorplan of an earlier
-synthesis, so `make signoff` from a clean checkout builds a different
-slice, which failed its sign-off on scan-enable slew
-(runs/slice_route.rst, section Rebuilt from a clean checkout).
+**Status: not signed off.** Both levels have been through `make signoff`
+from a clean checkout (runs slice-r2 and top-r2: slice steps of commit
+9b6ab85, top steps and both sign-off runs of commit 009ef6f, whose slice
+files are the same) and through every `signoff` group in both modes
+(the top's ir group in a rerun on bump points written again for its die,
+commit d372d95), with every miss in signoff/pending with its figure:
+
+- the slice (runs/slice_route.rst): SIGNOFF FAIL on `electrical` alone,
+  101 scan-enable pins at 0.658 ns of slew. The cause is traced and the
+  flow's SDC mended (commit 501f5a2, 0 slew misses at global route in run
+  slice-g2); the slice has not been routed with it yet.
+- the top (runs/top_route.rst): setup -71.0 ps and hold -24.0 ps in
+  column 3, the unbuffered `test_mode` net, one port register 89 ps
+  after the mean and 3 clock pins at 66 ps of slew; `levels` fails with
+  the slice's verdict. drc, lvs, routing, grid, power, ir, equiv,
+  gatesim, crossings, bench, coverage and mutants pass; the kit has no
+  antenna rules (antenna N/A).
+
+An ECO round on the routed top (`make top-eco`) was built and tried on
+top-r1 and top-r2; its whole-top reroute broke sign-off's routing rules,
+so `make signoff` does not run it (runs/top_route.rst, section ECO
+round). The stitcher change that ends chain 8 at the head (commit
+991cb55) and the `test_mode` repair after the tree are committed and not
+yet in a full build.
 
 **RTL freeze:** the RTL is frozen at commit 37916a8 (specification,
 section 13). Coverage runs in the landing checks from the freeze on, and
@@ -40,28 +53,29 @@ test, recorded in runs/.
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.rst). The slice figures
-come from `signoff` on the final layout of slice-r1, the top's from
-`signoff run signoff/fcv_top.toml --record` on the final layout of top-r1
-and from the own checks on it.
+come from `signoff run signoff/fcv_slice.toml --record` on the final
+layout of slice-r2, the top's from `signoff run signoff/fcv_top.toml
+--record` on the final layout of top-r2 (IR from its `--only ir` rerun on
+the bump points of commit d372d95) and from the own checks on both.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +0.050 ns setup (SS), +0.007 ns hold (FF), extracted, func | slice-r1, signoff |
-| Core clock at SS, top | 1.0 ns, setup slack >= 0 | -0.006 ns setup (SS, 4 endpoints), -0.009 ns hold (FF, 3 endpoints), extracted; flat with the slices' netlists and SPEF: -0.042 ns setup on 5 `scan_in` paths in func mode, -0.009 ns hold | top-r1, signoff and flat timing |
-| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r1, top-r1 |
-| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r1 |
-| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; `flag_ready` misses by 6.2 ps at SS into the enable of column 0's merge skid clock gate, every other port path meets | top-r1 |
-| Modes | func and shift | slice: setup +5.77 ns and hold +0.007 ns in shift; top: setup +5.13 ns, hold -0.009 ns (FF) in shift | slice-r1, top-r1 |
-| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534, all shift in simulation; top: chains 0 to 7 through the slices, chain 8 of 7,906 (stitched by clock gate) and chain 9 of 65, all ten shift in simulation of the final netlists; 6 asynchronous reset flip-flops outside | slice-r1, top-r1 |
-| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r1 |
-| SLVT share | at most 35% of cells | slice 10.1%; top 5.9% | slice-r1, top-r1 |
-| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.288% (2.0 mV) at 5.95 mW; top 0.344% VDD, 0.393% VSS (2.75 mV) at 51.8 mW on the 30 + 30 bumps | slice-r1, top-r1 |
-| Port register skew | within 30 ps of the mean | slice 9 ps; top: one register of 444 at 100 ps (column 3), signoff's top limit 50 ps | slice-r1, top-r1 |
-| Slice clock balance (R9) | slice pins early by the slice's insertion delay | slice register means -4 to +12 ps from the top's mean at SS, flat and extracted; hold buffers 2,118 in the top (1,406 in the spine, 4 on slice inputs) | top-r1, flat timing |
-| Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | slice-r1, signoff `bench` |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +0.052 ns setup (SS), +0.003 ns hold (FF), extracted, func | slice-r2, signoff |
+| Core clock at SS, top | 1.0 ns, setup slack >= 0 | -0.071 ns setup (SS, 26 endpoints in column 3), -0.024 ns hold (FF, 32 endpoints), extracted; flat with the slices' netlists and SPEF the same paths, and the `scan_in` paths into the slices at +41.6 ps | top-r2, signoff and flat timing |
+| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r2, top-r2 |
+| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r2, top-r2 |
+| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; every port path meets at SS (`output_setup` +0.057 ns on `scan_out[8]`) | top-r2 |
+| Modes | func and shift | slice: setup +5.77 ns and hold +0.003 ns in shift; top: setup +5.43 ns, hold -0.024 ns (FF) in shift | slice-r2, top-r2 |
+| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534, all shift in simulation; top: chains 0 to 7 through the slices, chain 8 of 7,906 (stitched by clock gate) and chain 9 of 65, all ten shift in simulation of the final netlists; 6 asynchronous reset flip-flops outside | slice-r2, top-r2 |
+| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r2 |
+| SLVT share | at most 35% of cells | slice 10.2%; top 5.6% | slice-r2, top-r2 |
+| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.249% VDD, 0.270% VSS (1.89 mV) at 5.96 mW; top 0.367% VDD, 0.358% VSS (2.57 mV) at 51.89 mW on the 30 + 30 bumps | slice-r2, top-r2 |
+| Port register skew | within 30 ps of the mean | slice 12.7 ps; top: one register of 444 at 89 ps (column 3), signoff's top limit 50 ps | slice-r2, top-r2 |
+| Slice clock balance (R9) | slice pins early by the slice's insertion delay | slice register means +8.4 to +29.2 ps from the top's mean at SS, flat and extracted (columns 3 earliest); hold buffers 3,153 in the top (1,436 after the tree, 1,717 at global route) | top-r2, flat timing |
+| Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | slice-r2, top-r2, signoff `bench` |
 | Report latency | at most 10 cycles after rasterizing | 5 cycles; an RTL assertion holds every report in every run | signoff `bench` |
-| Slice size | about 26,000 cells | 25,445 cells at synthesis, 30,333 placed instances after tree and repair | slice-r1 |
-| Block size | about 222,000 placed instances | 8 x 30,333 + 26,831 = 269,495 placed instances (taps and fill aside), 21% over | slice-r1, top-r1 |
+| Slice size | about 26,000 cells | 25,445 cells at synthesis, 30,290 placed instances after tree and repair | slice-r2 |
+| Block size | about 222,000 placed instances | 8 x 30,290 + 27,873 = 270,193 placed instances (taps and fill aside), 22% over | slice-r2, top-r2 |
 
 ## Using the repository
 
@@ -82,6 +96,7 @@ sign-off verdict.
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
+| `make top-eco`, `make top-eco-dry` | Development stage: an ECO round on the routed top (electrical, clock slew, setup and hold repair, then the top routed again), or a look at its edits without routing; `make signoff` does not run it |
 | `python3 tests/make_cases.py` | Regenerates the testbench's cases from the reference model |
 
 ## Contents
@@ -100,30 +115,31 @@ sign-off verdict.
 
 ## Open items
 
-- The top's sign-off run on top-r1 left four checks open, each in
-  signoff/pending with its figure: setup -6.2 ps and hold -9.1 ps on a few
-  endpoints, the unbuffered `test_mode` net (1.645 ns slew) and
-  `scan_in[2]` (0.331 ns), the clock net of column 3's report credit
-  flip-flop (175 ps slew, one port register 100 ps late), and the unread
-  APB bits, listed under [[allow]] after the run. They need one ECO round
-  on the routed top (runs/top_route.rst).
-- Flat timing of top-r1 with slice-r1 fails: -41.9 ps of setup on five
-  `scan_in` paths into the slices in func mode (their 300 ps budget read
-  flat), -9.1 ps of hold at FF, and the top's port registers reach 100 ps
-  from their mean against 30 ps.
-- slice-r1 was built on the floorplan.mk of an earlier synthesis: its true
-  starting utilization is 59.5% against 58 +/- 1%, which the own floorplan
-  check now reads from the netlist and fails. `make signoff` from a clean
-  clone rebuilt a slice of 121.2 x 61.0 um at 57.4%, whose sign-off failed
-  on 101 scan-enable pins at 0.658 ns of slew; its top steps were stopped,
-  since they would have planned a top on that slice. The next pass
-  rebuilds the slice from `make`, mends that slew, and plans the top on it.
-- top-r1 was routed on the database of top-g5 with its grid rebuilt by
-  `make top-grid-rebuild`; `make signoff` builds that grid from the
-  floorplan stage instead.
-- The block has 269,495 placed instances, 21% over the estimate of about
+Each miss of the sign-off runs stands in signoff/pending with its figure.
+
+- Slice: 101 scan-enable pins at 0.658 ns of slew (slice-r2). Repair at
+  global route removed a buffer of the scan-enable tree, timed at the core
+  clock behind the input budget; the slice flow's own SDC (commit 501f5a2)
+  lifts that setup path, and run slice-g2 reached global route with 0
+  slew misses. The slice must be routed and signed off again with it.
+- Top: setup -71.0 ps on 26 endpoints and hold -24.0 ps on 32 in column
+  3, the unbuffered `test_mode` net (1.380 ns), one port register 89 ps
+  after the mean and 3 clock pins at 66 ps of slew (top-r2). In its own
+  extraction the ECO stage buffered `test_mode` and cut the register
+  clock pins over 60 ps at SS from 29 to 4, but its whole-top reroute broke sign-off's routing rules (7,341
+  corner-spacing and 28,419 minimum-area misses) and lost 8 M2 shapes in
+  the GDS, and hold came out worse; it needs the edits routed in a session
+  of its own (runs/top_route.rst).
+- Flat timing of top-r2 with slice-r2 fails on the same setup and hold
+  paths as sign-off (-71.0 ps, -24.0 ps on 34 endpoints) and on the top's
+  port registers, 89 ps from their mean against 30 ps. The five `scan_in`
+  paths into the slices that failed on top-r1 now pass (+41.6 ps).
+- The next full build carries three committed changes that no full build
+  has run yet: the slice flow's SDC, chain 8 ending at the head (run
+  top-p4 at placement), and the `test_mode` repair after the tree.
+- The block has 270,193 placed instances, 22% over the estimate of about
   222,000: the slice's scan, tree and hold repair took it from 25,445
-  cells to 30,333 instances.
+  cells to 30,290 instances.
 - In the four-state netlist run, the slot edge registers (no reset) are set
   to 0 when `rst_n` first rises, because the merged load multiplexer in
   gates passes an unknown that the RTL does not; `scan_out` is not checked,
