@@ -521,3 +521,28 @@ bad input, which failed as it must:
 
   The ir group passed there (1.9% allowed), and with it the top's last
   group that the full run had left undecided.
+
+Column 3's misses read from the paths
+=====================================
+
+The worst setup and hold paths of top-r2's sign-off (timing reports of
+the func mode at SS and FF) share one cause: a leaf of the ungated
+register tree that is late against the gated branches next to it.
+
+- Setup, -71.0 ps at SS: the launching ``read_pointer[1]`` of column 3's
+  upper report buffer is clocked at 0.716 ns, through the long-wire
+  repair buffer ``max_length3543`` (BUFx16f, 37.0 fF, 65.7 ps) and
+  ``clkbuf_leaf_24_clk_regs`` (BUFx12, 20 sinks, 37.8 fF, 134.6 ps). The
+  capturing merge register sits behind column 3's merge clock gate and is
+  clocked at 0.554 ns, 162 ps earlier. The data path itself takes 0.88
+  ns.
+- Hold, -24.0 ps at FF: the capturing ``write_pointer[0]`` of the same
+  buffer hangs on the same leaf (0.482 ns) and its launching entry
+  register on a gated branch (0.335 ns), 147 ps earlier, although 8 hold
+  buffers sit on the link.
+
+The next build has to balance that leaf against its gated neighbours,
+for instance by a placement of ``max_length3543`` and the leaf buffer
+nearer their sinks or by the tree builder's own buffer distance, before
+any ECO. The port register that lies 89 ps after the mean (column 3's
+shot stage ``out_valid``) was not traced in this session.

@@ -124,7 +124,10 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   slew misses. The slice must be routed and signed off again with it.
 - Top: setup -71.0 ps on 26 endpoints and hold -24.0 ps on 32 in column
   3, the unbuffered `test_mode` net (1.380 ns), one port register 89 ps
-  after the mean and 3 clock pins at 66 ps of slew (top-r2). In its own
+  after the mean and 3 clock pins at 66 ps of slew (top-r2). The worst
+  setup and hold paths both end on one late leaf of the ungated register
+  tree, clocked 147 to 162 ps after the gated branches beside it
+  (runs/top_route.rst, section Column 3's misses read from the paths). In its own
   extraction the ECO stage buffered `test_mode` and cut the register
   clock pins over 60 ps at SS from 29 to 4, but its whole-top reroute broke sign-off's routing rules (7,341
   corner-spacing and 28,419 minimum-area misses) and lost 8 M2 shapes in
