@@ -546,3 +546,36 @@ for instance by a placement of ``max_length3543`` and the leaf buffer
 nearer their sinks or by the tree builder's own buffer distance, before
 any ECO. The port register that lies 89 ps after the mean (column 3's
 shot stage ``out_valid``) was not traced in this session.
+
+Tree with buffered long wires, runs top-c7 and top-c8
+=====================================================
+
+The late leaf above hangs behind a buffer that ``repair_clock_nets``
+added after the tree builder had balanced the tree. Two trees were built
+side by side on one placement (work tree at commit f3e70ef, eight threads
+each, top-r2's synthesis and slice-r2's views; the plan was written
+again in each build folder, so both placed afresh with the chain-8 sweep,
+and their 3_place.odb files are the same): top-c7 with the committed
+settings, top-c8 with ``-distance_between_buffers 60`` added to
+CTS_ARGS, so that the builder buffers its own long wires. Figures after
+the repair session, from placement parasitics and propagated clocks at SS
+over the top's 7,971 scan flip-flops:
+
+==================================== ============== ==============
+Figure                               top-c7         top-c8
+==================================== ============== ==============
+Worst hold before repair             -96.2 ps       -76.0 ps
+Hold buffers                         1,848          998
+Worst setup after repair             +67.2 ps       +32.0 ps
+Worst hold after repair              +11.1 ps       +21.7 ps
+Register clock arrival, 1% / 99%     558.5 / 676.2  531.8 / 609.4
+Register clock arrival, mean / max   607.3 / 681.5  574.4 / 635.8
+Wire repair buffers (wire, max_len)  21             21
+==================================== ============== ==============
+
+top-r2's tree, measured the same way, read 570.3 / 639.2 ps at 1% / 99%
+and a maximum of 681.2 ps, with -103.9 ps of setup (``scan_out[8]``) and
+1,436 hold buffers. The buffered long wires keep the spread at 78 ps and
+halve the hold buffers, for 35 ps of the setup margin after the tree;
+commit ... sets them in flow/fcv_top/config.mk. The tree was not routed;
+whether column 3's leaf is balanced in it was not read.

@@ -92,9 +92,13 @@ export CTS_CLUSTER_DIAMETER   = 20
 # then spent its congestion iterations dropping it net by net (top-g2,
 # runs/top_route.rst). The top's tree is built without the rule. CTS_ARGS
 # replaces the stage's flags, so they are repeated here.
+# The tree builder buffers its own long wires every 60 um: on slice-r2's
+# views it cut the hold buffers after the tree from 1,848 to 998 and the
+# register arrivals' 1-to-99% spread from 118 to 78 ps (runs top-c7 and
+# top-c8, runs/top_route.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -buf_list {$(CTS_BUF_LIST)} -apply_ndr none
+  -buf_list {$(CTS_BUF_LIST)} -apply_ndr none -distance_between_buffers 60
 
 # ---------------------------------------------------------------- routing and GDS
 # top-g1 kept an overflow over the 15.9 um spine of column 1 through 30
