@@ -577,5 +577,5 @@ top-r2's tree, measured the same way, read 570.3 / 639.2 ps at 1% / 99%
 and a maximum of 681.2 ps, with -103.9 ps of setup (``scan_out[8]``) and
 1,436 hold buffers. The buffered long wires keep the spread at 78 ps and
 halve the hold buffers, for 35 ps of the setup margin after the tree;
-commit ... sets them in flow/fcv_top/config.mk. The tree was not routed;
+commit e3b40f0 sets them in flow/fcv_top/config.mk. The tree was not routed;
 whether column 3's leaf is balanced in it was not read.
