@@ -47,6 +47,8 @@ top-p4       fcv_top     placement  +0.101    not read  not read  not read    n/
 top-r2       fcv_top     sign-off   -0.071    -0.768    -0.024    0           0       4,904      27,873 placed
 top-r1-e1    fcv_top     ECO        -0.006    -0.006    -0.011    0           n/a     not read   80 cells, whole reroute
 top-r2-e1    fcv_top     ECO        -0.043    -0.167    -0.030    0           7,341+  not read   92 cells, sign-off stopped
+top-c7       fcv_top     tree       +0.067    0.000     +0.010    n/a         n/a     not read   1,848 hold buffers
+top-c8       fcv_top     tree       +0.032    0.000     +0.010    n/a         n/a     not read   60 um buffers, 998 hold buffers
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -109,3 +111,8 @@ Notes on the rows:
   top (commit eb4ecfc). Slack from the ECO's own extraction after the
   round (hold at FF); top-r2-e1's DRC column is sign-off's routing rule
   count, its sign-off stopped during drc.
+- top-c7 and top-c8: record Top clock tree, routing and sign-off, section
+  Tree with buffered long wires (work tree at f3e70ef, one placement):
+  top-c7 with the committed tree settings, top-c8 with
+  ``-distance_between_buffers 60``, which commit e3b40f0 adopts. Slack is
+  the repair session's, after the tree.

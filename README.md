@@ -137,9 +137,11 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   paths as sign-off (-71.0 ps, -24.0 ps on 34 endpoints) and on the top's
   port registers, 89 ps from their mean against 30 ps. The five `scan_in`
   paths into the slices that failed on top-r1 now pass (+41.6 ps).
-- The next full build carries three committed changes that no full build
+- The next full build carries four committed changes that no full build
   has run yet: the slice flow's SDC, chain 8 ending at the head (run
-  top-p4 at placement), and the `test_mode` repair after the tree.
+  top-p4 at placement), the `test_mode` repair after the tree, and the
+  tree builder buffering its own long wires (runs top-c7 and top-c8: hold
+  buffers 1,848 to 998, register arrival spread 118 to 78 ps).
 - The block has 270,193 placed instances, 22% over the estimate of about
   222,000: the slice's scan, tree and hold repair took it from 25,445
   cells to 30,290 instances.
