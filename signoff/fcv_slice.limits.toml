@@ -31,3 +31,10 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------- outline, from the RTL freeze
+# The 1:2 die that 58% starting utilization gives the frozen netlist,
+# 121.2 x 61.0 um, with 1% for rounding to whole row pairs
+[[goal]]
+figure = "die_area_um2"
+max    = 7470

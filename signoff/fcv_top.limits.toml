@@ -71,3 +71,10 @@ min    = 512
 [[goal]]
 figure = "bench_records_per_cycle"
 min    = 1.0
+
+# ---------------------------------------------------------------- outline, from the RTL freeze
+# Eight slices of the frozen outline, the spine and the west head,
+# 518.0 x 150.9 um, with 1% for rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 79000

@@ -56,9 +56,12 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
 
 # ---------------------------------------------------------------- timing repair
-# Margins in ps, the unit of the ASAP7 libraries
+# Margins in ps, the unit of the ASAP7 libraries. A hold margin of 10 left
+# +3 ps at FF in sign-off of run slice-r2, and flat timing reads hold inside
+# a block 4 to 6 ps worse than the block alone, so the slice keeps 20 here
+# to end with at least +6 ps of its own.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 20
 export TNS_END_PERCENT    = 100
 
 # ---------------------------------------------------------------- clock tree
