@@ -9,7 +9,12 @@ read_sdc $::env(FCV_SLICE_FLOW_SDC)
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
+# The platform's bar on *xp* cells also takes the HB hold buffers. At a
+# margin of 15 ps the repair then needed over 5,433 plain buffers for 4,433
+# endpoints and stopped at its buffer limit (RSZ-0060), so the HB cells are
+# freed for this repair.
 repair_design_helper
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
