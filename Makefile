@@ -42,7 +42,7 @@ early-top:
 # ---------------------------------------------------------------- sign-off
 # Every level from synthesis to GDS, then the sign-off command and the
 # project's own checks. A failed step is reported and the rest still run.
-SIGNOFF_STEPS = slice-final signoff-slice top-signoff-build signoff-top \
+SIGNOFF_STEPS = slice-final signoff-slice top-signoff-build top-sources-check signoff-top \
                 own-checks
 
 # Each sign-off run writes its figures to runs/signoff.csv, which the
@@ -79,7 +79,7 @@ layout-picture:
 # ---------------------------------------------------------------- own checks
 # The project's own checks of what signoff does not judge, each after the
 # check that its bad input must fail. IR maps need both signoff runs.
-OWN_CHECKS = slice-final-checks top-final-checks \
+OWN_CHECKS = slice-final-checks top-sources-bad top-final-checks \
              scan-shift-bad scan-shift-slice scan-shift-top \
              reset-x-bad reset-x reset-x-netlist \
              flat-timing-bad flat-timing \

@@ -579,3 +579,23 @@ and a maximum of 681.2 ps, with -103.9 ps of setup (``scan_out[8]``) and
 halve the hold buffers, for 35 ps of the setup margin after the tree;
 commit e3b40f0 sets them in flow/fcv_top/config.mk. The tree was not routed;
 whether column 3's leaf is balanced in it was not read.
+
+Bump feed points checked before sign-off
+========================================
+
+The floorplan stage writes the grid's bump feed points on every build
+(flow/fcv_top/supply_pins.tcl, after the grid is built) into
+build/top_flow/floorplan/power_sources.toml, and sign-off's ir reads the
+committed signoff/fcv_top.sources.toml. ``make top-sources-check``
+compares the two and fails on any difference. It runs in the landing
+checks after the top's placement, in ``make signoff`` before the top's
+sign-off run, and in ``make top-final-checks``, so a plan that moves the
+die is reported before sign-off's ir meets a bump on no strap, as it did
+on top-r2. Its bad input, the committed points of top-r1's die, fails on
+all 180 points (``make top-sources-bad``).
+
+The floorplan stage was run again on top-r2's synthesis and slice-r2's
+views (``make top-floorplan``, two threads, work tree on commit 91a2275).
+The plan came out the same as top-r2's, and the feed points it wrote
+equal those of commit d372d95 byte for byte (30 VDD and 30 VSS bumps,
+180 points). The landing checks as a whole were not run with this change.

@@ -12,6 +12,8 @@ TOP_THREADS     ?= 4
 TOP_RESULTS     := $(TOP_BUILD)/results/asap7/fcv_top/base
 TOP_SYNTH_STAT  := $(TOP_BUILD)/reports/asap7/fcv_top/base/synth_stat.txt
 TOP_PLAN        := $(TOP_BUILD)/floorplan
+TOP_SOURCES     := $(TOP_PLAN)/power_sources.toml
+TOP_SOURCES_COMMITTED ?= signoff/fcv_top.sources.toml
 TOP_OPENROAD    := openroad -no_init -exit -threads $(TOP_THREADS)
 
 # The platform resets DONT_USE_CELLS, so DFFHQx4 is barred here to leave
@@ -25,7 +27,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-eco top-eco-dry top-final top-final-checks top-check-floorplan top-grid-rebuild \
-        top-slice-power top-ir top-image top-ci
+        top-sources-check top-sources-bad top-slice-power top-ir top-image top-ci
 
 # ---------------------------------------------------------------- slice abstract
 top-abstract: $(TOP_VIEWS)/fcv_slice.lef
@@ -64,6 +66,23 @@ top-place: top-floorplan
 top-check-floorplan:
 	$(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py --odb $(TOP_RESULTS)/3_place.odb \
 	  --config $(TOP_FLOW)/config.mk --floorplan $(TOP_PLAN)/floorplan.json
+
+# ---------------------------------------------------------------- bump feed points
+# supply_pins.tcl writes the feed points of the grid that the floorplan
+# stage built into the plan folder, on every build. Sign-off's ir reads the
+# committed copy, which must equal them: top-r2's sign-off ran on the
+# points of top-r1's die, and ir stopped at a bump on no M9 strap.
+top-sources-check:
+	test -s $(TOP_SOURCES)
+	diff -u $(TOP_SOURCES_COMMITTED) $(TOP_SOURCES) \
+	  || { echo "$(TOP_SOURCES_COMMITTED) differs from the feed points of this grid ($(TOP_SOURCES))"; exit 1; }
+
+# The committed points of top-r1's die must fail on a changed point
+top-sources-bad:
+	test -s $(TOP_SOURCES)
+	! $(MAKE) --no-print-directory -f $(TOP_FLOW)/top.mk top-sources-check \
+	  TOP_SOURCES_COMMITTED=tests/cases/top_sources_old_die.toml > $(TOP_BUILD)/sources_bad.log 2>&1
+	grep -q '^[-+] *\["M9"' $(TOP_BUILD)/sources_bad.log
 
 # Timing is repaired after the tree in a session of its own, which
 # overwrites the stage's 4_cts.odb and 4_cts.sdc.
@@ -130,13 +149,12 @@ top-final: top-route
 
 # The same floorplan, scan and threshold targets on the final layout, and
 # the committed bump feed points against the ones this layout gives
-top-final-checks:
+top-final-checks: top-sources-check
 	$(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py --odb $(TOP_RESULTS)/6_final.odb \
 	  --config $(TOP_FLOW)/config.mk --floorplan $(TOP_PLAN)/floorplan.json
-	diff $(TOP_PLAN)/power_sources.toml signoff/fcv_top.sources.toml
 
 top-ci: top-place
-	$(MAKE) -f $(TOP_FLOW)/top.mk top-check-floorplan
+	$(MAKE) -f $(TOP_FLOW)/top.mk top-check-floorplan top-sources-check top-sources-bad
 
 # ---------------------------------------------------------------- power and IR
 top-slice-power: $(TOP_BUILD)/ir/slice_power.txt

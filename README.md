@@ -87,12 +87,12 @@ sign-off verdict.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks that CI runs: model tests, the testbench and mutants of both levels through `signoff`, the slice and the top through placement with their floorplan and scan checks, the bad-input runs of those checks, and early sign-off of both levels |
+| `make test` | The landing checks that CI runs: model tests, the testbench and mutants of both levels through `signoff`, the slice and the top through placement with their floorplan and scan checks and the top's bump feed points, the bad-input runs of those checks, and early sign-off of both levels |
 | `make slice-place` | Slice from RTL through detailed placement |
 | `make top-place` | Top on the slice's abstract through placement |
 | `make slice-final` | Slice through clock tree, routing, fill and GDS |
 | `make top-signoff-build` | Top views from the routed slice, then the top through GDS |
-| `make signoff` | Every level to GDS, `signoff run` on both levels, then `make own-checks` |
+| `make signoff` | Every level to GDS, the committed bump feed points against the top's grid, `signoff run` on both levels, then `make own-checks` |
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
