@@ -625,20 +625,21 @@ Slice total                                         6,149       24,394
 =================================================== =========== ==============
 
 The slice floorplan generator sizes the die from the slice flow's own
-synthesis at SLOTS = 12, which differs from the slot-count run by less than
-1%. It counts every flip-flop at the area of the scan cell that replaces
-it and makes the core a 1:2 rectangle at 58% starting utilization on whole
-row pairs. Its figures are listed below.
+synthesis at SLOTS = 12, whose cell area is 2.3% above the slot-count run's.
+It counts every flip-flop at the area of the scan cell that replaces it and
+makes the core a 1:2 rectangle at 58% starting utilization on whole row
+pairs. Its figures for run slice-r2 are listed below.
 
 =================================================== ========================
 Item                                                Value
 =================================================== ========================
-Cells                                               24,218
+Cells                                               25,445
 Flip-flops                                          6,136
-Synthesized cell area                               3,582.5 um2
-Cell area with scan flip-flops                      4,029.8 um2
-Core                                                117.936 um x 58.860 um
-Die, with a margin of 0.54 um                       119.016 um x 59.940 um
+Synthesized cell area                               3,683.8 um2
+Cell area with scan flip-flops                      4,131.1 um2
+Core                                                120.096 um x 59.940 um
+Starting utilization                                57.4%
+Die, with a margin of 0.54 um                       121.176 um x 61.020 um
 =================================================== ========================
 
 The slice ports are listed by group below. With ``tile_error`` they come to
@@ -682,9 +683,36 @@ Top total, trial synthesis                          7,977       15,739
 Top total, flow synthesis (top-p3)                  not counted 22,976
 =================================================== =========== ==========
 
-Placed, the block holds 8 x 26,292 + 24,533 = 234,869 instances, taps
-included (slice placement run slice-p3 and top placement run top-p3),
-against the plan's 222,000.
+8.3 Placed size
+---------------
+
+The plan estimated 26,000 cells for each slice and 14,000 for the top's own
+logic, about 222,000 placed instances for the block. The measured sizes
+are listed below. Placed counts leave out taps, end caps, fill and decap,
+as the sign-off count does.
+
+=========================================== ========= ========= ==========
+Item                                        Estimate  Measured  Run
+=========================================== ========= ========= ==========
+Slice, synthesized cells                    26,000    25,445    slice-r2
+Slice, placed cells of the final layout     26,000    30,290    slice-r2
+Top's own logic, synthesized cells          14,000    22,976    top-r2
+Top's own logic, placed cells               14,000    27,873    top-r2
+Block, placed instances                     222,000   270,193   top-r2
+=========================================== ========= ========= ==========
+
+The block is 22% above the estimate. The estimate counted synthesized
+cells, and the slice's synthesis is 2% below it. The slice grows after
+synthesis, by cells that the estimate left out. Its final layout
+holds 3,850 hold buffers, 1,038 clock tree cells (buffers, delay buffers
+and dummy loads), 248 port buffers and 708 repair and scan output buffers,
+while 999 synthesized cells (buffers and a tie cell) were removed, so it
+has 4,845 cells more than its synthesis. Three quarters of the hold
+buffers sit on scan links, which the flow repairs at the core clock. The
+top's own logic was already above the estimate at synthesis (section
+8.2), and 3,153 of its placed cells are hold buffers. Both levels keep
+the function of the RTL, and no logic was added or removed to reach the
+estimate.
 
 9 Floorplan
 ===========
@@ -692,7 +720,7 @@ against the plan's 222,000.
 9.1 Slice
 ---------
 
-The slice is a 1:2 rectangle with a die of 119.016 um x 59.940 um, sized
+The slice is a 1:2 rectangle with a die of 121.176 um x 61.020 um, sized
 from its synthesized cell area at 58% starting utilization (section 8.1),
 with signals on M1 to M6. All 259 signal pins sit on its north edge on M5,
 spread evenly over the M5 tracks that the supply straps leave free, about

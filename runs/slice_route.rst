@@ -205,3 +205,61 @@ report has 0 slew misses (95 in slice-r2), repair at global route found
 no setup violation, and worst setup is +12.75 ps there. The slice has not
 been routed with it yet; the next pass rebuilds slice and top from
 ``make``.
+
+Instance count of slice-r2
+--------------------------
+
+slice-r2's synthesis gave 25,445 cells, and its final layout holds 30,290
+placed cells, the count that sign-off reports with taps, end caps, fill and
+decap left out. The instances of each stage's database were grouped by the
+names that the flow gives the cells it inserts and by master
+(``openroad -python flow/scripts/cell_groups.py`` on 1_synth.odb,
+3_place.odb, 4_cts.odb, 5_1_grt.odb and 6_final.odb of the clean clone's
+slice build). The counts by stage are listed below.
+
+=============================== ========= ======== ======== ======== ========
+Group                           Synthesis 3_place  4_cts    5_1_grt  6_final
+=============================== ========= ======== ======== ======== ========
+Synthesized logic               25,364    24,366   24,366   24,366   24,366
+Clock gates (ICGx1, from RTL)   80        80       80       80       80
+Tie cell                        1         0        0        0        0
+Port buffers, input and output  0         248      248      248      248
+Placement repair buffers        0         702      702      701      701
+Scan output buffers             0         4        4        4        4
+Clock tree buffers              0         0        665      665      665
+Clock tree dummy loads          0         0        373      373      373
+Hold buffers                    0         0        3,759    3,850    3,850
+Timing repair buffers           0         0        3        3        3
+Placed cells                    25,445    25,400   30,200   30,290   30,290
+Taps and end caps               0         892      892      892      892
+Fill and decap                  0         0        0        0        29,853
+=============================== ========= ======== ======== ======== ========
+
+The final layout gains 5,844 cells on synthesis and loses 999, so 4,845
+net. Global placement removed 998 buffers of the synthesized netlist (819
+of them BUFx2 SLVT), and the scan stitch replaced the tie cell of the
+scan outputs with a buffer at the end of each chain. Placement then
+added the 248 port buffers and 702 repair buffers (BUFx2 to BUFx24, one
+of them removed again by the repair at global routing).
+
+Hold buffers are the largest group, 3,850 BUFx2 RVT cells of 280.7 um2
+and 79% of the growth: 3,759 from the repair after the tree and 91 from
+the repair at global routing. Grouped by the pins that their chains end
+on (each buffer's output followed through further hold buffers in
+6_final.odb), 2,918 feed the scan input of the next flip-flop in its chain (425 of
+them feed logic as well), 527 lie ahead of the input port buffers behind
+the 0 ps minimum input delay, 224 feed flip-flop D pins and 181 other
+logic. The scan links are repaired at the core clock because the flow's
+constraints leave ``scan_en`` free (runs/slice_placement.rst), and a link
+from one flip-flop's output straight into the next one's scan input has
+almost no delay of its own. Since commit 91a2275 the slice repairs hold with a 20 ps margin instead
+of 10 ps, so the next build will have more.
+
+The clock tree adds 1,038 cells: 651 buffers (527 BUFx12 and 124 BUFx8,
+one of them the builder's split of the ungated registers), 14 delay
+buffers, and 373 dummy loads (inverters and buffers without fanout that
+the builder hangs on leaf nets to even out their load, CTS-0207). The
+builder's ``-dont_use_dummy_load`` would leave the loads out, at a cost
+in skew that has not been measured. Resizing changed no count: 60
+synthesized cells and 5 inserted buffers changed drive, and 14 repair
+buffers changed only threshold voltage.

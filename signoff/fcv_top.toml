@@ -5,8 +5,8 @@
 include = ["signoff/fcv_top.limits.toml", "signoff/fcv_top.sources.toml"]
 design  = "designs/fcv_top.json"
 
-# The top holds eight slices, about 222,000 instances read flat, so every
-# tool's time-out is tripled.
+# The top holds eight slices, 270,193 placed instances read flat in run
+# top-r2, so every tool's time-out is tripled.
 patience = 3
 
 # ---------------------------------------------------------------- modes
