@@ -81,7 +81,7 @@ layout-picture:
 # check that its bad input must fail. IR maps need both signoff runs.
 OWN_CHECKS = slice-final-checks top-sources-bad top-final-checks \
              scan-shift-bad scan-shift-slice scan-shift-top \
-             reset-x-bad reset-x reset-x-netlist \
+             reset-x-bad reset-x reset-x-edge-load-bad reset-x-netlist \
              flat-timing-bad flat-timing \
              ir-maps-bad ir-maps
 

@@ -33,6 +33,9 @@ if not flops:
     sys.exit("edge_init: no slot edge flip-flops in fcv_slice")
 
 # ---------------------------------------------------------------- module
+# Four-state simulation passes an unknown through the merged load
+# multiplexer at a slot's first load, although edge_load.py proves that the
+# load ignores the old edge and slope. A start value of 0 keeps it out.
 lines = [
     "// " + "=" * 76,
     "// fcv_reset_x_edge_init.v    Slot edge registers start at 0",

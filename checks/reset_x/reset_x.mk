@@ -18,7 +18,7 @@ RESET_X_LIBERTY       := $(foreach vt,LVT RVT SLVT,\
                            $(RESET_X_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
                            $(RESET_X_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
-.PHONY: reset-x reset-x-bad reset-x-netlist reset-x-cells
+.PHONY: reset-x reset-x-bad reset-x-netlist reset-x-cells reset-x-edge-load reset-x-edge-load-bad
 
 # ---------------------------------------------------------------- RTL
 reset-x:
@@ -45,10 +45,26 @@ reset-x-cells:
 	  -p "$(foreach lib,$(RESET_X_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(RESET_X_BUILD)/netlist/cells.v"
 
 # The slot edge registers have no reset and load behind the slot clock gate.
-# In gates the load multiplexer merges with the edge adder, and an unknown
-# edge then leaks through it although the RTL selects the record. They are
-# set to 0 when rst_n first rises, which the RTL run does not need.
-reset-x-netlist: reset-x-cells
+# In gates the load multiplexer merges with the edge adder, and at a slot's
+# first load the unknown edge and slope registers reach the edge's next
+# value through adder terms that only a reconvergent combination cancels.
+# Four-state simulation cannot see that, so the edge registers are set to 0
+# when rst_n first rises. The proof below shows on the same netlist that
+# every edge bit takes its pending record bit whenever its slot activates,
+# whatever any other register holds, so the deposit hides no real unknown.
+reset-x-edge-load: reset-x-cells
+	test -f $(RESET_X_SLICE_NETLIST)
+	python3 checks/reset_x/edge_load.py --slice-netlist $(RESET_X_SLICE_NETLIST) \
+	  --cells $(RESET_X_BUILD)/netlist/cells.v --work $(RESET_X_BUILD)/edge_load
+
+# An edge bit that keeps its own value must fail the proof
+reset-x-edge-load-bad: reset-x-cells
+	! python3 checks/reset_x/edge_load.py --slice-netlist tests/cases/reset_x_edge_hold.v \
+	  --cells $(RESET_X_BUILD)/netlist/cells.v --work $(RESET_X_BUILD)/edge_load_bad \
+	  > $(RESET_X_BUILD)/edge_load_bad.log
+	grep -q "^EDGE-LOAD FAIL an edge flip-flop loads" $(RESET_X_BUILD)/edge_load_bad.log
+
+reset-x-netlist: reset-x-cells reset-x-edge-load
 	test -f $(RESET_X_SLICE_NETLIST)
 	test -f $(RESET_X_TOP_NETLIST)
 	python3 checks/reset_x/edge_init.py --slice-netlist $(RESET_X_SLICE_NETLIST) \

@@ -147,7 +147,9 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   cells to 30,290 instances.
 - In the four-state netlist run, the slot edge registers (no reset) are set
   to 0 when `rst_n` first rises, because the merged load multiplexer in
-  gates passes an unknown that the RTL does not; `scan_out` is not checked,
+  gates passes an unknown that the RTL does not. A proof on the netlist
+  shows that every edge bit loads its record whatever the old edge and
+  slope hold (runs/reset_x.rst). `scan_out` is not checked,
   since it shows chain contents outside shift (interface, section 7).
 - The power virus fills all 12 slots and therefore runs at the full record
   rate, 341 pixels per cycle; the full-rate figures come from the workload
