@@ -49,6 +49,8 @@ def driver(net):
 def source_port(net):
     """The port behind a net, through buffers, inverters and clock gates."""
     for _ in range(64):
+        if net is None:
+            return None
         if net.getBTerms():
             return net.getBTerms()[0].getName()
         output = driver(net)
@@ -87,7 +89,20 @@ def scan_loads(net):
     return found
 
 
-def check_chains(block):
+def check_scan_cells(flops):
+    """Before stitching: the scan enable and the clock of each own scan cell."""
+    cells = [inst for inst in flops if inst.getMaster().getName().startswith("SDFH")]
+    enables = [inst.getName() for inst in cells if source_port(inst.findITerm("SE").getNet()) != "scan_en"]
+    check("scan enables from scan_en", not enables, f"{len(enables)} are not, first {enables[:1]}")
+    clocks = {}
+    for inst in cells:
+        port = source_port(inst.findITerm("CLK").getNet())
+        clocks[port] = clocks.get(port, 0) + 1
+    check("scan cells clocked from clk or pclk", set(clocks) <= set(OWN_CHAINS.values()),
+          ", ".join(f"{port} {count}" for port, count in sorted(clocks.items(), key=str)))
+
+
+def check_chains(block, stage):
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
              and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
     plain = [inst.getName() for inst in flops
@@ -96,8 +111,18 @@ def check_chains(block):
     exempt = [inst.getName() for inst in flops if inst.getMaster().getName().startswith(UNCHAINED)]
     print(f"unchained asynchronous reset flip-flops: {len(exempt)}")
 
+    # The own chains are stitched after global placement
+    if stage == "floorplan":
+        check_scan_cells(flops)
+        for chain in OWN_CHAINS:
+            ports = [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+            missing = [port for port in ports if block.findBTerm(port) is None]
+            check(f"chain {chain} ports", not missing, f"missing {missing}" if missing else " ".join(ports))
+
     seen = set()
     for chain in range(10):
+        if stage == "floorplan" and chain in OWN_CHAINS:
+            continue
         port = block.findBTerm(f"scan_in[{chain}]")
         if port is None or port.getNet() is None:
             check(f"chain {chain}", False, "no scan_in port or net")
@@ -146,6 +171,8 @@ def check_chains(block):
             expected = [f"u_slice_{chain}/scan_in[{j}]" for j in range(SLICE_CHAINS)]
             check(f"chain {chain} through u_slice_{chain}", steps == expected and length == 0 and clocks == {"clk"},
                   f"{' '.join(steps)}; {length} own cells")
+    if stage == "floorplan":
+        return
     unchained = len(flops) - len(exempt) - len(seen)
     check("every scan cell on a chain", unchained == 0, f"{unchained} off the chains")
 
@@ -164,6 +191,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed")
+    parser.add_argument("--damage", help="Python run on the block first, for the bad inputs")
     args = parser.parse_args()
 
     check("database", os.path.isfile(args.odb), args.odb)
@@ -173,6 +202,14 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
+    if args.damage:
+        exec(open(args.damage).read(), {"block": block, "odb": odb})
+
+    # A floorplan with its pins placed has its own chains unstitched and its
+    # cells only roughly placed, so those targets wait for the placed check.
+    if args.stage == "floorplan":
+        print("not checked before placement: order and ends of chains 8 and 9, "
+              "cells over the slices, utilization and threshold mix after repair")
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -246,17 +283,17 @@ def main():
     check("slice pins on M5 tracks", off_track == 0, f"{off_track} off track")
 
     # ---------------------------------------------------------------- keep-outs
-    intruders = 0
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        cell = inst.getBBox()
-        for box in boxes.values():
-            if cell.xMin() < box.xMax() and cell.xMax() > box.xMin() \
-                    and cell.yMin() < box.yMax() and cell.yMax() > box.yMin():
-                intruders += 1
-                break
-    check("no cell over a slice", intruders == 0, f"{intruders} cells")
+    def overlaps(first, second):
+        return first.xMin() < second.xMax() and first.xMax() > second.xMin() \
+            and first.yMin() < second.yMax() and first.yMax() > second.yMin()
+
+    covered = sum(any(overlaps(row.getBBox(), box) for box in boxes.values()) for row in block.getRows())
+    check("no row over a slice", covered == 0, f"{covered} rows")
+    if args.stage == "placed":
+        intruders = sum(any(overlaps(inst.getBBox(), box) for box in boxes.values())
+                        for inst in block.getInsts()
+                        if not inst.getMaster().isBlock() and inst.isPlaced())
+        check("no cell over a slice", intruders == 0, f"{intruders} cells")
 
     # ---------------------------------------------------------------- top pins
     top_layer = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
@@ -265,6 +302,8 @@ def main():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         signals += 1
+        if not bterm.getBPins():
+            unplaced += 1
         for bpin in bterm.getBPins():
             if bpin.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER"):
                 unplaced += 1
@@ -294,7 +333,7 @@ def main():
     macro_area = sum(box.getDX() * box.getDY() for box in boxes.values())
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                     for inst in block.getInsts()
-                    if not inst.getMaster().isBlock() and inst.isPlaced()
+                    if not inst.getMaster().isBlock()
                     and not inst.getMaster().getName().startswith(NOT_LOGIC))
     free_area = core.dx() * core.dy() - macro_area
     utilization = cell_area / free_area
@@ -302,7 +341,7 @@ def main():
           f"{utilization * 100:.1f}% of the area outside the slices, density target {density * 100:.0f}%")
 
     # ---------------------------------------------------------------- scan and threshold mix
-    check_chains(block)
+    check_chains(block, args.stage)
     check_threshold_mix(block)
 
     die_um = (die.dx() / dbu, die.dy() / dbu)
