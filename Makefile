@@ -36,8 +36,10 @@ function-slice:
 function-top:
 	signoff run signoff/fcv_top.toml --only lock,design,bench,mutants,coverage --out build/signoff_function_top
 
-early-top:
-	signoff run signoff/fcv_top.toml --early $(TOP_BUILD)/results/asap7/fcv_top/base/3_place.odb --out build/signoff_early_top
+# The top's early sign-off reads the floorplan with its pins placed, on the
+# views of the placed slice, which carry the slice's scan arcs
+early-top: top-abstract
+	signoff run signoff/fcv_top.toml --early $(TOP_RESULTS)/3_2_place_iop.odb --out build/signoff_early_top
 
 # ---------------------------------------------------------------- sign-off
 # Every level from synthesis to GDS, then the sign-off command and the

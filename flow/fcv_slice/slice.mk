@@ -24,7 +24,7 @@ SLICE_TARGETS   = openroad -no_init -exit -python flow/scripts/check_slice_floor
                   --floorplan $(SLICE_WORK)/floorplan.mk \
                   --synth-stat $(SLICE_REPORTS)/synth_stat.txt --lef $(SLICE_LEFS)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-final-checks slice-checks-final slice-checks slice-ci slice-ci-bad slice-early slice-picture
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-final-checks slice-checks-final slice-checks slice-ci-floorplan slice-ci-place slice-ci slice-ci-bad slice-early slice-picture
 
 # ---------------------------------------------------------------- flow stages
 slice-synth:
@@ -52,10 +52,22 @@ slice-checks:
 	SETUP_SDC=constraints/fcv_slice_flow.sdc $(SLICE_SETUP)
 	$(SLICE_TARGETS) --pin-order flow/fcv_slice/pin_order.txt
 
-# CI skips the stage reports, which take half a minute a stage
-slice-ci:
-	$(MAKE) --no-print-directory slice-place SLICE_ORFS_FLAGS=SKIP_REPORT_METRICS=1
-	$(MAKE) --no-print-directory slice-checks slice-early
+# ---------------------------------------------------------------- landing checks
+# CI skips the stage reports, which take half a minute a stage. The floorplan
+# is a step of its own because the top's landing build starts from it.
+SLICE_CI    = $(MAKE) --no-print-directory SLICE_ORFS_FLAGS=SKIP_REPORT_METRICS=1
+SLICE_EARLY = signoff run signoff/fcv_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice
+
+slice-ci-floorplan:
+	$(SLICE_CI) slice-floorplan
+
+slice-ci-place:
+	$(SLICE_CI) slice-place
+
+# The placed slice is checked without touching the flow, since the landing
+# steps that read it run side by side
+slice-ci: slice-checks
+	$(SLICE_EARLY)
 
 # Each bad input must make its check fail
 slice-ci-bad:
@@ -76,7 +88,7 @@ slice-checks-final:
 	$(SLICE_TARGETS) --pin-order flow/fcv_slice/pin_order.txt
 
 slice-early: slice-place
-	signoff run signoff/fcv_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice
+	$(SLICE_EARLY)
 
 SLICE_PICTURE_DB ?= $(SLICE_RESULTS)/3_place.odb
 

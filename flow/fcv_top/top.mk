@@ -26,8 +26,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_THREADS) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-abstract top-synth top-plan top-floorplan top-place top-cts top-route top-eco top-eco-dry top-final top-final-checks top-check-floorplan top-grid-rebuild \
-        top-sources-check top-sources-bad top-slice-power top-ir top-image top-ci
+.PHONY: top-abstract top-synth top-plan top-floorplan top-pins top-place top-cts top-route top-eco top-eco-dry top-final top-final-checks top-check-floorplan top-grid-rebuild \
+        top-sources-check top-sources-bad top-slice-power top-ir top-image top-ci-pins top-ci top-ci-bad
 
 # ---------------------------------------------------------------- slice abstract
 top-abstract: $(TOP_VIEWS)/fcv_slice.lef
@@ -59,6 +59,9 @@ top-plan: top-synth
 # ---------------------------------------------------------------- floorplan and placement
 top-floorplan: top-plan
 	$(TOP_ORFS) floorplan
+
+top-pins: top-floorplan
+	$(TOP_ORFS) 3_2_place_iop
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
@@ -153,8 +156,32 @@ top-final-checks: top-sources-check
 	$(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py --odb $(TOP_RESULTS)/6_final.odb \
 	  --config $(TOP_FLOW)/config.mk --floorplan $(TOP_PLAN)/floorplan.json
 
-top-ci: top-place
-	$(MAKE) -f $(TOP_FLOW)/top.mk top-check-floorplan top-sources-check top-sources-bad
+# ---------------------------------------------------------------- landing checks
+# CI builds the top on views of the slice's floorplan, which has the outline
+# and pins of the placed slice, so the top need not wait for the slice's
+# placement. It stops once the flow has placed the top's pins, so chains 8
+# and 9, which are stitched after global placement, and the placed
+# utilization and threshold mix are left to top-final-checks.
+TOP_CI_VIEWS = $(TOP_BUILD)/slice_floorplan_views
+TOP_CI       = $(MAKE) --no-print-directory TOP_VIEWS=$(TOP_CI_VIEWS) \
+               TOP_SLICE_ODB=$(SLICE_RESULTS)/2_floorplan.odb
+TOP_CI_CHECK = $(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py \
+               --odb $(TOP_RESULTS)/3_2_place_iop.odb --stage floorplan \
+               --config $(TOP_FLOW)/config.mk --floorplan $(TOP_PLAN)/floorplan.json
+
+top-ci-pins:
+	$(TOP_CI) top-pins
+
+top-ci: top-sources-check
+	$(TOP_CI_CHECK)
+
+# Each bad input must make the check fail, on the target it damages
+top-ci-bad:
+	! $(TOP_CI_CHECK) --damage tests/cases/top_scan_enable_cut.py > $(TOP_BUILD)/bad_scan_enable.log 2>&1
+	grep -q "^FAIL scan enables from scan_en" $(TOP_BUILD)/bad_scan_enable.log
+	! $(TOP_CI_CHECK) --damage tests/cases/top_pin_unplaced.py > $(TOP_BUILD)/bad_pin.log 2>&1
+	grep -q "^FAIL top signal pins placed" $(TOP_BUILD)/bad_pin.log
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/top.mk top-sources-bad
 
 # ---------------------------------------------------------------- power and IR
 top-slice-power: $(TOP_BUILD)/ir/slice_power.txt
