@@ -1,0 +1,161 @@
+.. ============================================================================
+.. ci.rst    landing check time, three lanes against six
+.. ============================================================================
+
+=====================
+Landing check time
+=====================
+
+1 Runs
+======
+
+The landing checks (``make test``, which ``.ci/run`` calls) aim at 20
+minutes. They ran in three lanes, one of which held the slice's placement,
+its bad inputs, the top's build through placement and the top's early
+sign-off in a row. The runs below decided the new layout.
+
+=============== ======== ================================================ ==========
+Run             Commit   What ran                                         Wall time
+=============== ======== ================================================ ==========
+landing-1       3780f92  three lanes, clean clone                          2,006 s
+landing-steps   b88d55b  each new step alone, 4 threads, on one build      n/a
+landing-2       b88d55b  six lanes, clean clone, ``CI=true``, no HOME      2,014 s
+=============== ======== ================================================ ==========
+
+landing-2 ran while the machine also carried an 8-thread slice build, an
+ECO route, a tree repair, sign-off runs and simulations of other work
+(load average 20 to 35 on 15 cores). Its steps took two to five times as
+long as the same steps alone or in landing-1, so its wall time is not
+comparable with landing-1's, and only the way its lanes end together is.
+
+2 Step times of the three lanes
+===============================
+
+Each step of landing-1 is listed below with its time, and the flow steps
+with the times of their stages, read from the flow's log files.
+
+=================== ====== ============================================================
+Step (lane)         Time   Stages
+=================== ====== ============================================================
+model-test (1)      2 s
+function-top (1)    295 s
+function-slice (2)  827 s  mutants 824 s, of which the mutated model's C++ build 666 s
+slice-ci (3)        840 s  synthesis 185, floorplan 133, placement 373, checks 149
+slice-ci-bad (3)    249 s  four constraint cases and two floorplan cases
+top-ci (3)          843 s  views 73, synthesis 99, floorplan 256, placement 392, check 23
+early-top (3)       74 s
+=================== ====== ============================================================
+
+Lane 3 took 2,006 s and the other two 297 s and 827 s. The long steps are
+the slice's placement, the top's placement and the slice's mutants. The
+top could not start before the slice was placed, because its views were
+written from the placed slice.
+
+3 Layout of the six lanes
+=========================
+
+Every long step now has a lane of its own, and a step waits only for the
+steps it needs (``NEED:STEP`` in ``tests/run_landing.sh``).
+
+============================================ ===========================================
+Lane                                         Waits for
+============================================ ===========================================
+function-slice                               nothing
+model-test, function-top                     nothing
+slice-ci-floorplan, slice-ci-place, slice-ci nothing
+slice-ci-bad                                 slice-ci-place
+top-ci-pins, top-ci, top-ci-bad              slice-ci-floorplan
+early-top                                    slice-ci-place and top-ci-pins
+============================================ ===========================================
+
+The top is built on views written from the slice's floorplan database. That
+database already holds the slice's outline, pins and grid, so its LEF equals
+the placed slice's (no difference on landing-1's slice), and the top's plan
+came out the same as in landing-1. Its Liberty view lacks the slice's scan
+arcs, because the slice's chains are stitched after global placement, and
+its cell area is 4,131.3 um2 against 4,125.7 um2. The plan is unchanged by
+that area, since the top's own area is its synthesized area less the eight
+slices at the same view's area.
+
+The top then stops after the flow's pin placement (``3_2_place_iop.odb``),
+which needs the first global placement without pins. Its floorplan and scan
+check runs on that database with ``--stage floorplan``. The top's early
+sign-off reads the same database on the views of the placed slice, which
+``early-top`` writes once the slice is placed, so taps and the scan paths
+into the slices are judged as before::
+
+    PASS  placement    2 of 2 items passed, 12 s
+            note: only taps were judged, by the rows and by the 22968 of 22977 cells that lie on one
+    figures: timed_endpoints=35682 exceptions=29 excepted_endpoints=406 max_delays_ns=11
+
+The synthesized netlist was tried first. It passed too but timed 19,740
+endpoints against 35,682 (landing-1's placed top 35,686), because it has no
+scan cells and no taps.
+
+4 Step times of the six lanes
+=============================
+
+The steps of the new layout are listed below, alone in landing-steps and
+side by side in landing-2 with their start after the beginning.
+function-slice and function-top were not run alone.
+
+=================== ============== ============== ===============================================
+Step                landing-steps  landing-2      Stages in landing-steps
+=================== ============== ============== ===============================================
+model-test          n/a            2 s at 0
+function-top        n/a            799 s at 2
+function-slice      n/a            1,909 s at 0
+slice-ci-floorplan  274 s          813 s at 0     synthesis and floorplan
+slice-ci-place      258 s          652 s at 813
+slice-ci            96 s           457 s at 1,465 checks 49, early sign-off 47
+slice-ci-bad        160 s          545 s at 1,469
+top-ci-pins         421 s          862 s at 818   views 39, synthesis 82, floorplan 215, pins 85
+top-ci              5 s            31 s at 1,680
+top-ci-bad          4 s            48 s at 1,711
+early-top           121 s          296 s at 1,680 placed views 48, sign-off 73
+=================== ============== ============== ===============================================
+
+In landing-2 function-slice ended at 1,909 s and the last lane at 2,014 s
+(slice-ci-bad). Alone, the slice lane with its bad inputs takes 692 s, the
+top lane 704 s and early-top ends at 816 s, all under landing-1's 827 s of
+function-slice. On a machine as loaded as in landing-1 the landing checks
+should therefore end with function-slice, near 14 minutes. That is an
+estimate, since no run of the six lanes was made on a quiet machine.
+
+The thread counts are those of the flow and stay pinned: 8 for the slice's
+and the top's flow steps and for the checks' OpenROAD sessions. landing-steps
+used 4.
+
+5 What the top's check leaves to the final layout
+=================================================
+
+On the database with its pins placed, the check judges the slices'
+placement, orientation, grid, alignment, channels and pin tracks, that no
+row lies over a slice, the top's pins (placed, west edge, up to M7), the
+bump pins, the routing layer setting, the utilization of the synthesized
+cells, the threshold mix before repair, chains 0 to 7 through the slices,
+that every own flip-flop is a scan cell, and the scan enable and clock of
+each. It no longer judges in CI the order and ends of chains 8 and 9, which
+are stitched after global placement, that no placed cell lies over a slice,
+and the utilization and threshold mix after the placement's repair. These
+stay in ``make top-final-checks`` on the final layout, which ``make signoff``
+runs.
+
+Two new bad inputs make the floorplan stage fail, each on the target that it
+damages (``top-ci-bad``)::
+
+    FAIL scan enables from scan_en: 1 are not, first ['g_column\\[0\\].u_lower_buffer.credit$_SDFF_PN0_']
+    FAIL top signal pins placed: 341 pins, 1 unplaced
+
+The second also covers a fault found on the way. A port with no pin shape
+was not counted, so a floorplan whose pins were not placed yet passed the
+pin check with all 341 unplaced.
+
+6 Open points
+=============
+
+function-slice is now the floor of the landing time. Almost all of it is
+the mutants' build of the mutated model, which ``signoff`` compiles with
+four jobs. The top's floorplan spends 2 to 3 minutes in
+``check_power_grid`` of ``supply_pins.tcl``, off the longest path in
+landing-2.

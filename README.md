@@ -87,7 +87,7 @@ sign-off verdict.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks that CI runs: model tests, the testbench and mutants of both levels through `signoff`, the slice and the top through placement with their floorplan and scan checks and the top's bump feed points, the bad-input runs of those checks, and early sign-off of both levels |
+| `make test` | The landing checks that CI runs: model tests, the testbench and mutants of both levels through `signoff`, the slice through placement, the top through its floorplan and pin placement on views of the slice's floorplan, their floorplan and scan checks and the top's bump feed points, the bad-input runs of those checks, and early sign-off of both levels |
 | `make slice-place` | Slice from RTL through detailed placement |
 | `make top-place` | Top on the slice's abstract through placement |
 | `make slice-final` | Slice through clock tree, routing, fill and GDS |
@@ -159,5 +159,9 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   one slice's `scan_en`, the GAP_REPORTS carry into bit 24 and counter
   saturation) need 2^24 to 2^32 events or are not visible at the ports
   (runs/mutants.rst).
-- The landing checks took 38 to 50 minutes on a shared machine against the
-  20 aimed at; the slice's and the top's placements dominate.
+- The landing checks run in six lanes and are bounded by the slice's
+  mutants in `signoff`, which took 827 s in run landing-1. Run landing-2
+  took 2,014 s on a machine shared with other builds, where each step took
+  two to five times its time alone, and every lane ended within 105 s of the
+  mutants; the 20 minutes aimed
+  at are not yet shown on a quiet machine (runs/ci.rst).
