@@ -75,10 +75,13 @@ export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
 # ---------------------------------------------------------------- clock tree
-# The slices' Liberty views give their clock pins a clock-tree path, so the
-# tree builder reaches each slice's clk pin early by the slice's own
-# insertion delay. Port budgets count from the tree's mean arrival, so
-# timing is repaired after the tree, with the SDC read again.
+# The register tree is a trunk from the clk port with one tap per spine
+# column and one for the head (register_tree.tcl, before the builder), and
+# the builder is given only the branch nets below the taps and the gated
+# clocks, which the hook appends to CTS_ARGS as -clk_nets. The branches,
+# taps and slice pins are balanced afterwards (tree_balance.tcl). Port
+# budgets count from the tree's mean arrival, so timing is repaired after
+# the tree, with the SDC read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FCV_ROOT)/flow/fcv_top/cts_pre.tcl
 export POST_CTS_TCL           = $(FCV_ROOT)/flow/fcv_top/cts_post.tcl
@@ -92,10 +95,9 @@ export CTS_CLUSTER_DIAMETER   = 20
 # then spent its congestion iterations dropping it net by net (top-g2,
 # runs/top_route.rst). The top's tree is built without the rule. CTS_ARGS
 # replaces the stage's flags, so they are repeated here.
-# The tree builder buffers its own long wires every 60 um: on slice-r2's
-# views it cut the hold buffers after the tree from 1,848 to 998 and the
-# register arrivals' 1-to-99% spread from 118 to 78 ps (runs top-c7 and
-# top-c8, runs/top_route.rst).
+# The tree builder buffers its own long wires every 60 um, so that
+# repair_clock_nets adds no buffer after the branches are balanced (runs
+# top-c7 and top-c8, runs/top_route.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -buf_list {$(CTS_BUF_LIST)} -apply_ndr none -distance_between_buffers 60

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl    clock wire estimate, slices off the tree
+# cts_pre.tcl    clock wire estimate, register trunk and taps
 # ============================================================================
 
 # The platform estimates clock wires at the signal average of 51 ohm/um.
@@ -9,8 +9,8 @@ set_wire_rc -clock -layer M5
 # ---------------------------------------------------------------- slices
 # The tree builder's latency balancing put 2.2 ns of delay buffers ahead of
 # the slices' clock pins when it met their clock-tree path. The slices are
-# therefore taken off the clock net here and get a branch of their own after
-# the tree, balanced by slice_clock.tcl.
+# therefore taken off the clock net here and hang on a buffer of their own
+# at their column's tap, which the builder is not given.
 set ::slice_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ne "fcv_slice" } {
@@ -21,6 +21,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 941 "[llength $::slice_clock_pins] slice clock pins taken off the tree."
+
+# ---------------------------------------------------------------- trunk and taps
+source [file join [file dirname [info script]] register_tree.tcl]
 
 # ---------------------------------------------------------------- legalizing the tree
 # Branch points of the tree can fall over a slice, 30 um from the nearest
