@@ -49,6 +49,8 @@ top-r1-e1    fcv_top     ECO        -0.006    -0.006    -0.011    0           n/
 top-r2-e1    fcv_top     ECO        -0.043    -0.167    -0.030    0           7,341+  not read   92 cells, sign-off stopped
 top-c7       fcv_top     tree       +0.067    0.000     +0.010    n/a         n/a     not read   1,848 hold buffers
 top-c8       fcv_top     tree       +0.032    0.000     +0.010    n/a         n/a     not read   60 um buffers, 998 hold buffers
+top-c9e      fcv_top     tree       +0.038    0.000     +0.010    n/a         n/a     not read   designed tree, 970 hold buffers
+top-g9e      fcv_top     global rt  +0.028    0.000     +0.010    0           n/a     not read   365,460 um, 140 hold buffers
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -116,3 +118,9 @@ Notes on the rows:
   top-c7 with the committed tree settings, top-c8 with
   ``-distance_between_buffers 60``, which commit e3b40f0 adopts. Slack is
   the repair session's, after the tree.
+- top-c9e: same record, section Designed register tree (trunk with column
+  taps, register_tree.tcl and tree_balance.tcl) on top-c7's placement.
+  Slack is the repair session's, after the tree; top-c9a to top-c9d were
+  its trials and are described there. top-g9e is its global route stage;
+  slack from global-route parasitics in the functional SDC, one corner a
+  session (setup at SS, hold at FF).

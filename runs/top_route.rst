@@ -599,3 +599,142 @@ views (``make top-floorplan``, two threads, work tree on commit 91a2275).
 The plan came out the same as top-r2's, and the feed points it wrote
 equal those of commit d372d95 byte for byte (30 VDD and 30 VSS bumps,
 180 points). The landing checks as a whole were not run with this change.
+
+Designed register tree, runs top-c9a to top-c9e
+================================================
+
+The top's register tree is now built from the data flow. Before the tree
+builder, flow/fcv_top/register_tree.tcl places a trunk from the clk port
+on the west edge along the spine: three repeaters at most 70 um apart, a
+root at x = 218 um, and a west and an east branch buffer. The west branch
+feeds the taps of the head and of columns 0 and 1, the east branch those
+of columns 2 and 3. Each tap buffer stands at the centre of the registers
+that it clocks (head 29.8 um, columns 64.7, 161.4, 280.5 and 400.1 um on
+top-c7's placement). Below each tap, the ungated registers form one
+branch, and the clock gates form branches that span at most 40 um of the
+spine. Each column's two slice clock pins hang on a buffer of their own,
+fed from the trunk branch beside the column's tap. The builder is given
+only the 16 branch nets, the 156 gated clocks and pclk (``-clk_nets``,
+appended to CTS_ARGS by the hook), so it leaves the trunk as placed.
+
+After the builder, flow/fcv_top/tree_balance.tcl moves each leaf buffer to
+the centre of its loads and then puts chains of BUFx2 (17 ps a step at SS)
+ahead of branch, tap and slice buffers until, at SS, every branch of a tap
+lies within 9 ps of the tap's latest branch, and every tap's register mean
+and every column's slice end lie within 9 ps of the latest of them. A
+slice end is the slice pin's arrival plus the slice's insertion delay,
+taken midway between the min and max clock_tree_path of its Liberty view
+(195.8 ps at SS, 120.4 ps at FF).
+
+Five trees were built on top-c7's placement (its 3_place.odb and
+slice-r2's views), each through the tree stage and the repair session
+(cts_repair.tcl) on three threads:
+
+- top-c9a hung the slices below their tap and balanced to 7 ps. The slices
+  came out 23 ps late, because the register branches below a tap took
+  224 ps at SS against 247 ps for the slice buffer and the slice's own
+  insertion delay. Single BUFx2 steps of 17 ps then swung from side to
+  side for 60 rounds, and left 159 delay buffers and a register mean of
+  973 ps.
+- top-c9b moved the slices beside the tap, sized each chain by its gap and
+  balanced to 9 ps: 49 delay buffers and a register mean of 563 ps. Two
+  register clock pins read 79.9 ps of slew at SS, behind leaf buffers that
+  the builder had placed 50 um from their registers, and the clock gates'
+  clock pins read up to 94.3 ps.
+- top-c9c moved the leaf buffers to their loads (register pins 47.1 ps).
+  A column's 38 gates on one branch net still left leaves spanning 124 um,
+  at 96.8 ps on the gates.
+- top-c9d split the gates into runs of 40 um (gates 67.5 ps). The slices
+  of column 2 stayed 13 ps late, since the slices were balanced after the
+  taps and only by delaying the slices.
+- top-c9e balances taps and slice ends together. It is the committed tree.
+
+The figures below were measured in one openroad session per corner on the
+repair session's 4_cts.odb, with placement parasitics, the clock wires on
+M5, the functional SDC and propagated clocks, over the top's 7,910 clk
+registers (slice pins left out). top-c7 and top-c8 were measured the same
+way. Port registers are the 487 registers that reach or are reached from a
+top port through logic, as in the flat timing check. Tap means are the
+mean register arrivals of the head and of columns 0 to 3, in that order.
+The worst hold
+before repair and the hold buffers are those of the repair session's log
+(slow and fast corners together).
+
+==================================== ================ ================ ================
+Figure                               top-c7           top-c8           top-c9e
+==================================== ================ ================ ================
+Tap means at SS (ps)                 552.9 577.9      525.8 535.1      555.9 553.6
+                                     591.8 574.4      551.8 548.1      553.5 556.4
+                                     557.4            541.5            557.2
+Tap means at FF (ps)                 348.8 357.8      329.7 329.2      337.0 333.2
+                                     363.8 353.6      336.2 333.4      339.0 335.6
+                                     347.0            332.7            340.5
+Registers at SS, 1% / 99% (ps)       525.4 / 634.3    507.5 / 571.7    542.5 / 578.0
+Registers at SS, mean / max (ps)     573.2 / 640.7    542.4 / 598.3    555.3 / 584.2
+Registers at FF, 1% / 99% (ps)       329.0 / 386.7    312.6 / 347.3    329.3 / 352.9
+Registers at FF, mean / max (ps)     354.9 / 421.9    332.6 / 392.6    337.1 / 359.5
+Port registers from their mean, SS   -14.5 / +24.7    -16.7 / +27.2    -11.2 / +7.8
+Port registers from their mean, FF   -7.7 / +23.2     -13.0 / +17.8    -5.2 / +8.7
+Slice ends from register mean, SS    +3.9 to +4.7     +1.2 to +2.0     -7.1 to -0.8
+Slice ends from register mean, FF    -0.2 to +0.6     +5.7 to +6.4     -3.5 to +8.9
+Register clock pin slew, SS / FF     80.2 / 66.8      80.2 / 66.8      47.1 / 37.3
+Clock gate clock pin slew, SS / FF   66.3 / 55.0      60.9 / 51.0      67.5 / 53.0
+Worst hold before repair             -96.2 ps         -76.0 ps         -56.3 ps
+Hold buffers added by repair         1,848            998              970
+Worst setup after repair (SS)        +67.2 ps         +32.0 ps         +37.5 ps
+Worst hold after repair (FF)         +10.0 ps         +9.9 ps          +9.5 ps
+==================================== ================ ================ ================
+
+top-c9e at TT, measured the same way: registers 407.9 / 434.8 ps at 1% and
+99%, port registers -6.1 / +6.0 ps from their mean, slice ends -5.0 to
++5.7 ps, register clock pin slew 40.3 ps, clock gate pins 56.6 ps. Its
+970 hold buffers sit mostly on the record inputs into the dealer (193
+endpoints, behind the 0 ps minimum input delay) and on scan links in each
+column (38 to 48 endpoints each). The flow's balancing report of top-c9e::
+
+    [INFO FLW-0962] slow column_2   branches 551.8 to 561.1 ps  slices -6.0 ps
+    [INFO FLW-0963] slow register mean 554.3 ps
+    [INFO FLW-0964] register tree balanced in 6 rounds with 50 delay buffers
+
+Run top-g9e took top-c9e through the flow's global route stage (ORFS
+``do-5_1_grt``, two threads). Pin access took 16 minutes and global routing
+51 s; four extra iterations cleared the first overflow::
+
+    Total          2737558        532279           19.44%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 365460 um
+
+The stage's repair found no setup miss and 195 hold endpoints under its
+10 ps margin (worst +2.9 ps), and added 140 hold buffers (top-r2: 1,717).
+Measured as above on 5_1_grt.odb, but with global-route parasitics:
+
+==================================== ================ ================
+Figure (top-g9e)                     SS               FF
+==================================== ================ ================
+Worst setup / hold                   +27.9 / +24.2 ps +224.5 / +10.0 ps
+Registers, 1% / 99% (ps)             569.2 / 622.0    347.1 / 384.6
+Registers, mean / max (ps)           588.1 / 630.2    358.4 / 392.7
+Tap means (ps)                       582.5 584.6      353.1 352.4
+                                     579.0 591.7      354.3 358.9
+                                     599.5            370.3
+Port registers from their mean       -14.5 / +11.4    -5.6 / +7.9
+Slice ends from register mean        -18.8 to -1.9    -9.2 to +10.4
+Register clock pin slew              46.5 ps          35.3 ps
+Clock gate clock pin slew            73.0 ps          58.0 ps
+==================================== ================ ================
+
+The taps and slices were balanced on placement parasitics. With the
+global routes, the trees below the taps grew more than the trunk and the
+slice buffers: column 3's tap reads 8 to 21 ps later than the others at
+SS, and the slices of columns 0 to 2 come 14 to 19 ps early, those of
+columns 0 and 1 beyond the 15 ps of the target. The port registers and the register clock pins stay
+within their limits.
+
+Not run or not met: the trees were not routed in detail nor extracted, and
+flat timing with the slices was not run on them. The balancing uses
+placement parasitics at SS only. The clock gates' clock pins read up to
+73.0 ps at SS at global route; sign-off's clock-pin check reads the
+flip-flops, and shorter gate runs would lower it. The stage gates with
+96 to 99 registers sit a level deeper than the 40-register report-buffer
+entries, so the latest registers lie 29 ps (SS) above the mean, since
+branches are balanced by their means only. The placement came from
+top-c7 (work tree at f3e70ef), so chain 8 and the floorplan are top-c7's.

@@ -24,7 +24,7 @@ proc is_clock_gate { inst } {
 }
 
 # ---------------------------------------------------------------- sinks by column
-# The spine's logic of column c carries the prefix g_column[c]; the rest of
+# The spine's logic of column c carries the prefix g_column[c]. The rest of
 # the clk net (dealer, counters, reset pipeline) belongs to the head.
 set port_net [[$block findBTerm clk] getNet]
 set groups {}
@@ -70,8 +70,7 @@ proc register_centre { iterms } {
 
 # ---------------------------------------------------------------- spine
 set lower_top    0
-set upper_bottom [$block getDieArea]
-set upper_bottom [$upper_bottom yMax]
+set upper_bottom [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -137,20 +136,53 @@ foreach side {west east} {
 }
 
 # ---------------------------------------------------------------- branches
-# Gates and ungated registers get a branch each, so that the two can be
-# balanced against each other at the tap once the tree is built.
+# Ungated registers get a branch of their own, so that they can be balanced
+# against the gates at the tap once the tree is built. The gates are split
+# along the spine into runs of at most 40 um: given a column's 38 gates
+# over 120 um as one net, the builder hung runs of 124 um on one leaf
+# buffer, at 97 ps of slew on the gates' clock pins (run top-c9c).
+proc gate_runs { iterms span } {
+  set sorted [lsort -real -index 1 [lmap iterm $iterms { list $iterm [lindex [$iterm getAvgXY] 1] }]]
+  set runs {}
+  set run {}
+  set start 0
+  foreach entry $sorted {
+    lassign $entry iterm x
+    if { [llength $run] && $x - $start > $span } {
+      lappend runs $run
+      set run {}
+    }
+    if { ![llength $run] } {
+      set start $x
+    }
+    lappend run $iterm
+  }
+  lappend runs $run
+  return $runs
+}
+
 set tree_nets {}
 set ::clock_groups $groups
 set ::clock_branches {}
+set ::clock_tap_branches {}
 foreach group $groups {
-  foreach kind {gates registers} {
-    if { ![info exists sinks($group,$kind)] } {
-      continue
+  set branches {}
+  if { [info exists sinks($group,gates)] } {
+    set index 0
+    foreach run [gate_runs $sinks($group,gates) [expr { 40 * $micron }]] {
+      lappend branches clock_${group}_gates_$index $run
+      incr index
     }
-    lassign [register_centre $sinks($group,$kind)] x y
-    set net [add_buffer clock_${group}_$kind $trunk_master $x $spine_y $tap($group)]
-    lappend ::clock_branches clock_${group}_$kind
-    foreach iterm $sinks($group,$kind) {
+  }
+  if { [info exists sinks($group,registers)] } {
+    lappend branches clock_${group}_registers $sinks($group,registers)
+  }
+  foreach {name members} $branches {
+    lassign [register_centre $members] x y
+    set net [add_buffer $name $trunk_master $x $spine_y $tap($group)]
+    lappend ::clock_branches $name
+    dict lappend ::clock_tap_branches $group $name
+    foreach iterm $members {
       $iterm disconnect
       $iterm connect $net
     }
@@ -158,10 +190,11 @@ foreach group $groups {
   }
 }
 
-# Each column's two slices hang on a buffer of their own beside the
-# column's tap buffer, since the slice's insertion delay is longer than the
-# register branches below the tap. Column c is the c-th slice position from
-# the west.
+# Each column's two slices hang on a buffer of their own, fed from the
+# trunk branch beside the column's tap buffer. Below the tap they came out
+# 23 ps late, since the slice's insertion delay is longer than the register
+# branches below a tap (run top-c9a). Column c is the c-th slice position
+# from the west.
 set slice_xs {}
 foreach entry $::slice_clock_pins {
   lappend slice_xs [[[$block findInst [lindex $entry 0]] getBBox] xMin]

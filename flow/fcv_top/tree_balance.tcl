@@ -187,38 +187,22 @@ proc delay_ahead { name gap } {
 set rounds 0
 set arrivals [branch_arrivals]
 
-# gates against ungated registers at each tap
+# branches against the latest branch of their tap
 for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
-  foreach group $::clock_groups {
-    set gates [branch_mean $arrivals clock_${group}_gates slow]
-    set registers [branch_mean $arrivals clock_${group}_registers slow]
-    if { $gates eq "" || $registers eq "" } {
-      continue
+  dict for {group branches} $::clock_tap_branches {
+    set means {}
+    foreach branch $branches {
+      set mean [branch_mean $arrivals $branch slow]
+      if { $mean ne "" } {
+        lappend means $branch $mean
+      }
     }
-    set gap [expr { $gates - $registers }]
-    if { abs($gap) > $tolerance } {
-      incr added [delay_ahead clock_${group}_[expr { $gap > 0 ? "registers" : "gates" }] [expr { abs($gap) }]]
-    }
-  }
-  if { !$added } {
-    break
-  }
-  set arrivals [branch_arrivals]
-  incr rounds
-}
-
-# taps against each other
-for {set pass 0} {$pass < 4} {incr pass} {
-  set added 0
-  foreach group $::clock_groups {
-    set tap_mean($group) [branch_mean $arrivals [list clock_${group}_gates clock_${group}_registers] slow]
-  }
-  set latest [tcl::mathfunc::max {*}[lmap group $::clock_groups { set tap_mean($group) }]]
-  foreach group $::clock_groups {
-    set gap [expr { $latest - $tap_mean($group) }]
-    if { $gap > $tolerance } {
-      incr added [delay_ahead clock_tap_$group $gap]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {branch mean} $means {
+      if { $latest - $mean > $tolerance } {
+        incr added [delay_ahead $branch [expr { $latest - $mean }]]
+      }
     }
   }
   if { !$added } {
@@ -228,20 +212,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
   incr rounds
 }
 
-# slices early by their insertion delay
+# taps against each other and slices early by their insertion delay. A
+# slice later than the registers of its column delays every tap.
 for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
-  set top_mean [branch_mean $arrivals $::clock_branches slow]
+  set ends {}
   foreach group $::clock_groups {
+    dict set ends clock_tap_$group [branch_mean $arrivals [dict get $::clock_tap_branches $group] slow]
     set slices [branch_mean $arrivals clock_${group}_slices slow]
-    if { $slices eq "" } {
-      continue
+    if { $slices ne "" } {
+      dict set ends clock_${group}_slices [expr { $slices + $insertion(slow) }]
     }
-    set gap [expr { $top_mean - $slices - $insertion(slow) }]
-    if { $gap < -$tolerance } {
-      utl::warn FLW 965 [format "%s slices %.1f ps late, the register branches are too short" $group [expr { -$gap }]]
-    } elseif { $gap > $tolerance } {
-      incr added [delay_ahead clock_${group}_slices $gap]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $ends]]
+  dict for {branch mean} $ends {
+    if { $latest - $mean > $tolerance } {
+      incr added [delay_ahead $branch [expr { $latest - $mean }]]
     }
   }
   if { !$added } {
@@ -256,12 +242,8 @@ foreach corner {slow fast} {
   set top_mean [branch_mean $arrivals $::clock_branches $corner]
   foreach group $::clock_groups {
     set line [format "%s %-9s" $corner $group]
-    foreach kind {gates registers} {
-      set mean [branch_mean $arrivals clock_${group}_$kind $corner]
-      if { $mean ne "" } {
-        append line [format "  %s %.1f ps" $kind $mean]
-      }
-    }
+    set means [lmap branch [dict get $::clock_tap_branches $group] { branch_mean $arrivals $branch $corner }]
+    append line [format "  branches %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
     set slices [branch_mean $arrivals clock_${group}_slices $corner]
     if { $slices ne "" } {
       append line [format "  slices %+.1f ps" [expr { $slices + $insertion($corner) - $top_mean }]]

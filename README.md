@@ -137,11 +137,14 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   paths as sign-off (-71.0 ps, -24.0 ps on 34 endpoints) and on the top's
   port registers, 89 ps from their mean against 30 ps. The five `scan_in`
   paths into the slices that failed on top-r1 now pass (+41.6 ps).
-- The next full build carries four committed changes that no full build
+- The next full build carries five committed changes that no full build
   has run yet: the slice flow's SDC, chain 8 ending at the head (run
-  top-p4 at placement), the `test_mode` repair after the tree, and the
-  tree builder buffering its own long wires (runs top-c7 and top-c8: hold
-  buffers 1,848 to 998, register arrival spread 118 to 78 ps).
+  top-p4 at placement), the `test_mode` repair after the tree, the tree
+  builder buffering its own long wires (runs top-c7 and top-c8: hold
+  buffers 1,848 to 998, register arrival spread 118 to 78 ps), and the
+  register tree built as a trunk with column taps (run top-c9e at the tree
+  stage: 1% to 99% of register arrivals within 35.5 ps at SS, port
+  registers within 11.2 ps of their mean, 970 hold buffers).
 - The block has 270,193 placed instances, 22% over the estimate of about
   222,000: the slice's scan, tree and hold repair took it from 25,445
   cells to 30,290 instances.
