@@ -12,9 +12,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- strap sizes
 # One VDD strap is centred on every VDD bump and one VSS strap on every VSS
-# bump, so each 16 um pad lands on three straps of its own net. M7 runs at
-# half that pitch, because each slice draws its current through its M6 pins
-# and the V6 arrays nearest them limited the drop at floorplan.
+# bump, so each 16 um pad lands on three straps of its own net. M7 runs at a
+# quarter of that pitch (1.389 um a net). Each slice draws its current
+# through its M6 pins and the V6 arrays nearest them, and the top's own cells
+# through their M1 and M2 rails and the stacks up to M7. On top-r2's virus
+# power the spine's worst drops sat at clock leaf buffers, and the head's at
+# its west edge, 4 um of rail from the first VSS strap. Half the M7 pitch
+# halves each rail's run to a stack, doubles the stacks and V6 arrays, and
+# brings a strap of each net within 2 um of the west edge: the worst drops of
+# the head and spine fell by a quarter to two fifths with make top-ir, and
+# global routing stayed free of overflow.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [expr { [$core xMin] / 1000.0 }]
 set core_y [expr { [$core yMin] / 1000.0 }]
@@ -22,7 +29,7 @@ set core_y [expr { [$core yMin] / 1000.0 }]
 set strap_width(M7) 0.544
 set strap_width(M8) 1.700
 set strap_width(M9) 1.700
-set strap_pitch(M7) [expr { $::mesh_pitch / 2.0 }]
+set strap_pitch(M7) [expr { $::mesh_pitch / 4.0 }]
 set strap_pitch(M8) $::mesh_pitch
 set strap_pitch(M9) $::mesh_pitch
 
