@@ -44,7 +44,9 @@ early-top: top-abstract
 # ---------------------------------------------------------------- sign-off
 # Every level from synthesis to GDS, then the sign-off command and the
 # project's own checks. A failed step is reported and the rest still run.
-SIGNOFF_STEPS = slice-final signoff-slice top-signoff-build top-sources-check signoff-top \
+# Steps joined by + run side by side: the slice's sign-off does not hold up
+# the top's build, which needs only the routed slice.
+SIGNOFF_STEPS = slice-final signoff-slice+top-signoff-build top-sources-check signoff-top \
                 own-checks
 
 # Each sign-off run writes its figures to runs/signoff.csv, which the
@@ -52,11 +54,18 @@ SIGNOFF_STEPS = slice-final signoff-slice top-signoff-build top-sources-check si
 SIGNOFF_FLAGS ?= --record -j 10
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@mkdir -p build; rm -f build/signoff_failed.list; \
+	for group in $(SIGNOFF_STEPS); do \
+	  pids=""; \
+	  for step in $${group//+/ }; do \
+	    ( set -o pipefail; $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff_$$step.log ) \
+	      || echo $$step >> build/signoff_failed.list & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  wait $$pids; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	failed=$$(cat build/signoff_failed.list 2>/dev/null | tr '\n' ' '); rm -f build/signoff_failed.list; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 signoff-slice:
