@@ -39,6 +39,15 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# ---------------------------------------------------------------- power window
+# Slice power and IR are signed off over the 64 rows of one virus tile, in
+# which every slot of both rasterizers is busy. Over the whole run the
+# slots are idle between tiles and during reset and drain, which gives the
+# lower figure: 5.96 mW against 7.73 mW on slice-r2.
+[power]
+from_ns = "virus_rows_start_ns"
+to_ns   = "virus_rows_end_ns"
+
 # ---------------------------------------------------------------- flow results
 [files]
 synth = "build/fcv_slice/results/asap7/fcv_slice/base/1_2_yosys.v"

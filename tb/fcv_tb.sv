@@ -1139,6 +1139,30 @@ module fcv_tb;
     run_phases();
     measure_all();
     check_counters();
+    if (test_name == "virus") print_virus_window();
+  endtask
+
+  // Power window of the virus: the 64 rows of one tile of slice 0, in
+  // which every slot of both rasterizers is busy. Row 0 enters S0 at the
+  // fourth clock edge after the one that accepts the tile's last records
+  // at the ports.
+  localparam int VIRUS_ROW0_EDGES = 4;
+
+  task automatic print_virus_window();
+    int     n;
+    longint last;
+
+    n = phase_first(0) + phase_count(0) / 2;
+    while (n < phase_first(0) + phase_count(0) && tile_slice[n] != 0) n++;
+    if (n >= phase_first(0) + phase_count(0) || last_cycle[0][n] <= 0 || last_cycle[1][n] <= 0) begin
+      fail("virus: no tile of slice 0 for the power window");
+      return;
+    end
+
+    last = last_cycle[0][n] > last_cycle[1][n] ? last_cycle[0][n] : last_cycle[1][n];
+    $display("virus window: tile %04h on slice 0, last records at cycle %0d", tile_base + n, last);
+    $display("FIGURE virus_rows_start_ns %.1f", (last + VIRUS_ROW0_EDGES + 0.5) * clk_period);
+    $display("FIGURE virus_rows_end_ns %.1f", (last + VIRUS_ROW0_EDGES + ROWS + 0.5) * clk_period);
   endtask
 
   // Single tiles on an idle block, one to each slice in turn: rows close
