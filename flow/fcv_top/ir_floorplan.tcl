@@ -32,9 +32,52 @@ set_power_activity -global -activity 0.2
 set_power_activity -input -activity 0.5
 report_power
 
+# ---------------------------------------------------------------- virus power of own cells
+# IR_INSTANCE_POWER names a sign-off power run's instances.tsv. Its figures
+# replace the estimate for every own cell that the database shares with that
+# run, so the clock tree's leaf buffers draw their virus current.
+set block [ord::get_db_block]
+if { [info exists ::env(IR_INSTANCE_POWER)] && $::env(IR_INSTANCE_POWER) ne "" } {
+  set stream [open $::env(IR_INSTANCE_POWER)]
+  set header [split [gets $stream] \t]
+  if { [lindex $header 0] ne "instance" || [lindex $header end] ne "total_w" } {
+    utl::error FLW 922 "$::env(IR_INSTANCE_POWER): header is not instance ... total_w"
+  }
+  set found 0
+  set missing 0
+  set found_w 0.0
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line \t]
+    if { [llength $fields] != [llength $header] || ![string is double -strict [lindex $fields end]] } {
+      utl::error FLW 923 "$::env(IR_INSTANCE_POWER): unparsed line '$line'"
+    }
+    # The run lists names without the database's escapes before brackets
+    set inst [$block findInst [lindex $fields 0]]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $fields 0]]]
+    }
+    if { $inst eq "NULL" } {
+      incr missing
+      continue
+    }
+    if { [[$inst getMaster] getName] eq "fcv_slice" } {
+      continue
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power [lindex $fields end]
+    incr found
+    set found_w [expr { $found_w + [lindex $fields end] }]
+  }
+  close $stream
+  if { $found == 0 } {
+    utl::error FLW 924 "$::env(IR_INSTANCE_POWER): no instance of this database"
+  }
+  puts [format "FIGURE own_power_mw %.2f" [expr { $found_w * 1e3 }]]
+  puts "FIGURE own_instances_set $found"
+  puts "FIGURE own_instances_missing $missing"
+}
+
 # ---------------------------------------------------------------- slice power
 set slice_mw $::env(SLICE_POWER_MW)
-set block [ord::get_db_block]
 set slices 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "fcv_slice" } {

@@ -192,14 +192,18 @@ $(TOP_BUILD)/ir/slice_power.txt: $(TOP_SLICE_ODB) $(TOP_FLOW)/slice_power.tcl
 	  $(TOP_OPENROAD) $(TOP_FLOW)/slice_power.tcl > $(TOP_BUILD)/ir/slice_power.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/ir/slice_power.log; exit 1; }
 
-# TOP_IR_STAGE picks the database (2_floorplan or 3_place), and
-# TOP_SLICE_MW can replace the placed slice's estimate for a sizing run.
+# TOP_IR_STAGE picks the database (2_floorplan, 3_place or a later stage),
+# TOP_SLICE_MW can replace the placed slice's estimate for a sizing run, and
+# TOP_IR_POWER can name a sign-off power run's instances.tsv for the top's
+# own cells.
 TOP_IR_STAGE ?= 2_floorplan
+TOP_IR_POWER ?=
 top-ir: top-slice-power
 	mkdir -p $(TOP_BUILD)/ir/$(TOP_IR_STAGE)
 	IR_DIR=$(TOP_BUILD)/ir/$(TOP_IR_STAGE) IR_ODB=$(TOP_RESULTS)/$(TOP_IR_STAGE).odb \
 	  IR_SDC=$(TOP_RESULTS)/$(TOP_IR_STAGE).sdc SLICE_VIEWS=$(TOP_VIEWS) FLOORPLAN_DIR=$(TOP_PLAN) \
 	  SLICE_POWER_MW=$(or $(TOP_SLICE_MW),$(shell cat $(TOP_BUILD)/ir/slice_power.txt)) \
+	  IR_INSTANCE_POWER=$(TOP_IR_POWER) \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/ir_floorplan.tcl > $(TOP_BUILD)/ir/$(TOP_IR_STAGE)/ir.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/ir/$(TOP_IR_STAGE)/ir.log; exit 1; }
 	grep -E "^FIGURE|^Net|Worstcase IR|Percentage drop" $(TOP_BUILD)/ir/$(TOP_IR_STAGE)/ir.log
