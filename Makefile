@@ -94,7 +94,7 @@ OWN_CHECKS = slice-final-checks top-sources-bad top-final-checks \
              scan-shift-bad scan-shift-slice scan-shift-top \
              reset-x-bad reset-x reset-x-edge-load-bad reset-x-netlist \
              flat-timing-bad flat-timing \
-             ir-maps-bad ir-maps
+             ir-maps-bad ir-maps ir-combined
 
 own-checks:
 	@failed=""; \

@@ -213,7 +213,7 @@ BAR_WIDTH = 480
 
 
 def bin_drops(points, die):
-    """Worst drop in each square bin."""
+    """Worst drop and its pin in each square bin, and the drops with empty bins filled."""
     left, bottom, right, top = die
     size = (right - left) / BINS_ACROSS
     rows = max(1, math.ceil((top - bottom) / size - 1e-9))
@@ -223,32 +223,94 @@ def bin_drops(points, die):
             raise MapError(f"pin of {name} at ({x}, {y}) lies outside the die {die}")
         column = min(int((x - left) / size), BINS_ACROSS - 1)
         row = min(int((y - bottom) / size), rows - 1)
-        if grid[row][column] is None or drop > grid[row][column]:
-            grid[row][column] = drop
+        if grid[row][column] is None or drop > grid[row][column][0]:
+            grid[row][column] = (drop, name)
 
     # An empty bin next to pins takes the worst of them, so rows of cells read as one area
-    filled = [line[:] for line in grid]
+    filled = [[None if cell is None else cell[0] for cell in line] for line in grid]
     for row in range(rows):
         for column in range(BINS_ACROSS):
             if grid[row][column] is not None:
                 continue
-            near = [grid[r][c] for r in range(row - 1, row + 2) for c in range(column - 1, column + 2)
+            near = [grid[r][c][0] for r in range(row - 1, row + 2) for c in range(column - 1, column + 2)
                     if 0 <= r < rows and 0 <= c < BINS_ACROSS and grid[r][c] is not None]
             if near:
                 filled[row][column] = max(near)
-    return filled, size
+    return grid, filled, size
 
 
-def draw(level, rail, points, die, supply, supply_origin, limit_pct, path):
+# ---------------------------------------------------------------- hot spots
+# A hot spot is a group of bins whose worst drop lies above the threshold,
+# joined where bins touch at an edge or a corner. Only bins that hold pins
+# count, never the filled ones around them.
+HOT_FRACTION = 0.75
+
+
+def hot_spots(grid, die, size, threshold):
+    left, bottom = die[0], die[1]
+    hot = {(row, column) for row, line in enumerate(grid) for column, cell in enumerate(line)
+           if cell is not None and cell[0] > threshold}
+    spots, seen = [], set()
+    for start in sorted(hot):
+        if start in seen:
+            continue
+        seen.add(start)
+        members, waiting = [], [start]
+        while waiting:
+            row, column = waiting.pop()
+            members.append((row, column))
+            for near in ((row + dr, column + dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1)):
+                if near in hot and near not in seen:
+                    seen.add(near)
+                    waiting.append(near)
+        rows = [row for row, _ in members]
+        columns = [column for _, column in members]
+        drop, name = max(grid[row][column] for row, column in members)
+        spots.append({"bins": len(members), "drop": drop, "pin": name,
+                      "x": (left + min(columns) * size, left + (max(columns) + 1) * size),
+                      "y": (bottom + min(rows) * size, bottom + (max(rows) + 1) * size)})
+    spots.sort(key=lambda spot: -spot["drop"])
+    return spots
+
+
+def read_thresholds(path):
+    """Hot spot threshold of each rail from an earlier report, so that maps after a change are judged alike."""
+    if not path.is_file():
+        raise MapError(f"{path}: no such file")
+    thresholds = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"^(VDD|VSS) +worst .* threshold ([0-9.]+) mV", line)
+        if match:
+            thresholds[match[1]] = float(match[2]) / 1e3
+    if not thresholds:
+        raise MapError(f"{path}: no rail line with a threshold")
+    return thresholds
+
+
+def report_hot_spots(level, rail, points, spots, threshold, origin, supply, size):
+    worst = max(point[2] for point in points)
+    lines = [f"{rail:<4} worst {1e3 * worst:.3f} mV ({100 * worst / supply:.3f}% of {supply:.2f} V)  "
+             f"threshold {1e3 * threshold:.3f} mV ({origin})  {len(spots)} hot spots",
+             f"  {'Spot':>4} {'Bins':>5} {'x from':>8} {'x to':>8} {'y from':>8} {'y to':>8} "
+             f"{'Drop mV':>8} {'Drop %':>7}  Worst pin"]
+    for number, spot in enumerate(spots, 1):
+        lines.append(f"  {number:>4} {spot['bins']:>5} {spot['x'][0]:>8.1f} {spot['x'][1]:>8.1f} "
+                     f"{spot['y'][0]:>8.1f} {spot['y'][1]:>8.1f} {1e3 * spot['drop']:>8.3f} "
+                     f"{100 * spot['drop'] / supply:>7.3f}  {spot['pin']}")
+    print(f"{level} {rail}: {len(spots)} hot spots above {1e3 * threshold:.3f} mV ({origin})")
+    return lines
+
+
+# ---------------------------------------------------------------- map
+def draw(level, rail, points, grid, size, die, supply, supply_origin, limit_pct, scale_pct, spots, threshold, path):
     worst = max(points, key=lambda point: point[2])
     worst_pct = 100 * worst[2] / supply
-    grid, size = bin_drops(points, die)
     rows = len(grid)
     left, bottom, right, top = die
     map_height = max(1, round(MAP_WIDTH * (top - bottom) / (right - left)))
     map_top = 34
     bar_top = map_top + map_height + 12
-    canvas = Canvas(WIDTH, bar_top + 12 + 34)
+    canvas = Canvas(WIDTH, bar_top + 12 + 46)
 
     # Titles
     canvas.text(MARGIN, 6, f"{level}  {rail}  worst drop {1e3 * worst[2]:.2f} mV = {worst_pct:.3f}% "
@@ -256,8 +318,9 @@ def draw(level, rail, points, die, supply, supply_origin, limit_pct, path):
     canvas.text(MARGIN, 19, f"static drop at {len(points)} supply pins, worst per {size:.2f} um bin, "
                             f"grey: no pin")
 
-    # Drop map, north up
-    full_scale = limit_pct / 100 * supply
+    # Drop map, north up; red only above the limit, whatever the scale
+    full_scale = scale_pct / 100 * supply
+    limit = limit_pct / 100 * supply
     for pixel_row in range(map_height):
         y = bottom + (map_height - pixel_row - 0.5) / map_height * (top - bottom)
         line = grid[min(int((y - bottom) / size), rows - 1)]
@@ -267,14 +330,22 @@ def draw(level, rail, points, die, supply, supply_origin, limit_pct, path):
             drop = line[min(int((x - left) / size), BINS_ACROSS - 1)]
             if drop is None:
                 colour = GREY
-            elif drop > full_scale:
+            elif drop > limit:
                 colour = OVER
             else:
                 colour = SCALE + min(int(drop / full_scale * LEVELS), LEVELS - 1)
             target[MARGIN + pixel_column] = colour
     canvas.frame(MARGIN - 1, map_top - 1, MAP_WIDTH + 2, map_height + 2)
 
-    # Colour bar, fixed from zero to the level's limit
+    # Hot spot frames, one pixel outside their bins
+    for spot in spots:
+        x0 = MARGIN + math.floor((spot["x"][0] - left) / (right - left) * MAP_WIDTH) - 1
+        x1 = MARGIN + math.ceil((spot["x"][1] - left) / (right - left) * MAP_WIDTH)
+        y0 = map_top + math.floor((top - spot["y"][1]) / (top - bottom) * map_height) - 1
+        y1 = map_top + math.ceil((top - spot["y"][0]) / (top - bottom) * map_height)
+        canvas.frame(x0, y0, x1 - x0 + 1, y1 - y0 + 1, WHITE)
+
+    # Colour bar from zero to the full scale
     for column in range(BAR_WIDTH):
         canvas.fill(MARGIN + column, bar_top, 1, 12, SCALE + column * LEVELS // BAR_WIDTH)
     canvas.frame(MARGIN - 1, bar_top - 1, BAR_WIDTH + 2, 14)
@@ -284,40 +355,120 @@ def draw(level, rail, points, die, supply, supply_origin, limit_pct, path):
     for tick in range(5):
         x = MARGIN + tick * (BAR_WIDTH - 1) // 4
         canvas.fill(x, bar_top + 12, 1, 4, BLACK)
-        label = f"{limit_pct * tick / 4:g}%"
+        label = f"{scale_pct * tick / 4:g}%"
         canvas.text(min(max(x - 3 * len(label), MARGIN), MARGIN + BAR_WIDTH - 6 * len(label)), bar_top + 18, label)
-    canvas.text(MARGIN, bar_top + 30, f"drop in % of {supply:.2f} V, full scale at the level's limit "
-                                      f"of {limit_pct:g}% ({1e3 * full_scale:.2f} mV)")
+    canvas.text(MARGIN, bar_top + 30, f"drop in % of {supply:.2f} V, full scale {scale_pct:g}% "
+                                      f"({1e3 * full_scale:.2f} mV), red over the level's limit of {limit_pct:g}%")
+    canvas.text(MARGIN, bar_top + 42, f"white frames: {len(spots)} hot spots above {1e3 * threshold:.3f} mV")
 
     size_bytes = canvas.png(path)
     print(f"{level} {rail}: worst drop {1e3 * worst[2]:.3f} mV ({worst_pct:.3f}% of {supply:g} V, {supply_origin}) "
           f"at {worst[3]} ({worst[0]:g}, {worst[1]:g}) um, {len(points)} pins; {path} {size_bytes} bytes")
 
 
+# ---------------------------------------------------------------- combined drop
+def combined(args):
+    """Slice and top drops of each rail added, scaled to the power margin and held to the block's limit."""
+    lines = [f"Combined static drop, generated by checks/ir_maps/ir_maps.py from {args.slice_run} (fcv_slice) "
+             f"and {args.top_run} (fcv_top)",
+             f"(slice + top) x {args.factor:g} against {args.limit_pct:g}% of the supply", ""]
+    failed = []
+    for rail in args.rails:
+        drops, supplies = {}, []
+        for level, run in (("slice", args.slice_run), ("top", args.top_run)):
+            if args.supply is not None:
+                supply = args.supply
+            else:
+                supply = read_supply(run / "ir" / f"{rail}.tcl")
+            points = read_voltages(run / "ir" / f"{rail}.voltage.csv", rail, supply)
+            drops[level] = max(point[2] for point in points)
+            supplies.append(supply)
+        if abs(supplies[0] - supplies[1]) > 1e-9:
+            raise MapError(f"{rail}: the slice ran at {supplies[0]} V and the top at {supplies[1]} V")
+        supply = supplies[0]
+        total = args.factor * (drops["slice"] + drops["top"])
+        limit = args.limit_pct / 100 * supply
+        verdict = "pass" if total <= limit else "over"
+        if verdict == "over":
+            failed.append(rail)
+        lines.append(f"{rail}: slice {1e3 * drops['slice']:.3f} mV + top {1e3 * drops['top']:.3f} mV, "
+                     f"x {args.factor:g} = {1e3 * total:.3f} mV = {100 * total / supply:.3f}% of {supply:g} V, "
+                     f"limit {args.limit_pct:g}% ({1e3 * limit:.3f} mV): {verdict}")
+    print("\n".join(lines))
+    if args.report:
+        args.report.parent.mkdir(parents=True, exist_ok=True)
+        args.report.write_text("\n".join(lines) + "\n")
+    if failed:
+        raise MapError(f"combined drop over {args.limit_pct:g}% on {', '.join(failed)}")
+
+
+def maps(args):
+    limit_pct = read_limit(args.limits)
+    scale_pct = args.scale_pct if args.scale_pct is not None else limit_pct
+    if scale_pct <= 0:
+        raise MapError(f"full scale {scale_pct}% is not above zero")
+    thresholds = read_thresholds(args.reference) if args.reference else {}
+    die = read_die(args.run / "layout" / "final.def")
+    rails = {}
+    for rail in args.rails:
+        if args.supply is not None:
+            supply, origin = args.supply, "supply given to the map"
+        else:
+            supply, origin = read_supply(args.run / "ir" / f"{rail}.tcl"), "supply of the signoff ir run"
+        rails[rail] = read_voltages(args.run / "ir" / f"{rail}.voltage.csv", rail, supply), supply, origin
+
+    report = [f"{args.level} hot spots, generated by checks/ir_maps/ir_maps.py from {args.run}",
+              f"Bins of {(die[2] - die[0]) / BINS_ACROSS:.2f} um, the map's, joined where they touch; "
+              f"places in um", ""]
+    for rail, (points, supply, origin) in rails.items():
+        grid, filled, size = bin_drops(points, die)
+        if rail in thresholds:
+            threshold, source = thresholds[rail], f"from {args.reference}"
+        elif args.reference:
+            raise MapError(f"{args.reference}: no threshold for {rail}")
+        else:
+            threshold, source = HOT_FRACTION * max(point[2] for point in points), f"{100 * HOT_FRACTION:g}% of the worst"
+        spots = hot_spots(grid, die, size, threshold)
+        report += report_hot_spots(args.level, rail, points, spots, threshold, source, supply, size) + [""]
+        draw(args.level, rail, points, filled, size, die, supply, origin, limit_pct, scale_pct, spots, threshold,
+             Path(args.out.format(rail=rail)))
+    if args.report:
+        args.report.parent.mkdir(parents=True, exist_ok=True)
+        args.report.write_text("\n".join(report).rstrip() + "\n")
+
+
 # ---------------------------------------------------------------- main
 def main():
-    parser = argparse.ArgumentParser(description="Per-rail IR drop maps from signoff's voltage files.")
-    parser.add_argument("--level", required=True, help="level name for the title, e.g. fcv_slice")
-    parser.add_argument("--run", required=True, type=Path, help="signoff output folder of the level")
-    parser.add_argument("--limits", required=True, type=Path, help="limits file with [limits] ir_drop_pct")
-    parser.add_argument("--out", required=True, help="PNG path, with {rail} for the rail name")
-    parser.add_argument("--supply", type=float, help="supply in V, in place of the one signoff ran with")
-    parser.add_argument("--rails", nargs="+", default=list(RAILS), choices=list(RAILS))
+    parser = argparse.ArgumentParser(description="Per-rail IR drop maps, hot spots and combined drop "
+                                                 "from signoff's voltage files.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    draw_parser = commands.add_parser("maps", help="maps and hot spots of one level")
+    draw_parser.add_argument("--level", required=True, help="level name for the title, e.g. fcv_slice")
+    draw_parser.add_argument("--run", required=True, type=Path, help="signoff output folder of the level")
+    draw_parser.add_argument("--limits", required=True, type=Path, help="limits file with [limits] ir_drop_pct")
+    draw_parser.add_argument("--out", required=True, help="PNG path, with {rail} for the rail name")
+    draw_parser.add_argument("--report", type=Path, help="text report of the hot spots of both rails")
+    draw_parser.add_argument("--reference", type=Path, help="earlier hot spot report whose thresholds apply")
+    draw_parser.add_argument("--scale-pct", type=float, help="full scale of the colours; default the limit")
+    draw_parser.add_argument("--supply", type=float, help="supply in V, in place of the one signoff ran with")
+    draw_parser.add_argument("--rails", nargs="+", default=list(RAILS), choices=list(RAILS))
+
+    sum_parser = commands.add_parser("combined", help="slice and top drops added against the block's limit")
+    sum_parser.add_argument("--slice-run", required=True, type=Path, help="signoff output folder of the slice")
+    sum_parser.add_argument("--top-run", required=True, type=Path, help="signoff output folder of the top")
+    sum_parser.add_argument("--factor", required=True, type=float, help="power margin on the virus power")
+    sum_parser.add_argument("--limit-pct", required=True, type=float, help="limit in % of the supply")
+    sum_parser.add_argument("--report", type=Path, help="text report of the result")
+    sum_parser.add_argument("--supply", type=float, help="supply in V, in place of the one signoff ran with")
+    sum_parser.add_argument("--rails", nargs="+", default=list(RAILS), choices=list(RAILS))
     args = parser.parse_args()
 
     try:
-        limit_pct = read_limit(args.limits)
-        die = read_die(args.run / "layout" / "final.def")
-        rails = {}
-        for rail in args.rails:
-            if args.supply is not None:
-                supply, origin = args.supply, "supply given to the map"
-            else:
-                supply, origin = read_supply(args.run / "ir" / f"{rail}.tcl"), "supply of the signoff ir run"
-            rails[rail] = read_voltages(args.run / "ir" / f"{rail}.voltage.csv", rail, supply), supply, origin
-
-        for rail, (points, supply, origin) in rails.items():
-            draw(args.level, rail, points, die, supply, origin, limit_pct, Path(args.out.format(rail=rail)))
+        if args.command == "maps":
+            maps(args)
+        else:
+            combined(args)
     except (MapError, OSError) as error:
         print(f"ir_maps: error: {error}", file=sys.stderr)
         return 1
