@@ -460,6 +460,13 @@ exceeds 8, because the streams deliver at most 8 records per tile period on
 average (section 5.1). The full-rate figures of section 5.2, 512 pixels per
 cycle and 1.0 records per cycle, come from the workload run.
 
+In slice 0, row 0 of a virus tile enters S0 at the fourth clock edge after
+the edge at which the block's ports accept the tile's last records. The
+testbench takes the first tile of slice 0 at or after the middle of the run
+(tile 0180) and prints the 64 cycles from that edge as
+``FIGURE virus_rows_start_ns`` and ``FIGURE virus_rows_end_ns``. This is the
+power window of section 10.1.
+
 6 Clocks, resets and crossings
 ==============================
 
@@ -811,6 +818,111 @@ are sized for 5.4 W/mm2 over the slices. The top's drop is analysed at
 floorplan on the bump sources with the first virus power, and the split
 stands until those figures show that another is needed. Hot spots are then
 cleared in the grid and the clock tree.
+
+10.1 Virus power window
+-----------------------
+
+In the virus run each slice rasterizes in 64 of every 96 cycles, and its
+slots wait for the records of the next tile in the other 32 (section 5.3).
+The run also spends about 260 cycles on reset and configuration before the
+first tile and about 1,000 cycles on drain and counter reads after the
+last. The slice is therefore signed off on its power over the 64 rows of one
+tile, in which every slot of both rasterizers is busy. Its sign-off
+configuration takes this window from the two figures that the testbench
+prints (section 5.3).
+
+Both windows are compared below on slice-r2's final layout, by sign-off
+power and IR runs of their own (slice-r2-pa over the whole run, slice-r2-pw
+over the window).
+
+=================================== ===================== ========= ========= =========
+Window of the virus run             Time (ns)             Power     VDD drop  VSS drop
+=================================== ===================== ========= ========= =========
+Whole run (slice-r2-pa)             0 to 4,358.7          5.957 mW  0.249%    0.270%
+Rows of tile 0180 (slice-r2-pw)     1,811.5 to 1,875.5    7.734 mW  0.254%    0.276%
+=================================== ===================== ========= ========= =========
+
+The drop rises far less than the power, because the worst pin of both rails
+lies at the clock root buffer, which switches in every cycle of both
+windows.
+
+The top is signed off over the whole virus run. Each slice instance counts
+in the top's analysis with the power of the slice's own sign-off run, so
+the top takes all eight slices at the window's figure. Only five or six
+slices rasterize at any time, because a tile reaches a slice every 12
+cycles and occupies it for 64, so this is an upper bound for the slices'
+share of the top's current.
+
+10.2 Hot spots
+--------------
+
+A hot spot is a group of bins of a rail's IR map whose worst drop is above
+75% of the worst drop of that rail at that level. The bins are the map's
+squares, 1/150 of the die width (0.81 um in the slice and 3.45 um in the
+top), each holding the worst drop of the supply pins inside it. Bins that
+touch at an edge or a corner belong to one hot spot. After a change, hot
+spots are counted above the threshold of the map before it, so a hot spot
+is cleared when none of its bins is left above that drop. The IR map
+script lists the hot spots of each rail in a report next to the maps, with
+their bins, place and worst drop.
+
+The hot spots before the hot-spot work are summarised below. The slice's
+come from the sign-off of slice-r2 over the whole run, and the top's from
+the IR rerun of top-r2 on its bump feed points.
+
+========= ===== ========= ========= ===== ===================================================
+Level     Rail  Worst     Threshold Spots Places
+========= ===== ========= ========= ===== ===================================================
+fcv_slice VDD   1.745 mV  1.309 mV  9     Clock root buffer near (42, 26) um, leaf buffers and port registers along the north edge
+fcv_slice VSS   1.889 mV  1.417 mV  1     Clock root buffer near (42, 26) um
+fcv_top   VDD   2.572 mV  1.929 mV  5     Current feed points of slices 7, 5, 3, 1 and 4
+fcv_top   VSS   2.509 mV  1.882 mV  7     West edge of the head near (3, 88) um, feed points of slices 2, 0 and 6, clock leaf buffers near (12, 60) um in the head and (78, 67) um in the spine, and a bin near (92, 74) um in the spine
+========= ===== ========= ========= ===== ===================================================
+
+The top's analysis feeds each slice's current into the top grid at one
+node of the slice's M6 supply pins, near the slice's centre. The feed point
+hot spots therefore measure the via arrays around that node, not the
+grid from which the slice draws its current over its whole area, which
+the slice's own analysis covers.
+
+The slice grid answers its north-edge hot spots with M5 straps at 2.7 um a
+net. Neither grid change addresses the hot spot at the slice's clock root
+buffer. The top grid answers its own with M7 straps at 1.389 um a net, a
+quarter of the bump mesh pitch. This halves the run of each M1 and M2 rail
+to its next stack, doubles the stacks and the V6 arrays into the slices,
+and places a strap of each net within 2 um of the head's west edge. The
+top's drop before and after this change is given below, from the static
+analysis of the top grid on the bump sources (make top-ir) on the global
+route database of top-r2, with top-r2's virus power for the top's own
+cells and 5.957 mW for each slice (runs top-ir1 and top-ir2).
+
+====================================== ============ ============
+Place                                  top-ir1      top-ir2
+====================================== ============ ============
+Worst drop, VDD                        3.262 mV     1.846 mV
+Worst drop, VSS                        4.462 mV     2.566 mV
+West edge of the head, VSS             4.462 mV     2.566 mV
+Spine, VDD                             1.636 mV     1.151 mV
+Spine, VSS (leaf buffer near (78, 67)) 2.287 mV     1.738 mV
+Head, VSS (leaf buffer near (12, 60))  2.460 mV     1.715 mV
+Slice feed points, VDD                 2.255 mV     1.846 mV
+====================================== ============ ============
+
+make top-ir reads higher drops than the sign-off analysis at the same
+places, so the table compares the two grids and not the limit. Global
+routing of top-r2's clock tree stage kept zero overflow with the new grid.
+Maps after the change need the slice and the top built with their new
+grids.
+
+10.3 Drop of the block
+----------------------
+
+Static drop scales with current, and the drops of the two levels add. For
+each rail, the worst drop of the slice and the worst drop of the top are
+added, multiplied by 1.25 and held to 3% of the supply. The IR map script
+checks this sum. With slice-r2-pw and top-r2, VDD reaches
+(1.779 + 2.572) x 1.25 = 5.44 mV and VSS (1.932 + 2.509) x 1.25 = 5.55 mV,
+which are 0.777% and 0.793% of 0.70 V.
 
 11 Timing budgets
 =================
