@@ -263,3 +263,33 @@ builder's ``-dont_use_dummy_load`` would leave the loads out, at a cost
 in skew that has not been measured. Resizing changed no count: 60
 synthesized cells and 5 inserted buffers changed drive, and 14 repair
 buffers changed only threshold voltage.
+
+Virus power window (runs slice-r2-pa and slice-r2-pw)
+=====================================================
+
+At SLOTS = 12 a virus tile takes 12 cycles to arrive, so each slice
+rasterizes in 64 of every 96 cycles and its slots wait in the rest. Two
+``signoff run signoff/fcv_slice.toml --only power,ir`` runs on slice-r2's
+final files (two threads each) measured both windows. slice-r2-pa keeps
+the whole run and repeats slice-r2's figures exactly. slice-r2-pw counts
+activity over the rows of tile 0180 in slice 0, whose window the testbench
+now prints::
+
+    note: activity is counted from 1811.5 to 1875.5 ns of the run's 4358.71
+    PASS  ir  0.25414 % (at most 0.5), 1.78 mV at clkbuf_1_0__f_clk (41.634, 26.19)
+              0.276 % (at most 0.5), 1.93 mV at clkbuf_1_0__f_clk (41.634, 26.46)
+
+================================ ============= ==============
+Figure                           slice-r2-pa   slice-r2-pw
+================================ ============= ==============
+Window (ns)                      4,358.7       64.0
+Power                            5.957 mW      7.734 mW
+Clock power                      2.386 mW      2.956 mW
+VDD drop                         0.249%        0.254%
+VSS drop                         0.270%        0.276%
+================================ ============= ==============
+
+The slice is signed off over the window from now on. An RTL simulation
+that printed the slots' state showed all 24 slots of slice 0 live for the
+64 cycles from 1,812.5 ns, one cycle behind the row counter, and idle for
+the 32 cycles that follow.

@@ -92,7 +92,7 @@ placed runs on the first and the current slice abstract.
 Change                                  VDD before  VSS before  VDD after  VSS after
 ======================================= =========== =========== ========== ==========
 M7 pitch 5.556 to 2.778 um (stand-in)   2.01 %      2.30 %      1.65 %     1.42 %
-No halo on the slice grid (placed)*    13.08 %     1.82 %      0.68 %     0.81 %
+No halo on the slice grid (placed) *    13.08 %     1.82 %      0.68 %     0.81 %
 ======================================= =========== =========== ========== ==========
 
 5 Open points
@@ -109,3 +109,75 @@ Neither is in the flow yet.
 Not checked: the virus activity (estimated), the slice's real power map
 (the slice is a single current per pin), current density, the drop with a
 clock tree, and the grid against the deck's spacing rules.
+
+6 Hot spots on the virus power
+==============================
+
+Runs top-ir1 and top-ir2 analyse the top grid on top-r2's global route
+database (5_1_grt), which holds the clock tree, with ``make top-ir``. The
+top's own cells draw the power of top-r2's virus sign-off run, given by
+``TOP_IR_POWER`` (4.23 mW over 29,809 instances), and each slice draws
+5.957 mW, the slice-r2 figure over the whole virus run. Without the
+sign-off power the clock leaf buffers draw almost nothing and the spine's
+hot spots do not show. top-ir1 reads top-r2's grid. top-ir2 reads the same
+database after ``make top-grid-rebuild`` with M7 at 1.389 um a net.
+
+The hot spots of top-r2's sign-off (IR rerun on the feed points of commit
+d372d95) lie at the slices' current feed points, at the west edge of the
+head and at clock leaf buffers in the head and spine. top-ir1 shows the
+same places. The west edge is fed over 4 um of M1 and M2 rail from the
+first VSS strap at x 6.2 um, and the leaf buffers draw about 25 uW each
+from rails whose stacks to M7 stand 2.8 um apart for each net::
+
+    Net              : VDD
+    Worstcase IR drop: 3.26e-03 V
+    Percentage drop  : 0.47 %
+    Net              : VSS
+    Worstcase IR drop: 4.46e-03 V
+    Percentage drop  : 0.64 %
+
+Three grids were tried on the same database. Three-cut stacks at the
+old pitch moved the worst drops by 1 to 6%. M7 at 1.389 um a net with
+the two-cut stacks (top-ir2) and with one-cut stacks gave the drops below.
+
+====================================== ============ ============ ==============
+Place                                  top-ir1      top-ir2      One-cut stacks
+====================================== ============ ============ ==============
+Worst drop, VDD                        3.262 mV     1.846 mV     2.050 mV
+Worst drop, VSS                        4.462 mV     2.566 mV     2.989 mV
+Spine, VDD                             1.636 mV     1.151 mV     1.453 mV
+Spine, VSS (clkbuf_leaf_8_clk_regs)    2.287 mV     1.738 mV     1.967 mV
+Head, VSS (clkbuf_leaf_4_clk_regs)     2.460 mV     1.715 mV     2.051 mV
+Slice feed points, VDD                 2.255 mV     1.846 mV     1.846 mV
+====================================== ============ ============ ==============
+
+Scaled by these ratios, the sign-off's VSS hot spots in the head and spine
+fall below their threshold of 1.882 mV with top-ir2 (estimate 1.44 to
+1.62 mV). The feed points of slices 7 and 5 on VDD, and of slices 2 and 0
+on VSS, stay above it, because their drop comes from the via arrays around
+the one node at which the analysis feeds each slice. M8 and M9 at 2.0 um,
+the widest that the technology allows, took the VDD feed points from
+1.846 to 1.567 mV and is not in the flow.
+
+The routing cost was judged by global routing of top-r2's clock tree stage
+with the grid rebuilt, at the flow's layer adjustment of 0.25 and without
+pin access. All three kept zero overflow, and at an adjustment of 0.35 as
+well (7, 15 and 11 extra iterations).
+
+================ ========= =========== =========== ========== ========== ==========
+Grid             Overflow  Extra iter. Wire (um)   M3 res.    M4 res.    M5 res.
+================ ========= =========== =========== ========== ========== ==========
+top-r2           0         2           368,243     647,330    508,965    474,825
+M7 1.389, 2 cuts 0         3           369,480     596,914    490,415    426,783
+M7 1.389, 1 cut  0         2           369,065     662,456    489,314    486,637
+================ ========= =========== =========== ========== ========== ==========
+
+The flow takes M7 at 1.389 um a net with two-cut stacks. It doubles the
+stack pads on M3 to M6 in the spine and head, to about a fifth of the M3
+tracks under the straps, against over a third in top-r1's first attempt,
+whose detailed routing stalled. One-cut stacks keep today's share if
+detailed routing suffers.
+
+Not checked: detailed routing and the deck on the new grid, the sign-off
+analysis on a layout built with it, and the drop with the slices' own
+current maps.
