@@ -287,17 +287,21 @@ def read_thresholds(path):
     return thresholds
 
 
-def report_hot_spots(level, rail, points, spots, threshold, origin, supply, size):
+def count(spots):
+    return f"{len(spots)} hot spot" + ("" if len(spots) == 1 else "s")
+
+
+def report_hot_spots(level, rail, points, spots, threshold, origin, supply):
     worst = max(point[2] for point in points)
     lines = [f"{rail:<4} worst {1e3 * worst:.3f} mV ({100 * worst / supply:.3f}% of {supply:.2f} V)  "
-             f"threshold {1e3 * threshold:.3f} mV ({origin})  {len(spots)} hot spots",
+             f"threshold {1e3 * threshold:.3f} mV ({origin})  {count(spots)}",
              f"  {'Spot':>4} {'Bins':>5} {'x from':>8} {'x to':>8} {'y from':>8} {'y to':>8} "
              f"{'Drop mV':>8} {'Drop %':>7}  Worst pin"]
     for number, spot in enumerate(spots, 1):
         lines.append(f"  {number:>4} {spot['bins']:>5} {spot['x'][0]:>8.1f} {spot['x'][1]:>8.1f} "
                      f"{spot['y'][0]:>8.1f} {spot['y'][1]:>8.1f} {1e3 * spot['drop']:>8.3f} "
                      f"{100 * spot['drop'] / supply:>7.3f}  {spot['pin']}")
-    print(f"{level} {rail}: {len(spots)} hot spots above {1e3 * threshold:.3f} mV ({origin})")
+    print(f"{level} {rail}: {count(spots)} above {1e3 * threshold:.3f} mV ({origin})")
     return lines
 
 
@@ -359,7 +363,7 @@ def draw(level, rail, points, grid, size, die, supply, supply_origin, limit_pct,
         canvas.text(min(max(x - 3 * len(label), MARGIN), MARGIN + BAR_WIDTH - 6 * len(label)), bar_top + 18, label)
     canvas.text(MARGIN, bar_top + 30, f"drop in % of {supply:.2f} V, full scale {scale_pct:g}% "
                                       f"({1e3 * full_scale:.2f} mV), red over the level's limit of {limit_pct:g}%")
-    canvas.text(MARGIN, bar_top + 42, f"white frames: {len(spots)} hot spots above {1e3 * threshold:.3f} mV")
+    canvas.text(MARGIN, bar_top + 42, f"white frames: {count(spots)} above {1e3 * threshold:.3f} mV")
 
     size_bytes = canvas.png(path)
     print(f"{level} {rail}: worst drop {1e3 * worst[2]:.3f} mV ({worst_pct:.3f}% of {supply:g} V, {supply_origin}) "
@@ -429,7 +433,7 @@ def maps(args):
         else:
             threshold, source = HOT_FRACTION * max(point[2] for point in points), f"{100 * HOT_FRACTION:g}% of the worst"
         spots = hot_spots(grid, die, size, threshold)
-        report += report_hot_spots(args.level, rail, points, spots, threshold, source, supply, size) + [""]
+        report += report_hot_spots(args.level, rail, points, spots, threshold, source, supply) + [""]
         draw(args.level, rail, points, filled, size, die, supply, origin, limit_pct, scale_pct, spots, threshold,
              Path(args.out.format(rail=rail)))
     if args.report:
