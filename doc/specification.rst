@@ -909,10 +909,16 @@ Slice feed points, VDD                 2.255 mV     1.846 mV
 ====================================== ============ ============
 
 make top-ir reads higher drops than the sign-off analysis at the same
-places, so the table compares the two grids and not the limit. Global
-routing of top-r2's clock tree stage kept zero overflow with the new grid.
-Maps after the change need the slice and the top built with their new
-grids.
+places, so the table compares the two grids and not the limit. The
+sign-off's own power and IR analysis was also run on top-r2's final
+database with the grid rebuilt and the signal wiring left as it was (run
+top-r2-m7, an estimate, because the new stacks are not routed around). Its
+worst drops are 2.076 mV on VDD and 2.050 mV on VSS, against 2.572 and
+2.509 mV, and no hot spot is left in the head or the spine. The feed points
+of slices 5 and 7 on VDD and of slices 0 and 2 on VSS stay above the
+threshold. Global routing of top-r2's clock tree stage kept zero overflow
+with the new grid. Maps after the change need the slice and the top built
+with their new grids.
 
 10.3 Drop of the block
 ----------------------

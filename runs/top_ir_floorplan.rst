@@ -159,6 +159,32 @@ the one node at which the analysis feeds each slice. M8 and M9 at 2.0 um,
 the widest that the technology allows, took the VDD feed points from
 1.846 to 1.567 mV and is not in the flow.
 
+Run top-r2-m7 repeats top-r2's sign-off power and IR groups
+(``signoff run signoff/fcv_top.toml --only power,ir``) on its final
+database after ``make top-grid-rebuild`` with top-ir2's grid. The signal
+wiring stays as routed, so the new stacks overlap it and the figures are
+an estimate of the grid alone::
+
+    PASS  ir  0.29657 % (at most 1.9), 2.08 mV at u_slice_5 (201.42, 120.333)
+              0.29286 % (at most 1.9), 2.05 mV at u_slice_0 (75.708, 32.913)
+
+================================== ============ ============
+Place (sign-off analysis)          top-r2       top-r2-m7
+================================== ============ ============
+Worst drop, VDD                    2.572 mV     2.076 mV
+Worst drop, VSS                    2.509 mV     2.050 mV
+Head, VDD                          1.707 mV     0.863 mV
+Head, VSS                          2.509 mV     1.436 mV
+Spine, VDD                         1.921 mV     1.331 mV
+Spine, VSS                         2.125 mV     1.580 mV
+Slice feed points, VDD             2.572 mV     2.076 mV
+Slice feed points, VSS             2.458 mV     2.050 mV
+================================== ============ ============
+
+Judged at the thresholds of top-r2's hot spots (1.929 mV on VDD, 1.882 mV
+on VSS), top-r2-m7 keeps only the feed points of slices 5 and 7 on VDD
+and of slices 0 and 2 on VSS.
+
 The routing cost was judged by global routing of top-r2's clock tree stage
 with the grid rebuilt, at the flow's layer adjustment of 0.25 and without
 pin access. All three kept zero overflow, and at an adjustment of 0.35 as
@@ -179,5 +205,5 @@ whose detailed routing stalled. One-cut stacks keep today's share if
 detailed routing suffers.
 
 Not checked: detailed routing and the deck on the new grid, the sign-off
-analysis on a layout built with it, and the drop with the slices' own
-current maps.
+analysis on a layout built and routed with it, and the drop with the
+slices' own current maps.
