@@ -1434,6 +1434,26 @@ module fcv_tb;
     drain();
     check_counters();
 
+    // Core reset release as the APB block sees it. The core reset state rises
+    // at the fifth clk edge after rst_n and passes two pclk flip-flops, so a
+    // counter read set up for the second pclk edge after that clk edge must
+    // still end with PSLVERR. Each turn moves the release by one clk period
+    // against pclk, so some turn puts a pclk edge in the clk period before it.
+    for (int offset = 0; offset <= 10; offset++) begin
+      wait_pclk(1);
+      wait_clk(offset);
+      core_reset(-1, -1, 8'hFF);
+      wait_clk(5);
+      wait_pclk(1);
+      start_release_access(REPORTS);
+      wait_release_access();
+      if (!release_error || release_data != 0)
+        fail($sformatf("release %0d: REPORTS set up at the second pclk edge after clk edge 5 gave %08h pslverr %b",
+                       offset, release_data, release_error));
+      wait_config_copied();
+    end
+    check_counters();
+
     // Length of one CONFIG copy and of one counter read
     start = cycle;
     write_config(setting_a);
