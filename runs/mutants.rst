@@ -70,7 +70,8 @@ Survivor                                                                Answer
                                                                         the copy of the write before
 ``fcv_skid_buffer.sv:36``, ``!main_valid`` stuck at 0 (dealer, polygon) Caught by tb run stalls: twin streams while
                                                                         the spine stops
-``fcv_reset_pipe.sv:17``, first stage stuck at 1                        No port test can show it (below)
+``fcv_reset_pipe.sv:17``, first stage stuck at 1                        Caught by tb run resets: a counter read at
+                                                                        the earliest pclk edge after each release
 ``fcv_top.sv:394``, ``scan_en`` of slice 5 stuck at 0                   No port test can show it (below)
 ``fcv_core_regs.sv:202``, GAP_REPORTS carry into bit 24 stuck at 1      Out of reach of a bench run (below)
 ``fcv_core_regs.sv:206``, OVERFLOW_REPORTS saturation stuck at 0        Out of reach of a bench run (below)
@@ -120,14 +121,10 @@ The other four were worked from the RTL:
 
 - With the first stage of the reset pipeline stuck at 1, the core logic
   leaves reset one ``clk`` cycle after the synchronized reset instead of
-  two. Nothing behind it moves before the core has received CONFIG, and
-  that copy starts only when ``core_running`` has crossed to ``pclk``. The
-  mutant can therefore move the end of the copy, and with it the rise of
-  ``poly_ready``, ``shot_ready`` and CORE_READY, one ``pclk`` period
-  earlier, and only when a ``pclk`` edge falls in the cycle gained. The
-  interface document gives these times as upper bounds only (section 6), so
-  no port test can tell the mutant from the design. The pipeline depth is
-  specified at the slice ports, which are inside the top.
+  two. This was first held to be invisible at the ports, because the
+  interface document bounds the rise of ``poly_ready``, ``shot_ready`` and
+  CORE_READY from above only (section 6). A counter read at the earliest
+  ``pclk`` edge now catches it (section on the current draws below).
 - The ``scan_en`` pin of a slice drives only the test enables of its clock
   gates, as ``scan_en | test_mode``, because the chains are stitched on the
   placed database. The interface document defines ``scan_en`` high only in
@@ -142,3 +139,77 @@ The other four were worked from the RTL:
   hour, against 40 s for all runs. The same expression on the low bits is
   caught (``&high[k-1:0]`` inverted in REPORTS, by tb run stalls).
 - Saturation needs 2^32 - 1 events, which is further out of reach still.
+
+Current draws
+=============
+
+Both configurations were run at commit 91a2275 (runs fn-top-1 and
+fn-slice-1) and again at commit 143b36a with the new test (runs fn-top-2
+and fn-slice-2), each as ``signoff run signoff/NAME.toml --only
+lock,design,bench,mutants,coverage -j 2``. The top's draw left four
+survivors and the slice's two. The verdict on each survivor is listed
+below.
+
+============================================================== ========== ========== =========================================
+Survivor (mutant number)                                       Before     After      Answer
+============================================================== ========== ========== =========================================
+``fcv_reset_pipe.sv:17``, first stage stuck at 1 (top 0)       survived   caught     tb run resets, release 6
+``fcv_top.sv:394``, ``scan_en`` of slice 5 stuck at 0 (top 10) survived   survived   Not visible in a defined mode (above)
+``fcv_core_regs.sv:202``, GAP_REPORTS carry into bit 24        survived   survived   Needs 16,776,960 reports (above)
+stuck at 1 (top 13)
+``fcv_core_regs.sv:206``, OVERFLOW_REPORTS saturation stuck    survived   survived   Needs 2^32 - 1 reports (above)
+at 0 (top 108)
+``fcv_icg.sv:18``, pending clock gate of poly slot 2 on the    survived   survived   No zero-delay test can show it (above)
+inverted clock (slice 4)
+``fcv_slot.sv:151``, ``!activate`` stuck at 1 in               survived   survived   Equivalent (above)
+``pending_due`` (slice 93)
+============================================================== ========== ========== =========================================
+
+With the first stage of the reset pipeline stuck at 1, the core reset
+state that the APB block sees rises at the fourth ``clk`` edge after
+``rst_n`` rises instead of the fifth (specification, section 6.2). It
+crosses to ``pclk`` through a two-stage synchronizer. When a ``pclk`` edge
+falls between the fourth and the fifth ``clk`` edge, the APB block sees
+the core leave reset one ``pclk`` period early. The resets run now
+releases ``rst_n`` eleven times, moving the release by one ``clk`` period
+against ``pclk`` each time, and sets up a REPORTS read for the second
+``pclk`` edge after the fifth ``clk`` edge. The APB block cannot have seen
+the release by then, so the read must end with PSLVERR. On the mutant the
+seventh release failed::
+
+    BENCH FAIL at cycle 6554: release 6: REPORTS set up at the second pclk edge after clk edge 5 gave 00000000 pslverr 0
+
+The check rests on the APB block judging a counter read by the core state
+that it sees at the read's setup edge, as this block does. The interface
+document leaves the outcome of a counter read in the first cycles after
+``rst_n`` rises free (section 6), so this test holds the block to the
+specification's edges, which are tighter than the interface document's
+promise.
+
+The two counter mutants stay out of reach. A bench may not reach inside
+the design (the design check counts such places in its item
+``bench/inside``), so neither counter can be preset near its limit and then
+driven by real reports. No port sequence gets there within the 40 s of all
+runs.
+
+The figures of the four runs are listed below.
+
+================================= ============ ============ ============ ============
+Figure                            fn-top-1     fn-top-2     fn-slice-1   fn-slice-2
+================================= ============ ============ ============ ============
+All modules                       27 of 30     28 of 30     29 of 30     29 of 30
+Control logic                     19 of 20     19 of 20     19 of 20     19 of 20
+Lines covered                     99.57%       99.57%       100%         100%
+Branches covered                  99.35%       99.35%       100%         100%
+Cycles of the resets run          64,870       67,176       64,870       67,176
+Simulation of all runs            32.0 s       37.1 s       23.9 s       33.0 s
+Bench check                       422 s        500 s        797 s        1,091 s
+Mutants check                     756 s        879 s        1,078 s      1,435 s
+================================= ============ ============ ============ ============
+
+The machine carried a load average of 13 to 43 on its 15 cores during these
+runs, and the check times follow the load rather than the bench. Measured
+back to back on one core, the twelve runs of the top's bench took 29.2 s of
+CPU time before the change and 28.6 s after it, which is within the spread
+between repeats. The runs simulate 132,864 cycles, against 130,558 before
+the new test.

@@ -158,13 +158,12 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   rate, 341 pixels per cycle; the full-rate figures come from the workload
   run (specification, section 5.3).
 - Mutant survivors: two in the slice's draw change no output in a
-  zero-delay simulation; four in the top's draw (reset pipeline stage 1,
-  one slice's `scan_en`, the GAP_REPORTS carry into bit 24 and counter
-  saturation) need 2^24 to 2^32 events or are not visible at the ports
-  (runs/mutants.rst).
+  zero-delay simulation; three in the top's draw (one slice's `scan_en`,
+  the GAP_REPORTS carry into bit 24 and counter saturation) need 2^24 to
+  2^32 events or are not visible at the ports (runs/mutants.rst).
 - The landing checks run in six lanes and are bounded by the slice's
   mutants in `signoff`, which took 827 s in run landing-1. Run landing-2
   took 2,014 s on a machine shared with other builds, where each step took
   two to five times its time alone, and every lane ended within 105 s of the
-  mutants; the 20 minutes aimed
-  at are not yet shown on a quiet machine (runs/ci.rst).
+  mutants; the 20 minutes aimed at are not yet shown on a quiet machine
+  (runs/ci.rst).
