@@ -56,6 +56,11 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
 
 # ---------------------------------------------------------------- timing repair
+# Repair holds slew 20% under the limit, since routed wires read slower than
+# the estimates that repair works on: sign-off of run slice-r3 found
+# 25 pins at FF up to 0.343 ns on one 81-pin net, against 0.32 ns.
+export SLEW_MARGIN        = 20
+
 # Margins in ps, the unit of the ASAP7 libraries. A hold margin of 10 left
 # +3 ps at FF in sign-off of run slice-r2, and flat timing reads hold inside
 # a block 4 to 6 ps worse than the block alone, so the slice keeps 15 here

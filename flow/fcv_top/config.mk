@@ -69,6 +69,12 @@ export POST_GLOBAL_PLACE_TCL = $(FCV_ROOT)/flow/fcv_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FCV_ROOT)/flow/common/supply_connect.tcl
 
 # ---------------------------------------------------------------- timing repair
+# Repair holds slew 20% under the limit, since routed wires read slower than
+# the estimates that repair works on: sign-off of run top-r2 found
+# 29 pins up to 0.330 ns besides test_mode, against 0.32 ns. The repair
+# session after the tree (cts_repair.tcl) uses the same margin.
+export SLEW_MARGIN        = 20
+
 # Margins in ps, the unit of the ASAP7 libraries
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10

@@ -30,7 +30,7 @@ report_worst_slack -min
 # from repair_design: top-r1 signed off with the port driving 10 pins over
 # 455 um at 1.645 ns. The case analysis is lifted for the electrical repair.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -max_buffer_percent 60
 set_placement_padding -global -left 0 -right 0
