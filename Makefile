@@ -14,6 +14,7 @@ TOP_THREADS := 8
 include flow/fcv_slice/slice.mk
 include flow/fcv_top/top.mk
 include $(wildcard checks/*/*.mk)
+include $(wildcard flow/handoff/*.mk)
 
 .PHONY: help test model-test function-slice function-top early-top signoff signoff-slice \
         top-signoff-build signoff-top own-checks layout-picture clean
