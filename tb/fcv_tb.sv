@@ -1594,8 +1594,14 @@ module fcv_tb;
     void'($value$plusargs("pclk_ns=%f", pclk_period));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 
+    // The half period is taken into a variable before the delay: on the
+    // plain form Verilator 5.046 stops with an internal error (V3Localize)
+    // when the bench is built with tracing, as make virus-activity does.
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        automatic real half_period = clk_period / 2.0;
+        #(half_period) clk = ~clk;
+      end
       begin
         #(pclk_period * 0.371);
         forever #(pclk_period / 2.0) pclk = ~pclk;
