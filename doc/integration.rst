@@ -16,83 +16,288 @@ stream, and software sets it up and reads its counters over APB. The ports,
 formats and registers are given in the Caph-FCV interface document, and the
 behaviour and budgets in the Caph-FCV specification.
 
-2 Slice abstract
-================
+Every figure below names the run that made it. The layouts of record are
+slice-r2 and top-r2. Neither level is signed off yet, and the misses that
+stand are listed in section 11. The main figures of the block are listed
+below.
 
-The slice is hardened once and placed by the top as a macro. Its views are
-listed below.
+=============================== ======================================= ===========
+Figure                          Value                                   Run
+=============================== ======================================= ===========
+Outline                         517.968 um x 150.930 um                 top-r2
+Signal pins                     341, all on the west edge, M4 and M6    top-r2
+Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r2
+Routing inside the block        M1 to M9 (signals to M7)                top-r2
+Placed instances                270,193 (8 x 30,290 + 27,873)           slice-r2, top-r2
+Core clock, target              1.0 GHz at SS, 0.63 V, 100 C
+Power, power virus, TT          51.89 mW                                top-r2
+=============================== ======================================= ===========
 
-=============== ===============================================================
-View            Content
-=============== ===============================================================
-LEF             Outline, 259 signal pins on the north edge on M5, supply pins on M6, obstructions on M1 to M6
-Liberty         Timing model at each corner, written from the routed slice with its own SDC
-GDS             Routed layout, merged into the top's GDS
-Netlist         Gate-level netlist, used for equivalence, simulation and flat timing
-SPEF            Parasitics of the routed slice, used for flat timing
-=============== ===============================================================
+2 Ports and budgets
+===================
 
-The top routes over the slices on M7 and above only, and its M7 straps land
-on the slices' M6 straps. The slice's Liberty is written from an SDC without
-a driving cell on the clock port, so that the driver is not counted into
-every arc, and one corner at a time, so that each view keeps the delays of
-its own corner. The top is timed against that
-Liberty, and flat timing of both levels is run separately from the final
-netlists and parasitics of each level.
+The port budgets are the maximum delays outside the block, with a minimum
+of 0 in every case. They count from the mean clock arrival at the block's
+own port registers (section 3.2), so the chip's side sees the block as
+registered ports clocked at that arrival. Every input is timed with a
+BUFx4_ASAP7_75t_R driver and every output with a 10 fF load.
+
+====================================================== ========== ========== ===========
+Ports                                                  Clock      ``func``   ``shift``
+====================================================== ========== ========== ===========
+``poly_valid``, ``poly_data``, ``poly_ready``          ``clk``    450 ps     4 ns
+``shot_valid``, ``shot_data``, ``shot_ready``          ``clk``    450 ps     4 ns
+``flag_valid``, ``flag_data``, ``flag_ready``          ``clk``    500 ps     4 ns
+``psel``, ``penable``, ``pwrite``, ``paddr``,          ``pclk``   4 ns       4 ns
+``pwdata``, ``prdata``, ``pready``, ``pslverr``
+``scan_en``, ``test_mode``, ``scan_in[8:0]``,          ``clk``    300 ps     4 ns
+``scan_out[8:0]``
+``scan_in[9]``, ``scan_out[9]``                        ``pclk``   4 ns       4 ns
+``rst_n``, ``presetn``                                 async      section 3  section 3
+====================================================== ========== ========== ===========
+
+The scan ports of the ``clk`` chains keep 300 ps outside the block in
+``func``, because chains 0 to 7 run from the west edge straight into the
+slices. In ``func`` ``scan_en`` and ``test_mode`` must be held at 0.
+
+Inside the block the period at each slice port is split between the two
+levels, 600 ps for the top side and 400 ps for the slice. Both parts count
+from the mean clock arrival at the registers of their own level, so they add
+up to one period only while the slice registers are clocked together with
+the spine's. The top's clock tree is built for that from the slice's routed
+views, and any change of the slice's tree needs a new top tree.
 
 3 Clocks and resets
 ===================
 
+3.1 Pins
+--------
+
 The clocks and resets that the block needs are listed below.
 
-=========== =================================================================
+=========== ==========================================================================
 Pin         Requirement
-=========== =================================================================
-clk         1.0 GHz, running during reset, because the core's resets are synchronous behind the synchronizer
-pclk        100 MHz, asynchronous to ``clk``, running during reset
-rst_n       Low for at least its minimum length (Caph-FCV interface, section 6), asserted at any time
-presetn     Low for at least its minimum length (Caph-FCV interface, section 6), asserted at any time
-test_mode   0 in functional operation
-scan_en     0 in functional operation
-=========== =================================================================
+=========== ==========================================================================
+clk         1.0 GHz in ``func``, 100 MHz in ``shift``. Runs during reset, because the core is reset synchronously behind its synchronizer.
+pclk        100 MHz, asynchronous to ``clk`` in ``func``. Runs during reset.
+rst_n       Asserted low at any time. Held low for at least four ``pclk`` periods (40 ns).
+presetn     Asserted low at any time. Held low for at least four ``pclk`` periods (40 ns).
+test_mode   0 in ``func``. 1 in ``shift``, where it bypasses both reset synchronizers.
+scan_en     0 in ``func``. 1 while the chains shift.
+=========== ==========================================================================
+
+The length of ``rst_n`` is set by the APB block, which must see the core
+reset through its ``pclk`` synchronizer to repeat the CONFIG copy. A
+shorter pulse can clear the core without the APB block seeing it, and the
+record streams then never become ready. The derivation is in the Caph-FCV
+specification, section 6.2.
 
 The two resets may be used together or apart. A core reset alone loses the
 tiles in flight and restarts dealing at slice 0, so the fracture engine and
 the write controller are best reset with the core. The configuration
 survives it. An APB reset alone returns CONFIG to 0 while traffic goes on,
-so software writes CONFIG again afterwards.
+so software writes CONFIG again afterwards. Software writes CONFIG and waits
+for CONFIG_BUSY to fall before it relies on the new value. After a core
+reset it waits for CORE_READY.
 
-Software writes CONFIG and waits for CONFIG_BUSY to fall before it relies
-on the new value. After a core reset it waits for CORE_READY.
+3.2 Clock arrival
+-----------------
 
-4 Timing budgets
+The mean arrival of ``clk`` at the top's 444 port registers, measured from
+the ``clk`` pin with extracted parasitics, is listed below. The chip's clock
+tree can treat it as the block's insertion delay at the ports.
+
+========== ============== ======
+Corner     Mean arrival   Run
+========== ============== ======
+SS         592.5 ps       top-r2
+TT         449.9 ps       top-r2
+FF         369.1 ps       top-r2
+========== ============== ======
+
+4 Scan
+======
+
+The block is full scan, with ten chains. The chains and their lengths are
+listed below. Every chain inverts at each flip-flop.
+
+====== ========== ================================================ =========== ========
+Chain  Clock      Content                                          Flip-flops  Run
+====== ========== ================================================ =========== ========
+0 to 7 ``clk``    Chain k runs through the four chains of slice k  6,136 each  slice-r2
+8      ``clk``    The top's own ``clk`` flip-flops                 7,906       top-r2
+9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r2
+====== ========== ================================================ =========== ========
+
+In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+10 ns (100 MHz), and the resets are held inactive. Loading the longest
+chain takes 7,906 cycles, or 79.06 us. The six flip-flops of the two reset
+synchronizers and the core reset pipeline have asynchronous resets, for
+which the cell library has no scan cell, and are on no chain. Outside
+``shift`` the ``scan_out`` pins show chain contents and must be ignored.
+The connection of the slice chains is given in the Caph-FCV interface
+document, section 7.
+
+5 Power
+=======
+
+5.1 Bumps
+---------
+
+Each rail has 30 bumps at 50 um pitch over the whole block, and each bump
+lands on M9 through a 16 um square pad. The bump centres are listed below,
+from the lower left corner of the block.
+
+====== ====== ========================================== =====================
+Rail   Bumps  Columns (x)                                Rows (y)
+====== ====== ========================================== =====================
+VDD    30     21.485 um to 471.521 um, every 50.004 um   13.762, 62.965, 112.965 um
+VSS    30     46.487 um to 496.523 um, every 50.004 um   37.965, 87.965, 137.173 um
+====== ====== ========================================== =====================
+
+Under each pad the block has three M9 straps of its rail, 1.7 um wide and
+5.556 um apart, and these strap pieces are the supply pins of the LEF
+abstract (90 shapes a rail). The outer rows lie up to 0.8 um off the
+50 um grid. The sign-off IR analysis feeds each rail at the three strap
+points under each of its pads (``power.sources`` of the top's sign-off
+configuration).
+
+5.2 IR drop
+-----------
+
+The limit is 3% static drop per rail at 1.25 times the power-virus power,
+which is 2.4% at virus power. The drops of the two levels add, so the limit
+is shared between them as below. The drop is measured against the 0.70 V
+supply of the sign-off's typical power corner.
+
+=========================================== ========== ================= ======================
+Level                                       Share      Measured VDD, VSS Run
+=========================================== ========== ================= ======================
+Slice, from its M6 supply pins              0.5%       0.249%, 0.270%    slice-r2
+Top, from the bumps to the slice pins       1.9%       0.367%, 0.358%    top-r2
+Both levels, added                          2.4%       0.616%, 0.628%    slice-r2, top-r2
+=========================================== ========== ================= ======================
+
+The top's figures come from a sign-off IR run (``signoff run --only ir``)
+on the bump points written for top-r2's die.
+
+5.3 Power
+---------
+
+The sign-off power check simulates the power-virus run (``+test=virus``) on
+each level's final netlist, without cell delays, and computes power with
+the extracted parasitics at the typical corner (TT, 0.70 V, 25 C). Its
+window is the whole run, 0 to 4,358.7 ns, which takes in the reset, the
+CONFIG write, 256 virus tiles at one record per cycle on each stream and
+the drain. The streams are busy in 3,072 of its 4,359 cycles, so the
+power while the virus runs lies above the averages below. Glitch power is
+not included.
+
+============================================== ============ ======================
+Item                                           Power        Run
+============================================== ============ ======================
+One slice, virus run                           5.957 mW     slice-r2
+Top's own cells, virus run                     4.233 mW     top-r2
+Block, virus run (8 slices and the top)        51.89 mW     top-r2
+Block at 1.25 times virus power                64.86 mW     top-r2
+Block, virus SAIF replayed flat (section 7)    51.61 mW     handoff-a1
+Block, workload run, replayed flat             46.96 mW     handoff-a1
+============================================== ============ ======================
+
+The sign-off figure of the block adds the top's own cells to eight times
+the slice's figure from the slice's own run. The replayed figures come
+from one simulation of the whole block on both final netlists (section
+7), over the same window and at the same corner, and the virus figure lies
+0.54% under the sign-off's. The workload run (``+test=workload``, 8 records a tile on each
+stream, 512 pixels a cycle) lasts 3,869 cycles, and its steady window runs
+from 395 ns to 2,763 ns. Its figure, too, is the average over the whole
+run.
+
+6 Views
+=======
+
+``make views`` builds the views of both levels from their final
+databases, into build/views/fcv_slice/ and build/views/fcv_top/. The top's
+views are the block's views for chip integration, and the slice's are
+those of the hardened block inside it. The views of each level are listed
+below.
+
+================================ =====================================================================
+File                             Content
+================================ =====================================================================
+LEVEL.gds                        Final layout, a copy of the flow's 6_final.gds
+LEVEL.lef                        Abstract: outline, signal and supply pins, every routing layer that the level uses obstructed
+LEVEL_slow.lib, _typical, _fast  Timing model at SS, TT and FF, one OpenROAD session a corner
+LEVEL.v                          Final netlist, a copy of the flow's 6_final.v
+LEVEL_slow.spef, _typical, _fast Parasitics extracted from the final database in each corner's session
+LEVEL_func.sdc, LEVEL_shift.sdc  Constraints of each mode as read on the final layout
+================================ =====================================================================
+
+The Liberty models are written by ``write_timing_model`` from the
+functional SDC with propagated clocks and the extracted parasitics. The
+SDC copy that they are written from leaves out ``set_driving_cell``
+(LEVEL_timing_model_CORNER.sdc beside them), because the tool counts the
+clock port's driving cell into every arc. The supply pins appear in the
+models as plain inputs without arcs. The kit has one extraction model, so
+the three SPEF files hold the same values. Each mode SDC is written by
+``write_sdc`` from the project's constraints of that mode. The port budgets
+in it are resolved to the register clock pin nearest the mean arrival at
+the slow corner (``-reference_pin``), so the file needs no project script.
+
+The top's session reads the slice views in build/top_flow/slice_abstract/,
+which are the views that the top was built and signed off on. ``make
+views`` fails unless they equal the slice's new views, so the top's model
+always rests on the slice that it is handed over with.
+
+Each level's views are read back before the target passes. One OpenROAD
+session links the netlist and reads the LEF, the three Liberty files
+(through OpenSTA), the three SPEF files and both mode SDC files. The ports
+of the netlist, the LEF pins and the pins of every Liberty model must agree
+in name and direction, VDD and VSS must be present, every model must have
+timing arcs, each mode SDC must define its clocks, and no file may raise a
+warning. A slice LEF without one pin fails this check
+(tests/cases/views_lef_pin_dropped.sed), and a level whose final database
+is missing fails before any session starts (``make views-bad``).
+
+The views of slice-r2 and top-r2 were built in 12 minutes with one thread
+(run handoff-a1) and passed the read-back.
+
+7 Virus activity
 ================
 
-The top's I/O budgets are those of the specification, section 11, counted
-from the mean clock arrival at the top's port registers. The chip must give
-the record streams and the report stream registered ports on its side, and
-the APB bus 4 ns in each direction of the 10 ns period.
+The power virus is the testbench run ``+test=virus``, whose stimulus is
+specified in the Caph-FCV specification, section 5.3. Its records are in
+tests/cases/virus/ (poly.hex, shot.hex, tiles.hex, header.hex and the
+expected reports), written by ``python3 tests/make_cases.py virus`` from
+the reference model.
 
-Inside the block, the period at each slice port is split between the levels.
-The top side gets 600 ps and the slice keeps 400 ps for its own port paths.
-Each budget counts from the mean clock arrival at the registers of its own
-level. The two parts therefore add up to one period only when the slice's
-registers are clocked at the same time as the spine's. The top's clock tree
-reaches each slice ``clk`` pin early by the slice's own insertion delay, at
-each corner. With a tree that balances only to the slice pins, the slice's
-registers are clocked late by that delay, which costs hold on every slice
-input at FF and takes the same time off the top's 600 ps on every report
-output. Any change of the slice's tree therefore means a new abstract and a
-rebuilt top tree.
+``make virus-activity`` runs the virus on both final netlists and writes
+its activity as SAIF to build/virus_activity/fcv_top_virus.saif. Verilator
+builds the testbench with the top's and the slice's 6_final.v and the
+kit's cell functions, and the run must end with BENCH PASS. The SAIF covers
+the whole run, which is the window of the sign-off power figure of section
+5.3, and the block is the instance ``TOP/fcv_tb/dut`` in it. ``make
+virus-activity VIRUS_TEST=workload`` writes the workload run's activity
+from the same model.
 
-5 Throughput
+To replay the activity, link both netlists flat, read each level's SPEF
+(the slice's once per instance, with ``-path u_slice_N``), define ``clk``
+at 1 ns and ``pclk`` at 10 ns with ``scan_en`` and ``test_mode`` at 0, and
+read the SAIF with ``read_saif -scope TOP/fcv_tb/dut``. ``make
+virus-power`` does this in OpenSTA at TT and reports the share of pins
+annotated and the power. On slice-r2 and top-r2 (run handoff-a1) the
+model took 43 minutes to build on two threads and the virus run 275 s,
+and the SAIF (177 MB) annotated 945,100 of the 962,429 cell pins. The
+other 17,329 take the activity of their clock.
+
+8 Throughput
 ============
 
 The block checks 512 pixels and accepts one record per stream in every
-cycle for the workloads promised in the specification, section 5.1. In
-short, the tiles average at most 8 records per stream, no tile has more
-than 16 on a stream, ``flag_ready`` stays high and reports are sparse. The
-effect of breaking each condition is listed below.
+cycle for the workloads promised in the Caph-FCV specification, section
+5.1. In short, the tiles average at most 8 records per stream, no tile has
+more than 16 on a stream, ``flag_ready`` stays high and reports are
+sparse. The effect of breaking each condition is listed below.
 
 =============================================== ===================================================================
 Condition broken                                Effect
@@ -108,7 +313,7 @@ A stream pauses inside a tile                   No loss of rate once it resumes.
 A pause between tiles costs only the pause. The last rows of each tile are
 reported on time even when no tile follows.
 
-6 Software checker
+9 Software checker
 ==================
 
 Rows that the block cannot check are handed to the software checker through
@@ -136,8 +341,8 @@ OVERFLOW_REPORTS and SUMMARY_REPORTS measure how much work goes to the
 checker. TILE_ERRORS counts tiles whose streams disagree, which points to a
 fault in the fracture engine rather than in the data.
 
-7 Limits
-========
+10 Limits
+=========
 
 A shot dimension cut by the tile edge is not judged as a sliver, because
 the record holds only the part inside the tile. A sliver that straddles a
@@ -152,3 +357,19 @@ touches the tile edge survives erosion once it is t + 1 pixels deep, where
 inside the tile it must span 2t + 1, so some errors at tile edges are
 reported although the tolerance would remove them in a view of the whole
 mask.
+
+11 Open items at hand-off
+=========================
+
+Neither level is signed off. The misses that stand are listed below, each
+with its figure in the project's list of open sign-off items.
+
+============================================================ ============
+Miss                                                         Run
+============================================================ ============
+101 scan-enable pins of the slice at 0.658 ns of slew at SS  slice-r2
+Setup -71.0 ps at SS and hold -24.0 ps at FF in column 3     top-r2
+``test_mode`` net at 1.380 ns of slew at SS                  top-r2
+One port register 89 ps after the mean, against 50 ps        top-r2
+Three clock pins at 66.1 ps of slew at TT, against 60 ps     top-r2
+============================================================ ============

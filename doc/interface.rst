@@ -277,8 +277,13 @@ Every chain inverts at each flip-flop, because the scan cells have only an
 inverted output. The six flip-flops of the two reset synchronizers and the
 core reset pipeline have asynchronous resets, for which the cell library has
 no scan cell, and are on no chain. Outside the ``shift`` mode ``scan_out``
-shows the last flip-flop of each chain, which has no reset, so its value is
-undefined after reset and must be ignored.
+shows the last flip-flop of each chain. Which flip-flop that is follows
+from the stitching of each layout, so ``scan_out`` has no defined value
+there and must be ignored.
+
+The chains are stitched by location on the placed database, so their
+lengths are those of each layout. The lengths of the layouts of record are
+given in the Caph-FCV integration notes, section 4.
 
 8 Slice ports (``fcv_slice``)
 =============================

@@ -51,6 +51,7 @@ top-c7       fcv_top     tree       +0.067    0.000     +0.010    n/a         n/
 top-c8       fcv_top     tree       +0.032    0.000     +0.010    n/a         n/a     not read   60 um buffers, 998 hold buffers
 top-c9e      fcv_top     tree       +0.038    0.000     +0.010    n/a         n/a     not read   designed tree, 970 hold buffers
 top-g9e      fcv_top     global rt  +0.028    0.000     +0.010    0           n/a     not read   365,460 um, 140 hold buffers
+handoff-a1   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r2
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -124,3 +125,6 @@ Notes on the rows:
   its trials and are described there. top-g9e is its global route stage;
   slack from global-route parasitics in the functional SDC, one corner a
   session (setup at SS, hold at FF).
+- handoff-a1: record Hand-off views and virus activity, on slice-r2's and
+  top-r2's final databases and netlists (``make views``, ``make
+  virus-activity``, ``make virus-power``).

@@ -97,6 +97,8 @@ sign-off verdict.
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
 | `make top-eco`, `make top-eco-dry` | Development stage: an ECO round on the routed top (electrical, clock slew, setup and hold repair, then the top routed again), or a look at its edits without routing; `make signoff` does not run it |
+| `make views` | Hand-off views of both levels from their final databases into build/views/ (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back; `make views-bad` shows the read-back failing |
+| `make virus-activity` | The power virus on both final netlists, written as SAIF to build/virus_activity/; `make virus-power` reads it back and reports the block's power at TT |
 | `python3 tests/make_cases.py` | Regenerates the testbench's cases from the reference model |
 
 ## Contents
