@@ -72,7 +72,8 @@ signoff:
 signoff-slice:
 	signoff run signoff/fcv_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/fcv_slice
 
-# The top is built on the views of the routed slice
+# The top is built on the views of the routed slice, and its routed
+# database goes through the ECO round (top-eco) before the finish stages
 top-signoff-build:
 	$(MAKE) --no-print-directory top-final \
 	  TOP_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb TOP_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef

@@ -117,37 +117,61 @@ top-grid-rebuild:
 top-route: top-cts
 	$(TOP_ORFS) route
 
-# ECO round on the routed database (flow/fcv_top/eco.tcl). It reads the
-# router's output, so it runs again only when routing or the script changed,
-# and its result replaces 5_route.odb for a following 'make top-final'.
-# make signoff does not run it: on top-r2 its whole-top reroute broke
-# sign-off's routing rules (corner spacing) and lost eight M2 shapes in the
-# GDS, and hold came out worse than before (runs/top_route.rst, run
-# top-r2-e1).
-TOP_ECO_LOG      = $(TOP_BUILD)/logs/asap7/fcv_top/base/5_4_eco.log
+# ECO round on the routed database, in four sessions: extraction
+# (eco_extract.tcl), the edits with an incremental global route (eco.tcl),
+# the detailed route of the changed nets with fill (eco_route.tcl), and an
+# extraction of the result for its report. It reads the router's output
+# with its fill (5_3_fillcell.odb), so it runs again only when routing or
+# one of its scripts changed, and its 5_4_eco.odb replaces 5_route.odb for
+# the finish stages. With nothing to repair it still writes its output.
+# A router stop on pins without access (DRT-1231) adds their nets to the
+# route and tries again. After a second stop every signal wire is routed
+# again on its guides, because on top-r2 each try stopped on one more pin
+# (run top-r2-e2, runs/top_route.rst).
+TOP_ECO_LOGS     = $(TOP_BUILD)/logs/asap7/fcv_top/base
+TOP_ECO_LOG      = $(TOP_ECO_LOGS)/5_4_eco.log
+TOP_ECO_SCRIPTS  = $(addprefix $(TOP_FLOW)/,eco.tcl eco_extract.tcl eco_route.tcl eco_report.tcl)
 TOP_ECO_SETTINGS = FCV_ECO_SETUP_MARGIN=10 FCV_ECO_HOLD_MARGIN=5 \
                    FCV_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) FCV_ECO_REPEATER_SPAN=40 \
                    FCV_ECO_REPEATER_CELL=BUFx24_ASAP7_75t_L
 TOP_ECO_CLOCK_SLEW ?= 60
+TOP_ECO_RUN      = $(TOP_ORFS) run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(abspath $(TOP_FLOW)/$(1)) \
+                   RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 
 top-eco: top-route
 	if [ ! -f $(TOP_ECO_LOG) ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_LOG) ] \
-	   || [ $(TOP_FLOW)/eco.tcl -nt $(TOP_ECO_LOG) ]; then \
-	  rm -f $(TOP_RESULTS)/5_4_eco.odb; \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco.tmp \
-	    $(TOP_ECO_SETTINGS) > /dev/null \
-	  && [ -f $(TOP_RESULTS)/5_4_eco.odb ] \
-	  && cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
-	  && mv $(TOP_ECO_LOG:.log=.tmp.log) $(TOP_ECO_LOG) \
-	  || { tail -20 $(TOP_ECO_LOG:.log=.tmp.log); exit 1; }; \
+	   || [ -n "$$(find $(TOP_ECO_SCRIPTS) -newer $(TOP_ECO_LOG))" ]; then \
+	  rm -f $(TOP_ECO_LOG) $(TOP_RESULTS)/5_4_eco* && \
+	  $(call TOP_ECO_RUN,eco_extract.tcl,5_4_1_eco_extract,FCV_ECO_INPUT=5_3_fillcell.odb \
+	    FCV_ECO_SPEF=5_4_eco_before.spef FCV_ECO_LABEL=before) && \
+	  [ -f $(TOP_RESULTS)/5_4_eco_before.spef ] && \
+	  $(call TOP_ECO_RUN,eco.tcl,5_4_2_eco_edit) && \
+	  [ -f $(TOP_RESULTS)/5_4_eco_grt.odb ] && \
+	  for try in 1 2 3; do \
+	    $(call TOP_ECO_RUN,eco_route.tcl,5_4_3_eco_route,FCV_ECO_ALL_WIRES=$$([ $$try = 3 ] && echo 1 || echo 0)); \
+	    cp $(TOP_ECO_LOGS)/5_4_3_eco_route.log $(TOP_ECO_LOGS)/5_4_3_eco_route_try$$try.log; \
+	    [ -f $(TOP_RESULTS)/5_4_eco.odb ] && break; \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	      $(TOP_ECO_LOGS)/5_4_3_eco_route.log >> $(TOP_RESULTS)/5_4_eco_access_pins.txt; \
+	    grep -q DRT-1231 $(TOP_ECO_LOGS)/5_4_3_eco_route.log || break; \
+	  done && \
+	  [ -f $(TOP_RESULTS)/5_4_eco.odb ] && \
+	  $(call TOP_ECO_RUN,eco_extract.tcl,5_4_4_eco_extract,FCV_ECO_INPUT=5_4_eco.odb \
+	    FCV_ECO_SPEF=5_4_eco_after.spef FCV_ECO_LABEL=after) && \
+	  [ -f $(TOP_RESULTS)/5_4_eco_after.spef ] && \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
+	  cat $(addprefix $(TOP_ECO_LOGS)/,5_4_1_eco_extract.log 5_4_2_eco_edit.log 5_4_3_eco_route.log \
+	    5_4_4_eco_extract.log) > $(TOP_ECO_LOG) \
+	  || { echo "top-eco failed, see $(TOP_ECO_LOGS)/5_4_*_eco_*.log"; exit 1; }; \
 	fi
 
 # Development look at the ECO's edits, without routing them
 top-eco-dry:
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_dry \
-	  $(TOP_ECO_SETTINGS) FCV_ECO_DRY=1 > /dev/null
+	$(call TOP_ECO_RUN,eco_extract.tcl,5_4_1_eco_extract,FCV_ECO_INPUT=5_3_fillcell.odb \
+	  FCV_ECO_SPEF=5_4_eco_before.spef FCV_ECO_LABEL=before)
+	$(call TOP_ECO_RUN,eco.tcl,5_4_eco_dry,FCV_ECO_DRY=1)
 
-top-final: top-route
+top-final: top-eco
 	$(TOP_ORFS) finish
 
 # The same floorplan, scan and threshold targets on the final layout, and
