@@ -52,6 +52,7 @@ top-c8       fcv_top     tree       +0.032    0.000     +0.010    n/a         n/
 top-c9e      fcv_top     tree       +0.038    0.000     +0.010    n/a         n/a     not read   designed tree, 970 hold buffers
 top-g9e      fcv_top     global rt  +0.028    0.000     +0.010    0           n/a     not read   365,460 um, 140 hold buffers
 handoff-a1   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r2
+top-r2-e2    fcv_top     ECO        -0.009    -0.009    -0.037    0           0       not read   95 cells, routed on guides
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -128,3 +129,9 @@ Notes on the rows:
 - handoff-a1: record Hand-off views and virus activity, on slice-r2's and
   top-r2's final databases and netlists (``make views``, ``make
   virus-activity``, ``make virus-power``).
+- top-r2-e2: record Top clock tree, routing and sign-off, section
+  Incremental ECO (commit 44f0dfd, on a copy of top-r2's build). Slack and
+  the DRC column from ``signoff run --only routing,lvs,slack,electrical``
+  on its final layout (hold at FF); drc itself was not run. Three
+  incremental route tries stopped on DRT-1231, and the fourth session
+  routed every signal net again on the kept guides.

@@ -738,3 +738,140 @@ flip-flops, and shorter gate runs would lower it. The stage gates with
 entries, so the latest registers lie 29 ps (SS) above the mean, since
 branches are balanced by their means only. The placement came from
 top-c7 (work tree at f3e70ef), so chain 8 and the floorplan are top-c7's.
+
+Incremental ECO, run top-r2-e2
+==============================
+
+The ECO stage now runs in four OpenROAD sessions, and ``make signoff``
+runs it between routing and the finish stages (``top-final`` depends on
+``top-eco``): an extraction of the routed database (eco_extract.tcl), the
+edits (eco.tcl), the detailed route with fill (eco_route.tcl), and an
+extraction of the result for its report. The edits are those of top-r2-e1,
+with the same margins. They are made inside ``global_route
+-start_incremental`` and ``-end_incremental`` on the SPEF of the first
+session, read for each corner. Cells that the edits did not touch are
+locked around ``detailed_placement``, and only nets whose pins changed or
+whose cells were added, resized or moved lose their wires. The edit
+session writes 5_4_eco_grt.odb, and the route session routes it.
+
+Cause of top-r2-e1's rule misses
+--------------------------------
+
+``extract_parasitics`` rebuilds the wire of every net in memory and drops
+the patch shapes that the router adds for minimum area and notches. A DEF
+of top-r2's 5_route.odb written before and after ``extract_parasitics``
+in one session held these shapes:
+
+=============================== ============== ==============
+DEF of top-r2's 5_route.odb     Before         After extraction
+=============================== ============== ==============
+Patch shapes (``RECT``)         65,947         3
+Path lines (``NEW``)            992,894        191,401
+=============================== ============== ==============
+
+top-r2-e1 wrote 5_4_eco.odb after its closing extraction, so the router's
+clean result lost its patches on the way to the GDS. That accounts for
+sign-off's 28,419 minimum-area and 7,341 corner-spacing misses, which the
+router, working on its own copy, never saw. Its opening extraction had
+also stripped the patches of every net that was kept, which is a likely
+cause of the 1.36 million violations of the incremental route tried on
+top-r1; that was not run again to confirm it. The final report of the
+flow writes 6_final.odb before it extracts, so the route stage was never
+affected. Extraction now runs only in sessions that do not write the
+database.
+
+Router stops on pins without access
+-----------------------------------
+
+The incremental detailed route kept the existing wires and started at
+2,009 violations after its first pass, against 19,723 for top-r1's whole
+route. It stopped three times, each time on one pin of an untouched net,
+all three on SDFHx1 storage flip-flops of report buffers in columns 0 to
+2, far from any edit::
+
+    [ERROR DRT-1231] Pin g_column\[1\].u_lower_buffer.g_entry\[5\].stored\[18\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin g_column\[2\].u_upper_buffer.g_entry\[0\].stored\[8\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin g_column\[0\].u_lower_buffer.g_entry\[4\].stored\[21\]$_DFF_P_/SE does not have access point
+
+The first two came in the first pass of their tries, the third in the
+second pass of the third try, after the first two nets had been routed
+again. Each try cost 12 to 20 minutes, and nothing showed that the stops
+would end, so their cause was not traced further. The stage now routes
+the nets of such pins again once, and after a second stop destroys every
+signal wire and routes all nets on the guides that it already has, the
+old ones and those of the incremental global route. Run top-r2-e2 was
+made while the stage was written: three incremental tries, as its first
+loop allowed, then the whole route in a fourth session with the route
+script of commit 44f0dfd.
+
+Run top-r2-e2
+-------------
+
+Run top-r2-e2 took top-r2's routed database (a copy of its build,
+slice-r2's final GDS beside it) through the stage at four threads, on a
+machine shared with other runs. The edits were 22 buffers and 1 resized
+cell from the electrical repair, 8 clock drivers upsized and 5 clock
+repeaters, 16 cells resized for 12 setup endpoints and 46 hold buffers:
+95 cells new, resized or moved, none removed. Legalization moved none
+by more than 4.8 um, and 188 nets changed, of which 115 had wires to
+destroy. The whole route of the fourth session took 74 min 41 s::
+
+    Number of violations = 23890, 4917, 3822, 279, 1, 0
+
+The finish stages followed (``make finish`` of the flow), and the GDS
+merge reported no joined short-edged paths, against 11 in top-r2-e1.
+Figures from the ECO's own extraction, setup at SS and hold at FF, and
+sign-off's groups routing, lvs, slack and electrical (``signoff run
+signoff/fcv_top.toml --only routing,lvs,slack,electrical -j 4``):
+
+==================================== ============== ==============
+Figure                               top-r2         top-r2-e2
+==================================== ============== ==============
+Worst setup, SS (ECO extraction)     -71.0 ps       -8.9 ps
+Setup TNS, SS                        -759.1 ps      -8.9 ps
+Worst hold, FF                       -24.0 ps       -37.5 ps
+Slew and capacitance misses, SS      30 (test_mode  0
+                                     1.381 ns)
+Register clock pins over 60 ps, SS   29 (163 ps)    16 (109 ps)
+Router violations at the end         0              0
+Sign-off routing                     pass           pass (6 of 6,
+                                                    0 router
+                                                    violations)
+Sign-off lvs                         pass           pass (7 of 7)
+Sign-off setup, SS                   -71.0 ps, 26   -8.9 ps, 1
+                                     endpoints      endpoint
+Sign-off hold, FF                    -24.0 ps, 32   -37.5 ps, 36
+                                     endpoints      endpoints
+Sign-off electrical                  test_mode      no miss
+                                     1.380 ns, 29
+                                     more pins
+Sign-off drc                         pass           not run
+==================================== ============== ==============
+
+Routing and lvs are clean, so the stage can stand in ``make signoff``.
+electrical has no miss left, and its verdict is FAIL only because the
+pending row for ``fcv_top:electrical`` no longer matches anything; the
+row is removed. The setup miss left is column 3's upper report buffer
+``read_pointer[1]`` to its merge stage's ``out_data[25]``, the path of
+top-r2's -71.0 ps.
+
+Hold came out worse, as in top-r2-e1. The three worst endpoints at FF
+(-37.5, -32.1 and -30.6 ps, scan links in the head's ``u_core_regs``)
+and two more in column 2 (-8.8 and -8.6 ps) all capture through a clock
+repeater that the round inserted (``eco_clock_repeater_4`` on
+``clknet_leaf_8_clk_regs``, ``_0`` and ``_3``)::
+
+    eco_clock_repeater_46725/Y (BUFx24_ASAP7_75t_L)   0.4556 ^
+    ...
+    -0.0375   slack (VIOLATED)
+
+Hold was repaired in the edit session with the new nets on wire-load
+models (EST-0027, no wire), so the repeaters' routed delay came in after
+the repair. The whole route also changed every net's parasitics. Still
+open: the repeater step should go (the upsized drivers alone took the
+worst register clock pin from 163 to 109 ps here), and hold should be
+repaired on parasitics of the routed edits, for instance by a second
+round that reads this round's extraction. drc was not run on
+top-r2-e2, nor were clocks, the own checks or the other groups, for lack
+of time. The incremental route itself remains untested to its end on
+this top, because of the DRT-1231 stops.

@@ -33,7 +33,7 @@ foreach pin $pins {
 }
 utl::info FLW 959 "[llength $pins] pins without access, $destroyed more wires destroyed."
 
-# After three such stops the make target gives up the incremental route:
+# After a second such stop the make target gives up the incremental route:
 # every signal wire is destroyed and all nets are routed on their guides
 if { $::env(FCV_ECO_ALL_WIRES) } {
   set destroyed 0

@@ -38,10 +38,15 @@ commit d372d95), with every miss in signoff/pending with its figure:
   gatesim, crossings, bench, coverage and mutants pass; the kit has no
   antenna rules (antenna N/A).
 
-An ECO round on the routed top (`make top-eco`) was built and tried on
-top-r1 and top-r2; its whole-top reroute broke sign-off's routing rules,
-so `make signoff` does not run it (runs/top_route.rst, section ECO
-round). The stitcher change that ends chain 8 at the head (commit
+An ECO round on the routed top (`make top-eco`) now runs in `make
+signoff` between routing and the finish stages. Its extraction runs in
+sessions that never write the database, which was what broke sign-off's
+routing rules in run top-r2-e1. On top-r2 (run top-r2-e2) it left
+routing and lvs clean and electrical without a miss, and took setup from
+-71.0 to -8.9 ps, but hold fell from -24.0 to -37.5 ps behind its clock
+repeaters, and its incremental route stopped on pins without access, so
+it routed every net again (runs/top_route.rst, section Incremental ECO).
+The stitcher change that ends chain 8 at the head (commit
 991cb55) and the `test_mode` repair after the tree are committed and not
 yet in a full build.
 
@@ -96,7 +101,7 @@ sign-off verdict.
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
-| `make top-eco`, `make top-eco-dry` | Development stage: an ECO round on the routed top (electrical, clock slew, setup and hold repair, then the top routed again), or a look at its edits without routing; `make signoff` does not run it |
+| `make top-eco`, `make top-eco-dry` | ECO round on the routed top (electrical, clock slew, setup and hold repair, routed incrementally), which `make top-final` and `make signoff` run, or a look at its edits without routing |
 | `make views` | Hand-off views of both levels from their final databases into build/views/ (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back; `make views-bad` shows the read-back failing |
 | `make virus-activity` | The power virus on both final netlists, written as SAIF to build/virus_activity/; `make virus-power` reads it back and reports the block's power at TT |
 | `python3 tests/make_cases.py` | Regenerates the testbench's cases from the reference model |
