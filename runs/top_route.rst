@@ -845,6 +845,9 @@ Sign-off hold, FF                    -24.0 ps, 32   -37.5 ps, 36
 Sign-off electrical                  test_mode      no miss
                                      1.380 ns, 29
                                      more pins
+Sign-off clocks, pin slew at TT      66.1 ps, 3     65.2 ps, 3
+                                     pins           pins
+Sign-off clocks, port skew           89 ps          102 ps (SS)
 Sign-off drc                         pass           not run
 ==================================== ============== ==============
 
@@ -865,6 +868,11 @@ repeater that the round inserted (``eco_clock_repeater_4`` on
     ...
     -0.0375   slack (VIOLATED)
 
+The clock steps did not close the clocks group (``signoff run --only
+clocks``, run separately): three pins on ``clknet_leaf_8_clk_regs`` in
+column 0 still see 65.2 ps at TT, and column 3's shot stage
+``out_valid`` now lies 102 ps after the mean at SS.
+
 Hold was repaired in the edit session with the new nets on wire-load
 models (EST-0027, no wire), so the repeaters' routed delay came in after
 the repair. The whole route also changed every net's parasitics. Still
@@ -872,6 +880,6 @@ open: the repeater step should go (the upsized drivers alone took the
 worst register clock pin from 163 to 109 ps here), and hold should be
 repaired on parasitics of the routed edits, for instance by a second
 round that reads this round's extraction. drc was not run on
-top-r2-e2, nor were clocks, the own checks or the other groups, for lack
-of time. The incremental route itself remains untested to its end on
+top-r2-e2, nor were the own checks or the other groups, for lack of
+time. The incremental route itself remains untested to its end on
 this top, because of the DRT-1231 stops.
