@@ -293,3 +293,57 @@ The slice is signed off over the window from now on. An RTL simulation
 that printed the slots' state showed all 24 slots of slice 0 live for the
 64 cycles from 1,812.5 ns, one cycle behind the row counter, and idle for
 the 32 cycles that follow.
+
+Run slice-r3: grid and hold margin for the hot-spot pass
+========================================================
+
+slice-r3 rebuilt the slice from synthesis in a clean clone (commits
+91a2275 to 5c6f2c4; eight threads) with three changes: M5 straps at
+2.7 um instead of 5.4 um (flow/fcv_slice/pdn.tcl), a hold margin of
+15 ps instead of 10 ps, and the HB hold buffers freed for the repair after
+the tree. The first try at a margin of 20 ps found 6,655 endpoints below
+it, the worst of most iterations a scan-in pin of a chain link, and
+stopped at the repair's buffer limit::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 5433 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+A margin of 15 ps with plain buffers stopped at the same limit (4,433
+endpoints). The platform's bar on ``*xp*`` cells also takes the HB delay
+cells, so the repair session now frees them (flow/fcv_slice/cts_post.tcl):
+3,848 HB4xp67 cells met the 15 ps margin for 4,433 endpoints, against
+3,759 BUFx2 for 2,900 endpoints at 10 ps in slice-r2.
+
+Global routing ended without overflow (M2 54.4%, M5 7.8% against 7.1%)
+and added 76 hold buffers. Detailed routing took 93 minutes on a machine
+shared with other runs and ended at 0 violations (11,007, 1,570, 1,360,
+62, 3, 3 and 0 over its passes). The flow's final report read +50.8 ps of
+setup. The final layout has 30,194 placed cells (slice-r2: 30,290):
+
+=============================== ========= =========
+Group                           slice-r2  slice-r3
+=============================== ========= =========
+Hold buffers                    3,850     3,924
+Placement repair buffers        701       535
+Clock buffers and delay buffers 665       663
+Clock dummy loads               373       374
+Port buffers                    248       248
+Placed cells                    30,290    30,194
+=============================== ========= =========
+
+``signoff run signoff/fcv_slice.toml --record -j 10`` on slice-r3 was
+stopped by mistake after 19 groups, before drc, power, ir, gatesim,
+mutants and levels had ended: it shared a process group with a top build
+that was stopped to take a new setting. Of the groups that ended, slack
+passed (hold +12.1 ps at FF, against +3.3 ps in slice-r2, so the 6 ps
+asked for flat timing are kept), and so did routing, lvs, clocks,
+crossings, equiv, bench and coverage. electrical failed on slew:
+
+    fail slew/func/FF: 25 pins over; worst _38053_/A2 0.3426 ns (at most 0.32)
+
+All 25 pins hang on one net, net1087, driven by a BUFx10 placement repair
+buffer with 80 loads in the compare (14 pins over at SS). Repair had met
+the limit on its wire estimates. The flow now repairs slew 20% under the
+limit at both levels (``SLEW_MARGIN = 20``, commit b3bbe99), and the
+top's repair session after the tree takes the same margin.
