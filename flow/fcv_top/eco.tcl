@@ -9,15 +9,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_report.tcl]
 set block [ord::get_db_block]
 
-set setup_margin  $::env(FCV_ECO_SETUP_MARGIN)
-set hold_margin   $::env(FCV_ECO_HOLD_MARGIN)
-set clock_slew    $::env(FCV_ECO_CLOCK_SLEW)
-set repeater_span $::env(FCV_ECO_REPEATER_SPAN)
-set repeater_cell $::env(FCV_ECO_REPEATER_CELL)
+set setup_margin $::env(FCV_ECO_SETUP_MARGIN)
+set hold_margin  $::env(FCV_ECO_HOLD_MARGIN)
 
 # ---------------------------------------------------------------- parasitics
 # Extracted in a session of its own (eco_extract.tcl), which must not write
-# the database
+# the database. The placement estimate goes in first: the SPEF replaces it
+# on every net that it holds, and each net that the edits make or change
+# is estimated again from its placement. Without it such a net is timed
+# with no wire (EST-0027), and hold is repaired short.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
@@ -60,69 +61,6 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
-
-# ---------------------------------------------------------------- clock slew
-# A clock net whose register pins see too much slew first gets the largest
-# driver of its kind. A net still over then gets one repeater at the far
-# sinks where they lie beyond one repeater span from the driver. No chains,
-# since each repeater adds latency to its sinks.
-proc clock_driver { net_name } {
-  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
-  if { $driver eq "" } { return "NULL" }
-  return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-}
-
-set upsized 0
-foreach net_name [lsort -unique [lmap miss [clock_slew_misses $clock_slew] { lindex $miss 2 }]] {
-  set inst [clock_driver $net_name]
-  if { $inst eq "NULL" } { continue }
-  set master [[$inst getMaster] getName]
-  if { [regexp {^BUF[^_]*_ASAP7_75t_(.*)$} $master -> vt] } {
-    set target BUFx24_ASAP7_75t_$vt
-  } elseif { [regexp {^ICG[^_]*_ASAP7_75t_(.*)$} $master -> vt] } {
-    set target ICGx5_ASAP7_75t_$vt
-  } else {
-    continue
-  }
-  if { $master ne $target } {
-    $inst swapMaster [[ord::get_db] findMaster $target]
-    utl::info FLW 950 "Clock net $net_name: driver [$inst getName] $master to $target."
-    incr upsized
-  }
-}
-
-proc legal_point { x y } {
-  set core [$::block getCoreArea]
-  set x [expr { max([$core xMin], min([$core xMax] - 2000, $x)) }]
-  set y [expr { max([$core yMin], min([$core yMax] - 2000, $y)) }]
-  return [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
-}
-
-set repeaters 0
-foreach net_name [lsort -unique [lmap miss [clock_slew_misses $clock_slew] { lindex $miss 2 }]] {
-  set inst [clock_driver $net_name]
-  if { $inst eq "NULL" } { continue }
-  lassign [$inst getLocation] dx dy
-  set far {}
-  set sx 0
-  set sy 0
-  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] lx ly
-    if { abs($lx - $dx) + abs($ly - $dy) > $repeater_span * 1000 } {
-      lappend far $load
-      set sx [expr { $sx + $lx }]
-      set sy [expr { $sy + $ly }]
-    }
-  }
-  if { [llength $far] == 0 } { continue }
-  set name "eco_clock_repeater_$repeaters"
-  insert_buffer -net $net_name -load_pins $far -buffer_cell $repeater_cell \
-    -location [legal_point [expr { $sx / [llength $far] }] [expr { $sy / [llength $far] }]] \
-    -buffer_name $name -net_name "${name}_net"
-  utl::info FLW 951 "Clock net $net_name: a repeater for [llength $far] sinks beyond $repeater_span um."
-  incr repeaters
-}
-utl::info FLW 952 "$upsized clock drivers upsized, $repeaters clock repeaters inserted."
 
 # ---------------------------------------------------------------- timing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -194,7 +132,7 @@ foreach name [dict keys $changed] {
 utl::info FLW 957 "$destroyed wires destroyed."
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-report_state "after the edits, routed wires where untouched"
+report_state "after the edits, extracted parasitics where untouched"
 
 # The detailed route runs in a session of its own (eco_route.tcl), as the
 # route stage does
