@@ -7,44 +7,138 @@ load_design 5_4_eco_grt.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+proc destroy_wire { net } {
+  if { $net eq "NULL" || [$net getWire] eq "NULL" } { return 0 }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
+proc signal_net { net } {
+  return [expr { ![$net isSpecial] && [lsearch {POWER GROUND} [$net getSigType]] < 0 }]
+}
+
+# ---------------------------------------------------------------- pins split by the gcell grid
+# The router writes its wires in pieces cut at the edges of its workers,
+# which lie on the gcell grid. A kept piece that ends on a pin at such a
+# cut, with the pin's access point across the gcell line, makes a later
+# worker stop with DRT-1231, because the worker sees the pin but none of
+# its access points (run top-r2-e3). The nets of such pins are routed
+# again in full.
+set grid [$block getGCellGrid]
+set lines_x [lsort -integer -unique [$grid getGridX]]
+set lines_y [lsort -integer -unique [$grid getGridY]]
+
+proc line_between { lines from to } {
+  if { $from == $to } { return 0 }
+  if { $from < $to } {
+    set index [lsearch -sorted -integer -bisect $lines [expr { $to - 1 }]]
+    return [expr { $index >= 0 && [lindex $lines $index] >= $from }]
+  }
+  set index [lsearch -sorted -integer -bisect $lines $from]
+  return [expr { $index >= 0 && [lindex $lines $index] > $to }]
+}
+
+proc split_pin { net } {
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    set points {}
+    lassign [[$iterm getInst] getLocation] origin_x origin_y
+    foreach access [$iterm getPrefAccessPoints] {
+      lassign [$access getPoint] x y
+      lappend points [list [expr { $origin_x + $x }] [expr { $origin_y + $y }]]
+    }
+    if { [llength $points] == 0 } { continue }
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer rect
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $points]
+    }
+  }
+  if { [llength $shapes] == 0 } { return 0 }
+
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set x 0
+  set y 0
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } { break }
+    if { $op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+         || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE } {
+      set layer [[$decoder getLayer] getName]
+      continue
+    }
+    if { $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA } {
+      set via [expr { $op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia] }]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      set layers [list $bottom $top]
+      set layer [expr { $layer eq $bottom ? $top : $bottom }]
+    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint] x y
+      set layers [list $layer]
+    } else {
+      continue
+    }
+    if { [lsearch -sorted -integer $::lines_x $x] < 0 && [lsearch -sorted -integer $::lines_y $y] < 0 } { continue }
+    foreach shape $shapes {
+      lassign $shape shape_layer x_min y_min x_max y_max points
+      if { [lsearch $layers $shape_layer] < 0 || $x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max } { continue }
+      set reached 0
+      foreach point $points {
+        lassign $point access_x access_y
+        if { ![line_between $::lines_x $x $access_x] && ![line_between $::lines_y $y $access_y] } {
+          set reached 1
+          break
+        }
+      }
+      if { !$reached } { return 1 }
+    }
+  }
+  return 0
+}
+
+set split 0
+foreach net [$block getNets] {
+  if { ![signal_net $net] || [$net getWire] eq "NULL" } { continue }
+  if { [split_pin $net] } {
+    incr split [destroy_wire $net]
+  }
+}
+utl::info FLW 962 "$split wires end on a pin across a gcell line from its access point, destroyed."
+
 # ---------------------------------------------------------------- pins without access
-# The router stops (DRT-1231) on a pin of an untouched net that the edits
-# left without an access point. The make target then lists those pins in
-# 5_4_eco_access_pins.txt, and their nets are routed again as well.
+# The router can still stop (DRT-1231) on a pin of a kept net. The make
+# target then lists those pins in 5_4_eco_access_pins.txt, and every net
+# of their instances is routed again as well.
 set pin_file $::env(RESULTS_DIR)/5_4_eco_access_pins.txt
 set pins {}
 if { [file exists $pin_file] } {
   set channel [open $pin_file]
-  set pins [split [string trim [read $channel]] "\n"]
+  set pins [lsort -unique [split [string trim [read $channel]] "\n"]]
   close $channel
 }
 set destroyed 0
 foreach pin $pins {
-  set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+  set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
   if { $inst eq "NULL" } {
     utl::error FLW 958 "No instance for pin $pin."
   }
-  set net [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getNet]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [signal_net $net] } { incr destroyed [destroy_wire $net] }
   }
 }
 utl::info FLW 959 "[llength $pins] pins without access, $destroyed more wires destroyed."
 
-# After a second such stop the make target gives up the incremental route:
-# every signal wire is destroyed and all nets are routed on their guides
+# The last resort of the make target: every signal wire is destroyed and all
+# nets are routed on their guides. That is a whole route, not an ECO.
 if { $::env(FCV_ECO_ALL_WIRES) } {
   set destroyed 0
   foreach net [$block getNets] {
-    if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } { continue }
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+    if { [signal_net $net] } { incr destroyed [destroy_wire $net] }
   }
-  utl::info FLW 961 "Whole route: $destroyed signal wires destroyed."
+  utl::warn FLW 961 "Whole route, not an ECO: $destroyed signal wires destroyed."
 }
 
 # ---------------------------------------------------------------- detailed route

@@ -124,17 +124,14 @@ top-route: top-cts
 # with its fill (5_3_fillcell.odb), so it runs again only when routing or
 # one of its scripts changed, and its 5_4_eco.odb replaces 5_route.odb for
 # the finish stages. With nothing to repair it still writes its output.
-# A router stop on pins without access (DRT-1231) adds their nets to the
-# route and tries again. After a second stop every signal wire is routed
-# again on its guides, because on top-r2 each try stopped on one more pin
-# (run top-r2-e2, runs/top_route.rst).
+# A router stop on pins without access (DRT-1231) adds the nets of their
+# instances to the route and tries again, up to three tries. A fourth try
+# routes every signal wire again on its guides. That is no ECO, so make
+# says so and the route log carries FLW-0961.
 TOP_ECO_LOGS     = $(TOP_BUILD)/logs/asap7/fcv_top/base
 TOP_ECO_LOG      = $(TOP_ECO_LOGS)/5_4_eco.log
 TOP_ECO_SCRIPTS  = $(addprefix $(TOP_FLOW)/,eco.tcl eco_extract.tcl eco_route.tcl eco_report.tcl)
-TOP_ECO_SETTINGS = FCV_ECO_SETUP_MARGIN=10 FCV_ECO_HOLD_MARGIN=5 \
-                   FCV_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) FCV_ECO_REPEATER_SPAN=40 \
-                   FCV_ECO_REPEATER_CELL=BUFx24_ASAP7_75t_L
-TOP_ECO_CLOCK_SLEW ?= 60
+TOP_ECO_SETTINGS = FCV_ECO_SETUP_MARGIN=10 FCV_ECO_HOLD_MARGIN=5
 TOP_ECO_RUN      = $(TOP_ORFS) run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(abspath $(TOP_FLOW)/$(1)) \
                    RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 
@@ -147,8 +144,9 @@ top-eco: top-route
 	  [ -f $(TOP_RESULTS)/5_4_eco_before.spef ] && \
 	  $(call TOP_ECO_RUN,eco.tcl,5_4_2_eco_edit) && \
 	  [ -f $(TOP_RESULTS)/5_4_eco_grt.odb ] && \
-	  for try in 1 2 3; do \
-	    $(call TOP_ECO_RUN,eco_route.tcl,5_4_3_eco_route,FCV_ECO_ALL_WIRES=$$([ $$try = 3 ] && echo 1 || echo 0)); \
+	  for try in 1 2 3 4; do \
+	    [ $$try = 4 ] && echo "top-eco: three incremental routes stopped on DRT-1231, routing every net again (not an ECO)"; \
+	    $(call TOP_ECO_RUN,eco_route.tcl,5_4_3_eco_route,FCV_ECO_ALL_WIRES=$$([ $$try = 4 ] && echo 1 || echo 0)); \
 	    cp $(TOP_ECO_LOGS)/5_4_3_eco_route.log $(TOP_ECO_LOGS)/5_4_3_eco_route_try$$try.log; \
 	    [ -f $(TOP_RESULTS)/5_4_eco.odb ] && break; \
 	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
