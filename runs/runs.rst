@@ -53,6 +53,7 @@ top-c9e      fcv_top     tree       +0.038    0.000     +0.010    n/a         n/
 top-g9e      fcv_top     global rt  +0.028    0.000     +0.010    0           n/a     not read   365,460 um, 140 hold buffers
 handoff-a1   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r2
 top-r2-e2    fcv_top     ECO        -0.009    -0.009    -0.037    0           0       not read   95 cells, routed on guides
+top-r2-e3    fcv_top     ECO        -0.007    -0.007    +0.004    0           0       not read   82 cells, incremental route
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -135,3 +136,10 @@ Notes on the rows:
   on its final layout (hold at FF); drc itself was not run. Three
   incremental route tries stopped on DRT-1231, and the fourth session
   routed every signal net again on the kept guides.
+- top-r2-e3: same record, section Incremental ECO, run top-r2-e3
+  (commits e4cb1a9 and bfd3c0e, on a copy of top-r2's build). No clock
+  steps, new nets on placement estimates, and the kept wires that end on
+  a pin across a gcell line from its access point routed again. Slack and
+  the DRC column from ``signoff run --only routing,lvs,slack,electrical``
+  on its final layout (hold at FF); drc itself was not run. The
+  incremental route finished in its first try.

@@ -42,10 +42,15 @@ An ECO round on the routed top (`make top-eco`) now runs in `make
 signoff` between routing and the finish stages. Its extraction runs in
 sessions that never write the database, which was what broke sign-off's
 routing rules in run top-r2-e1. On top-r2 (run top-r2-e2) it left
-routing and lvs clean and electrical without a miss, and took setup from
--71.0 to -8.9 ps, but hold fell from -24.0 to -37.5 ps behind its clock
-repeaters, and its incremental route stopped on pins without access, so
-it routed every net again (runs/top_route.rst, section Incremental ECO).
+routing and lvs clean and electrical without a miss. The round no longer
+touches the clock network, times its new nets on placement estimates, and
+routes again, before the detailed route, the kept wires that end on a pin
+at a gcell line away from the pin's access point, which had stopped the
+router with DRT-1231. In run top-r2-e3 the incremental route then
+finished in its first try (31 minutes, against 75 for top-r2-e2's whole
+route), setup went from -71.0 to -6.7 ps on one endpoint and hold from
+-24.0 to +4.4 ps at FF (runs/top_route.rst, section Incremental ECO, run
+top-r2-e3).
 The stitcher change that ends chain 8 at the head (commit
 991cb55) and the `test_mode` repair after the tree are committed and not
 yet in a full build.
@@ -101,7 +106,7 @@ sign-off verdict.
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
-| `make top-eco`, `make top-eco-dry` | ECO round on the routed top (electrical, clock slew, setup and hold repair, routed incrementally), which `make top-final` and `make signoff` run, or a look at its edits without routing |
+| `make top-eco`, `make top-eco-dry` | ECO round on the routed top (electrical, setup and hold repair, routed incrementally), which `make top-final` and `make signoff` run, or a look at its edits without routing |
 | `make views` | Hand-off views of both levels from their final databases into build/views/ (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back; `make views-bad` shows the read-back failing |
 | `make virus-activity` | The power virus on both final netlists, written as SAIF to build/virus_activity/; `make virus-power` reads it back and reports the block's power at TT |
 | `python3 tests/make_cases.py` | Regenerates the testbench's cases from the reference model |
@@ -134,12 +139,10 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   after the mean and 3 clock pins at 66 ps of slew (top-r2). The worst
   setup and hold paths both end on one late leaf of the ungated register
   tree, clocked 147 to 162 ps after the gated branches beside it
-  (runs/top_route.rst, section Column 3's misses read from the paths). In its own
-  extraction the ECO stage buffered `test_mode` and cut the register
-  clock pins over 60 ps at SS from 29 to 4, but its whole-top reroute broke sign-off's routing rules (7,341
-  corner-spacing and 28,419 minimum-area misses) and lost 8 M2 shapes in
-  the GDS, and hold came out worse; it needs the edits routed in a session
-  of its own (runs/top_route.rst).
+  (runs/top_route.rst, section Column 3's misses read from the paths). The ECO stage
+  on top-r2 (run top-r2-e3) buffers `test_mode`, leaves setup at -6.7 ps
+  on one endpoint and hold at +4.4 ps, with routing, lvs and electrical
+  clean; drc and the other groups were not run on it.
 - Flat timing of top-r2 with slice-r2 fails on the same setup and hold
   paths as sign-off (-71.0 ps, -24.0 ps on 34 endpoints) and on the top's
   port registers, 89 ps from their mean against 30 ps. The five `scan_in`
