@@ -54,6 +54,9 @@ top-g9e      fcv_top     global rt  +0.028    0.000     +0.010    0           n/
 handoff-a1   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r2
 top-r2-e2    fcv_top     ECO        -0.009    -0.009    -0.037    0           0       not read   95 cells, routed on guides
 top-r2-e3    fcv_top     ECO        -0.007    -0.007    +0.004    0           0       not read   82 cells, incremental route
+slice-r3     fcv_slice   sign-off   +0.051    0.000     +0.012    0           0       not read   30,194 placed, stopped
+slice-r4     fcv_slice   sign-off   +0.048    0.000     +0.012    0           0       4,721      30,195 placed, PASS
+top-r3       fcv_top     sign-off   -0.037    -0.041    +0.005    0           0       not read   26,208 placed
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -136,6 +139,12 @@ Notes on the rows:
   on its final layout (hold at FF); drc itself was not run. Three
   incremental route tries stopped on DRT-1231, and the fourth session
   routed every signal net again on the kept guides.
+- slice-r3 and slice-r4: record Slice clock tree, routing and sign-off,
+  sections Run slice-r3 and Run slice-r4. slice-r3's sign-off run was
+  stopped after 19 groups (slack and hold from it); slice-r4 shares its
+  global placement and adds the slew margin.
+- top-r3: record Top clock tree, routing and sign-off, section Run top-r3
+  (on slice-r3's views). Slack and hold (FF) from its sign-off run.
 - top-r2-e3: same record, section Incremental ECO, run top-r2-e3
   (commits e4cb1a9 and bfd3c0e, on a copy of top-r2's build). No clock
   steps, new nets on placement estimates, and the kept wires that end on

@@ -347,3 +347,48 @@ buffer with 80 loads in the compare (14 pins over at SS). Repair had met
 the limit on its wire estimates. The flow now repairs slew 20% under the
 limit at both levels (``SLEW_MARGIN = 20``, commit b3bbe99), and the
 top's repair session after the tree takes the same margin.
+
+Run slice-r4: slew margin
+=========================
+
+slice-r4 took slice-r3's global placement (3_3_place_gp.odb, copied into
+a second clone at commit b3bbe99) and ran every later
+stage with ``SLEW_MARGIN = 20``, eight threads. The margin changed one
+cell: repair put a BUFx16f on net1087, whose 80 loads had read 0.343 ns
+at FF. Every other group of the final layout is the same as slice-r3's,
+with 30,195 placed cells. Global routing again added 76 hold buffers, and
+detailed routing took 89 minutes on the shared machine, from 11,305
+violations after the first pass to 0 after the ninth. The flow's final
+report read +48.4 ps of setup.
+
+``signoff run signoff/fcv_slice.toml --record -j 8`` on slice-r4 (clone at
+commit 4d542a5, whose slice files are those of b3bbe99 and whose
+signoff/pending no longer holds the slice's electrical row) gave the
+slice's first verdict since slice-r1::
+
+    SIGNOFF PASS fcv_slice: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+=============================== ================= =================
+Figure                          slice-r2          slice-r4
+=============================== ================= =================
+Verdict                         FAIL (electrical) PASS
+Setup, func, SS                 +52.0 ps          +48.4 ps
+Hold, func, FF                  +3.3 ps           +12.0 ps
+Setup, shift, SS                +5.77 ns          +5.72 ns
+Slew misses                     101 pins          0
+Port register skew              12.7 ps           11.7 ps
+Clock pin slew                  39.6 ps           41.1 ps
+Virus power (window)            5.96 mW (run)     7.75 mW (tile rows)
+IR drop, VDD                    1.745 mV, 0.249%  1.137 mV, 0.162%
+IR drop, VSS                    1.889 mV, 0.270%  1.123 mV, 0.160%
+Placed cells                    30,290            30,195
+Mutants                         96.7%             96.7%
+=============================== ================= =================
+
+The IR maps of slice-r4 (runs/ir_fcv_slice_VDD_after.png and
+runs/ir_fcv_slice_VSS_after.png, drawn by ``checks/ir_maps/ir_maps.py`` to
+the scale of the maps before) hold no bin above the thresholds of the
+maps before (1.309 mV on VDD, 1.417 mV on VSS): the nine VDD hot spots
+along the north port band and at the clock root, and the VSS hot spot at
+the clock root, are cleared at 30% more power
+(runs/ir_fcv_slice_hot_spots_after.txt).

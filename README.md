@@ -17,43 +17,30 @@ rasterizer east, compare between them, ports and reporter along the north
 pin edge; grey cells are clock and hold buffers) and the routed top below
 (eight slices in two mirrored rows across the 24.6 um spine, the head at
 the west edge, bump pads over the block). `make layout-picture` draws it
-with `flow/scripts/layout_picture.py` from both final databases (slice-r2
-and top-r2).
+with `flow/scripts/layout_picture.py` from both final databases (slice-r3
+and top-r3).
 
-**Status: not signed off.** Both levels have been through `make signoff`
-from a clean checkout (runs slice-r2 and top-r2: slice steps of commit
-9b6ab85, top steps and both sign-off runs of commit 009ef6f, whose slice
-files are the same) and through every `signoff` group in both modes
-(the top's ir group in a rerun on bump points written again for its die,
-commit d372d95), with every miss in signoff/pending with its figure:
+**Status: not signed off.** The slice is signed off: run slice-r4 gave
+SIGNOFF PASS at commit 4d542a5 (`signoff run signoff/fcv_slice.toml
+--record`, runs/slice_route.rst). The top is not: run top-r3, built on
+slice-r3's views with the designed register tree, the denser M7 grid and
+the slew margin, fails sign-off on setup (-36.8 ps on 2 endpoints inside
+column 1) and on slew (18 pins up to 0.331 ns), and flat timing fails on
+the same setup paths and on three `scan_in` paths into slice 7 (-85.2 ps)
+(runs/top_route.rst, section Run top-r3). Every miss stands in
+signoff/pending with its figure.
 
-- the slice (runs/slice_route.rst): SIGNOFF FAIL on `electrical` alone,
-  101 scan-enable pins at 0.658 ns of slew. The cause is traced and the
-  flow's SDC mended (commit 501f5a2, 0 slew misses at global route in run
-  slice-g2); the slice has not been routed with it yet.
-- the top (runs/top_route.rst): setup -71.0 ps and hold -24.0 ps in
-  column 3, the unbuffered `test_mode` net, one port register 89 ps
-  after the mean and 3 clock pins at 66 ps of slew; `levels` fails with
-  the slice's verdict. drc, lvs, routing, grid, power, ir, equiv,
-  gatesim, crossings, bench, coverage and mutants pass; the kit has no
-  antenna rules (antenna N/A).
-
-An ECO round on the routed top (`make top-eco`) now runs in `make
-signoff` between routing and the finish stages. Its extraction runs in
-sessions that never write the database, which was what broke sign-off's
-routing rules in run top-r2-e1. On top-r2 (run top-r2-e2) it left
-routing and lvs clean and electrical without a miss. The round no longer
-touches the clock network, times its new nets on placement estimates, and
-routes again, before the detailed route, the kept wires that end on a pin
-at a gcell line away from the pin's access point, which had stopped the
-router with DRT-1231. In run top-r2-e3 the incremental route then
-finished in its first try (31 minutes, against 75 for top-r2-e2's whole
-route), setup went from -71.0 to -6.7 ps on one endpoint and hold from
--24.0 to +4.4 ps at FF (runs/top_route.rst, section Incremental ECO, run
-top-r2-e3).
-The stitcher change that ends chain 8 at the head (commit
-991cb55) and the `test_mode` repair after the tree are committed and not
-yet in a full build.
+- The levels of this pass were built in steps, not by one `make
+  signoff`: slice-r3 and top-r3 in one clone, slice-r4 from slice-r3's
+  global placement in a second. The ECO stage that `make signoff` now runs
+  between routing and the finish stages was run on top-r3 as a step of
+  its own (run top-r3-e1) and is recorded with it.
+- Flat timing of top-r3 with slice-r3 shows the designed tree on target:
+  the slices' register means lie -12.9 to +0.6 ps from the top's, its port
+  registers within 11.2 ps of their mean, and the top holds 1,431 hold
+  buffers against 3,153 in top-r2.
+- The hot-spot pass cleared every hot spot of the slice's maps at 30% more
+  power (runs/ir_fcv_slice_*_after.png).
 
 **RTL freeze:** the RTL is frozen at commit 37916a8 (specification,
 section 13). Coverage runs in the landing checks from the freeze on, and
@@ -64,28 +51,27 @@ test, recorded in runs/.
 
 Each figure names the run that made it (runs/runs.rst). The slice figures
 come from `signoff run signoff/fcv_slice.toml --record` on the final
-layout of slice-r2, the top's from `signoff run signoff/fcv_top.toml
---record` on the final layout of top-r2 (IR from its `--only ir` rerun on
-the bump points of commit d372d95) and from the own checks on both.
+layout of slice-r4, the top's from `signoff run signoff/fcv_top.toml` on
+the final layout of top-r3 and from flat timing of top-r3 with slice-r3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +0.052 ns setup (SS), +0.003 ns hold (FF), extracted, func | slice-r2, signoff |
-| Core clock at SS, top | 1.0 ns, setup slack >= 0 | -0.071 ns setup (SS, 26 endpoints in column 3), -0.024 ns hold (FF, 32 endpoints), extracted; flat with the slices' netlists and SPEF the same paths, and the `scan_in` paths into the slices at +41.6 ps | top-r2, signoff and flat timing |
-| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r2, top-r2 |
-| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r2, top-r2 |
-| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; every port path meets at SS (`output_setup` +0.057 ns on `scan_out[8]`) | top-r2 |
-| Modes | func and shift | slice: setup +5.77 ns and hold +0.003 ns in shift; top: setup +5.43 ns, hold -0.024 ns (FF) in shift | slice-r2, top-r2 |
-| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534, all shift in simulation; top: chains 0 to 7 through the slices, chain 8 of 7,906 (stitched by clock gate) and chain 9 of 65, all ten shift in simulation of the final netlists; 6 asynchronous reset flip-flops outside | slice-r2, top-r2 |
-| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r2 |
-| SLVT share | at most 35% of cells | slice 10.2%; top 5.6% | slice-r2, top-r2 |
-| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.249% VDD, 0.270% VSS (1.89 mV) at 5.96 mW; top 0.367% VDD, 0.358% VSS (2.57 mV) at 51.89 mW on the 30 + 30 bumps | slice-r2, top-r2 |
-| Port register skew | within 30 ps of the mean | slice 12.7 ps; top: one register of 444 at 89 ps (column 3), signoff's top limit 50 ps | slice-r2, top-r2 |
-| Slice clock balance (R9) | slice pins early by the slice's insertion delay | slice register means +8.4 to +29.2 ps from the top's mean at SS, flat and extracted (columns 3 earliest); hold buffers 3,153 in the top (1,436 after the tree, 1,717 at global route) | top-r2, flat timing |
-| Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | slice-r2, top-r2, signoff `bench` |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +48.4 ps setup (SS), +12.0 ps hold (FF), extracted, func | slice-r4, signoff |
+| Core clock at SS, top | 1.0 ns, setup slack >= 0 | -36.8 ps setup (SS, 2 endpoints in column 1), +4.8 ps hold (FF), extracted; flat with the slices also three `scan_in` paths into slice 7 at -85.2 ps, hold +3.8 ps | top-r3, signoff and flat timing |
+| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r4, top-r3 |
+| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r4, top-r3 |
+| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; every port path met at SS in top-r2 (`output_setup` +0.057 ns on `scan_out[8]`), not read separately for top-r3 | top-r2 |
+| Modes | func and shift | slice: setup +5.72 ns and hold +12.0 ps in shift | slice-r4 |
+| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534; top: chains 0 to 7 through the slices, chain 8 and chain 9 (pclk); all shift in simulation of top-r2's final netlists, not yet of top-r3's | slice-r2, top-r2 |
+| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r4 |
+| SLVT share | at most 35% of cells | slice 10.2%; top 5.6% (own final checks, not yet run on slice-r4 and top-r3) | slice-r2, top-r2 |
+| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.162% VDD, 0.160% VSS (1.14 mV) at 7.75 mW over the rows of one virus tile | slice-r4 |
+| Port register skew | within 30 ps of the mean | slice 11.7 ps; top, flat, -11.2 / +11.1 ps from the mean | slice-r4, top-r3 flat timing |
+| Slice clock balance (R9) | slice registers within 15 ps of the top's mean | -12.9 to +0.6 ps at SS, flat and extracted; 1,431 hold buffers in the top (3,153 in top-r2) | top-r3, flat timing |
+| Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | signoff `bench` |
 | Report latency | at most 10 cycles after rasterizing | 5 cycles; an RTL assertion holds every report in every run | signoff `bench` |
-| Slice size | about 26,000 cells | 25,445 cells at synthesis, 30,290 placed instances after tree and repair | slice-r2 |
-| Block size | about 222,000 placed instances | 8 x 30,290 + 27,873 = 270,193 placed instances (taps and fill aside), 22% over | slice-r2, top-r2 |
+| Slice size | about 26,000 cells | 25,445 cells at synthesis, 30,195 placed instances after tree and repair | slice-r4 |
+| Block size | about 222,000 placed instances | 8 x 30,194 + 26,208 = 267,760 placed instances (taps and fill aside), 21% over | slice-r3, top-r3 |
 
 ## Using the repository
 
