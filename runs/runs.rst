@@ -57,6 +57,7 @@ top-r2-e3    fcv_top     ECO        -0.007    -0.007    +0.004    0           0 
 slice-r3     fcv_slice   sign-off   +0.051    0.000     +0.012    0           0       not read   30,194 placed, stopped
 slice-r4     fcv_slice   sign-off   +0.048    0.000     +0.012    0           0       4,721      30,195 placed, PASS
 top-r3       fcv_top     sign-off   -0.037    -0.041    +0.005    0           0       not read   26,208 placed
+top-r3-e1    fcv_top     ECO        +0.007    0.000     +0.005    0           0       not read   32 cells, incremental route
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -145,6 +146,8 @@ Notes on the rows:
   global placement and adds the slew margin.
 - top-r3: record Top clock tree, routing and sign-off, section Run top-r3
   (on slice-r3's views). Slack and hold (FF) from its sign-off run.
+  top-r3-e1: same record, section ECO stage on top-r3, the committed ECO
+  stage on a copy of top-r3's build; drc was not run on it.
 - top-r2-e3: same record, section Incremental ECO, run top-r2-e3
   (commits e4cb1a9 and bfd3c0e, on a copy of top-r2's build). No clock
   steps, new nets on placement estimates, and the kept wires that end on

@@ -22,13 +22,16 @@ and top-r3).
 
 **Status: not signed off.** The slice is signed off: run slice-r4 gave
 SIGNOFF PASS at commit 4d542a5 (`signoff run signoff/fcv_slice.toml
---record`, runs/slice_route.rst). The top is not: run top-r3, built on
-slice-r3's views with the designed register tree, the denser M7 grid and
-the slew margin, fails sign-off on setup (-36.8 ps on 2 endpoints inside
-column 1) and on slew (18 pins up to 0.331 ns), and flat timing fails on
-the same setup paths and on three `scan_in` paths into slice 7 (-85.2 ps)
-(runs/top_route.rst, section Run top-r3). Every miss stands in
-signoff/pending with its figure.
+--record`, runs/slice_route.rst). The top is not yet. Run top-r3, built
+on slice-r3's views with the designed register tree, the denser M7 grid
+and the slew margin, passed drc, lvs, routing, clocks, bench,
+coverage and mutants in a full sign-off run, and missed setup by 36.8 ps
+on 2 endpoints and slew on 18 pins (0.331 ns). The ECO stage that `make
+signoff` runs between routing and the finish stages closed both on it
+(run top-r3-e1: setup +6.7 ps, hold +5.0 ps, no slew miss, lvs and clocks
+clean; runs/top_route.rst). No single `make signoff` has run this flow
+yet, and the top's `levels` group needs a slice run that judges the GDS
+inside it.
 
 - The levels of this pass were built in steps, not by one `make
   signoff`: slice-r3 and top-r3 in one clone, slice-r4 from slice-r3's
@@ -57,7 +60,7 @@ the final layout of top-r3 and from flat timing of top-r3 with slice-r3.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +48.4 ps setup (SS), +12.0 ps hold (FF), extracted, func | slice-r4, signoff |
-| Core clock at SS, top | 1.0 ns, setup slack >= 0 | -36.8 ps setup (SS, 2 endpoints in column 1), +4.8 ps hold (FF), extracted; flat with the slices also three `scan_in` paths into slice 7 at -85.2 ps, hold +3.8 ps | top-r3, signoff and flat timing |
+| Core clock at SS, top | 1.0 ns, setup slack >= 0 | +6.7 ps setup (SS), +5.0 ps hold (FF) after the ECO stage (-36.8 ps on 2 endpoints before it), extracted; flat timing of top-r3 with the slices also three `scan_in` paths into slice 7 at -85.2 ps | top-r3-e1 and top-r3, signoff; top-r3, flat timing |
 | APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r4, top-r3 |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r4, top-r3 |
 | Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; every port path met at SS in top-r2 (`output_setup` +0.057 ns on `scan_out[8]`), not read separately for top-r3 | top-r2 |
@@ -115,51 +118,46 @@ sign-off verdict.
 
 Each miss of the sign-off runs stands in signoff/pending with its figure.
 
-- Slice: 101 scan-enable pins at 0.658 ns of slew (slice-r2). Repair at
-  global route removed a buffer of the scan-enable tree, timed at the core
-  clock behind the input budget; the slice flow's own SDC (commit 501f5a2)
-  lifts that setup path, and run slice-g2 reached global route with 0
-  slew misses. The slice must be routed and signed off again with it.
-- Top: setup -71.0 ps on 26 endpoints and hold -24.0 ps on 32 in column
-  3, the unbuffered `test_mode` net (1.380 ns), one port register 89 ps
-  after the mean and 3 clock pins at 66 ps of slew (top-r2). The worst
-  setup and hold paths both end on one late leaf of the ungated register
-  tree, clocked 147 to 162 ps after the gated branches beside it
-  (runs/top_route.rst, section Column 3's misses read from the paths). The ECO stage
-  on top-r2 (run top-r2-e3) buffers `test_mode`, leaves setup at -6.7 ps
-  on one endpoint and hold at +4.4 ps, with routing, lvs and electrical
-  clean; drc and the other groups were not run on it.
-- Flat timing of top-r2 with slice-r2 fails on the same setup and hold
-  paths as sign-off (-71.0 ps, -24.0 ps on 34 endpoints) and on the top's
-  port registers, 89 ps from their mean against 30 ps. The five `scan_in`
-  paths into the slices that failed on top-r1 now pass (+41.6 ps).
-- The next full build carries five committed changes that no full build
-  has run yet: the slice flow's SDC, chain 8 ending at the head (run
-  top-p4 at placement), the `test_mode` repair after the tree, the tree
-  builder buffering its own long wires (runs top-c7 and top-c8: hold
-  buffers 1,848 to 998, register arrival spread 118 to 78 ps), and the
-  register tree built as a trunk with column taps (run top-c9e at the tree
-  stage: 1% to 99% of register arrivals within 35.5 ps at SS, port
-  registers within 11.2 ps of their mean, 970 hold buffers).
-- The block has 270,193 placed instances, 22% over the estimate of about
-  222,000: the slice's scan, tree and hold repair took it from 25,445
-  cells to 30,290 instances.
+- Top: setup -36.8 ps on 2 endpoints and 18 slew misses on top-r3 before
+  its ECO; top-r3-e1 closed both, but drc, routing and ir were not all read
+  on the ECO'd layout (runs/top_route.rst).
+- Flat timing: one `scan_in[7]` path into slice 7 at -85.7 ps in func at
+  SS after the ECO (top-r3-e1), which passed at +41.6 ps on top-r2 and
+  slice-r2. The slice's hold cell behind the pin is now an HB4xp67, which
+  takes 455 ps at the slew of the top's 450 um feed; the top's own
+  sign-off reads the slice's Liberty view and does not see it.
+- The next `make signoff` must run in one clean clone from the top of the
+  flow: this pass built the slice in two steps and the top on slice-r3's
+  views, and its own checks other than flat timing were not run.
+- The top's IR after the hot-spot pass is not measured: in the sign-off
+  runs of top-r3 and top-r3-e1 the slices' power did not reach the top's
+  power and IR groups, so their drop leaves the slices' current out. The
+  top's "after" maps wait for a `make signoff` whose slice run judges the
+  slices' GDS.
+- The block has 267,760 placed instances, 21% over the estimate of about
+  222,000: the slice's scan, tree and hold repair take it from 25,445 cells
+  to 30,195 instances.
 - In the four-state netlist run, the slot edge registers (no reset) are set
   to 0 when `rst_n` first rises, because the merged load multiplexer in
   gates passes an unknown that the RTL does not. A proof on the netlist
   shows that every edge bit loads its record whatever the old edge and
-  slope hold (runs/reset_x.rst). `scan_out` is not checked,
-  since it shows chain contents outside shift (interface, section 7).
+  slope hold (runs/reset_x.rst). The run still fails with the edges set to
+  ones, since the slope registers are unknown at a slot's first load too.
+  `scan_out` is not checked, since it shows chain contents outside shift
+  (interface, section 7).
 - The power virus fills all 12 slots and therefore runs at the full record
   rate, 341 pixels per cycle; the full-rate figures come from the workload
-  run (specification, section 5.3).
+  run (specification, section 5.3). The slice is signed off over the rows
+  of one tile, and the top counts each slice at that figure, an upper
+  bound (specification, section 10.1).
 - Mutant survivors: two in the slice's draw change no output in a
   zero-delay simulation; three in the top's draw (one slice's `scan_en`,
   the GAP_REPORTS carry into bit 24 and counter saturation) need 2^24 to
-  2^32 events or are not visible at the ports (runs/mutants.rst).
-- The landing checks run in six lanes and are bounded by the slice's
-  mutants in `signoff`, which took 827 s in run landing-1. Run landing-2
-  took 2,014 s on a machine shared with other builds, where each step took
-  two to five times its time alone, and every lane ended within 105 s of the
-  mutants; the 20 minutes aimed at are not yet shown on a quiet machine
-  (runs/ci.rst).
+  2^32 events or are not visible at the ports (runs/mutants.rst). The new
+  reset-release test reads a counter at the earliest pclk edge after a
+  core reset, which the interface document leaves open.
+- The landing checks run in six lanes: 1,355 s in a rehearsal at commit
+  8bb0a0a on a machine shared with two builds, against 2,006 s before
+  (runs/ci.rst); the 20 minutes aimed at are not yet shown on a quiet
+  machine.
+- Release 1.0 waits for closure of the top.
