@@ -159,3 +159,13 @@ the mutants' build of the mutated model, which ``signoff`` compiles with
 four jobs. The top's floorplan spends 2 to 3 minutes in
 ``check_power_grid`` of ``supply_pins.tcl``, off the longest path in
 landing-2.
+
+Rehearsals after the merge
+==========================
+
+Two more rehearsals ran the whole landing check from a clean clone with
+an empty HOME (``env -u HOME CI=true bash .ci/run``), each on a machine
+shared with other builds: commit 8bb0a0a passed 11 steps in 1,355 s
+(landing-3), and commit a512a6d, which adds the ECO stage, the slew margin
+and the records, passed 11 steps in 1,082 s (landing-4) beside two
+sign-off runs. ``function-slice`` bounded both (1,027 s and 929 s).

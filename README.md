@@ -156,8 +156,9 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   2^32 events or are not visible at the ports (runs/mutants.rst). The new
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 1,355 s in a rehearsal at commit
-  8bb0a0a on a machine shared with two builds, against 2,006 s before
-  (runs/ci.rst); the 20 minutes aimed at are not yet shown on a quiet
-  machine.
+- The landing checks run in six lanes: 1,082 s (11 passed) in a
+  rehearsal from a clean clone of commit a512a6d with an empty HOME, on a
+  machine shared with two sign-off runs, and 1,355 s at 8bb0a0a, against
+  2,006 s before (runs/ci.rst). That is under the 20 minutes aimed at on a
+  loaded machine, but not yet shown on a quiet one.
 - Release 1.0 waits for closure of the top.
