@@ -119,8 +119,8 @@ sign-off verdict.
 Each miss of the sign-off runs stands in signoff/pending with its figure.
 
 - Top: setup -36.8 ps on 2 endpoints and 18 slew misses on top-r3 before
-  its ECO; top-r3-e1 closed both, but drc, routing and ir were not all read
-  on the ECO'd layout (runs/top_route.rst).
+  its ECO; top-r3-e1 closed both with routing, lvs and clocks clean, and
+  drc was not run on the ECO'd layout (runs/top_route.rst).
 - Flat timing: one `scan_in[7]` path into slice 7 at -85.7 ps in func at
   SS after the ECO (top-r3-e1), which passed at +41.6 ps on top-r2 and
   slice-r2. The slice's hold cell behind the pin is now an HB4xp67, which
