@@ -67,6 +67,19 @@ up to one period only while the slice registers are clocked together with
 the spine's. The top's clock tree is built for that from the slice's routed
 views, and any change of the slice's tree needs a new top tree.
 
+Every data input of both levels has a slew budget of 150 ps at SS. The
+Liberty views of each level are written with that slew on their data inputs
+(``set_input_transition -max``), so their scalar setup values hold for any
+slew up to it, and each data input pin of the views carries it as its
+``max_transition``. The top's flow repairs its wires to the slice pins to
+the budget, and the top's sign-off checks it on the slice's views; the chip
+must keep the top's own inputs within it. Hold is characterized with a sharp
+edge, its worst case. Without the budget, the views of run top-r3-e1 had
+counted a slice input's first cell at a sharp edge, while the top brought
+126 of the 1,680 slice input pins above 150 ps and ``scan_in[0]`` of slice 7
+to 457 ps, and flat timing missed setup there by 85.7 ps
+(flow/common/port_slew.tcl).
+
 3 Clocks and resets
 ===================
 

@@ -55,8 +55,13 @@ if { [info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne "" } {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Slew budget of the data inputs (flow/common/port_slew.tcl says why)
+source [file dirname [info script]]/../common/port_slew.tcl
+port_slew_constrain
+
 # ---------------------------------------------------------------- views
 write_timing_model -library_name fcv_slice_$corner $out_dir/fcv_slice_$corner.lib
+port_slew_mark_view $out_dir/fcv_slice_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out_dir/fcv_slice.lef
 }

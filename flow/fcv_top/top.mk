@@ -32,7 +32,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 # ---------------------------------------------------------------- slice abstract
 top-abstract: $(TOP_VIEWS)/fcv_slice.lef
 
-$(TOP_VIEWS)/fcv_slice.lef: $(TOP_SLICE_ODB) $(TOP_FLOW)/slice_abstract.tcl
+$(TOP_VIEWS)/fcv_slice.lef: $(TOP_SLICE_ODB) $(TOP_FLOW)/slice_abstract.tcl flow/common/port_slew.tcl
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEWS) \

@@ -86,8 +86,13 @@ read_sdc $model_sdc
 read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 
+# Slew budget of the data inputs (flow/common/port_slew.tcl says why)
+source [file dirname [info script]]/../common/port_slew.tcl
+port_slew_constrain
+
 # ---------------------------------------------------------------- views
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
+port_slew_mark_view $out_dir/${level}_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }
