@@ -51,8 +51,9 @@ SIGNOFF_STEPS = slice-final signoff-slice+top-signoff-build top-sources-check si
                 own-checks
 
 # Each sign-off run writes its figures to runs/signoff.csv, which the
-# record check of the next run compares against
-SIGNOFF_FLAGS ?= --record -j 10
+# record check of the next run compares against. The runs hold the release
+# bars, under which nothing may be open.
+SIGNOFF_FLAGS ?= --record --release -j 10
 
 signoff:
 	@mkdir -p build; rm -f build/signoff_failed.list; \
