@@ -784,7 +784,12 @@ spine logic is about 800 um2, or about 12 um of height at 60% utilization
 over a column. The spine is therefore estimated at about 15 um high, and
 the block at about 2 x 60 + 15 = 135 um high and, with the head, about
 510 um wide. The top floorplan generator sets the exact figures from the
-slice abstract and the top's own synthesized area.
+slice abstract and the top's own synthesized area. As built, the top's die
+is 517.968 um x 150.930 um (78,177 um2, within the outline of 518.0 um x
+150.9 um), from the DEF of run top-r3. The spine is taller than the
+estimate because the generator sizes it at 33% utilization of each column's
+synthesized logic (flow/fcv_top/floorplan.py), which leaves room for the
+clock, hold and repair buffers.
 
 10 Power grid and IR
 ====================

@@ -5,7 +5,7 @@
 IR_MAPS_SCRIPT    := checks/ir_maps/ir_maps.py
 IR_MAPS_SLICE_RUN ?= build/signoff/fcv_slice
 IR_MAPS_TOP_RUN   ?= build/signoff/fcv_top
-IR_MAPS_STAGE     ?= before
+IR_MAPS_STAGE     ?= after
 IR_MAPS_OUT       ?= runs
 IR_MAPS_BUILD     := build/ir_maps
 
@@ -14,10 +14,12 @@ IR_MAPS_BUILD     := build/ir_maps
 IR_MAPS_SUPPLY    ?=
 
 # Empty draws each level to its own limit. IR_MAPS_REFERENCE names an
-# earlier stage (before) whose hot spot thresholds the maps of this stage
-# are judged by, so the after maps count spots above the same drop.
+# earlier stage whose hot spot thresholds the maps of this stage are judged
+# by, so the after maps count spots above the same drop. By default the
+# maps are the after stage of the hot-spot work, judged by the committed
+# before maps (IR_MAPS_STAGE=before IR_MAPS_REFERENCE= draws those again).
 IR_MAPS_SCALE_PCT ?=
-IR_MAPS_REFERENCE ?=
+IR_MAPS_REFERENCE ?= before
 
 # The block's limit of 3% per rail holds at 1.25 times the virus power
 IR_COMBINED_LIMIT_PCT := 3.0
