@@ -17,7 +17,7 @@ include $(wildcard checks/*/*.mk)
 include $(wildcard flow/handoff/*.mk)
 
 .PHONY: help test model-test function-slice function-top early-top signoff signoff-slice \
-        top-signoff-build signoff-top own-checks layout-picture clean
+        top-signoff-build signoff-top own-checks own-checks-layout own-checks-ir layout-picture clean
 
 help:
 	@echo "make test        landing checks (model, bench, mutants, slice to global placement, early sign-off)"
@@ -47,8 +47,8 @@ early-top: top-abstract
 # project's own checks. A failed step is reported and the rest still run.
 # Steps joined by + run side by side: the slice's sign-off does not hold up
 # the top's build, which needs only the routed slice.
-SIGNOFF_STEPS = slice-final signoff-slice+top-signoff-build top-sources-check signoff-top \
-                own-checks
+SIGNOFF_STEPS = slice-final signoff-slice+top-signoff-build top-sources-check \
+                signoff-top+own-checks-layout own-checks-ir
 
 # Each sign-off run writes its figures to runs/signoff.csv, which the
 # record check of the next run compares against. The runs hold the release
@@ -93,19 +93,31 @@ layout-picture:
 # ---------------------------------------------------------------- own checks
 # The project's own checks of what signoff does not judge, each after the
 # check that its bad input must fail. IR maps need both signoff runs.
-OWN_CHECKS = slice-final-checks top-sources-bad top-final-checks \
-             scan-shift-bad scan-shift-slice scan-shift-top \
-             reset-x-bad reset-x reset-x-edge-load-bad reset-x-netlist \
-             flat-timing-bad flat-timing \
-             ir-maps-bad ir-maps ir-combined
+# The layout checks need only the final databases, so make signoff runs
+# them beside the top's sign-off; the IR checks read both sign-off runs.
+OWN_CHECKS_LAYOUT = slice-final-checks top-sources-bad top-final-checks \
+                    scan-shift-bad scan-shift-slice scan-shift-top \
+                    reset-x-bad reset-x reset-x-edge-load-bad reset-x-netlist \
+                    flat-timing-bad flat-timing
+OWN_CHECKS_IR     = ir-maps-bad ir-maps ir-combined
+OWN_CHECKS        = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_IR)
 
-own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+# A failed check is reported and the rest still run
+OWN_CHECKS_RUN = failed=""; \
+	for check in $(1); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: every check passed"
+	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi; \
+	echo "$@: every check passed"
+
+own-checks:
+	@$(call OWN_CHECKS_RUN,$(OWN_CHECKS))
+
+own-checks-layout:
+	@$(call OWN_CHECKS_RUN,$(OWN_CHECKS_LAYOUT))
+
+own-checks-ir:
+	@$(call OWN_CHECKS_RUN,$(OWN_CHECKS_IR))
 
 clean:
 	rm -rf build/*

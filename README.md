@@ -91,7 +91,7 @@ sign-off verdict.
 | `make top-place` | Top on the slice's abstract through placement |
 | `make slice-final` | Slice through clock tree, routing, fill and GDS |
 | `make top-signoff-build` | Top views from the routed slice, then the top through GDS |
-| `make signoff` | Every level to GDS, the committed bump feed points against the top's grid, `signoff run` on both levels, then `make own-checks` |
+| `make signoff` | Every level to GDS, the committed bump feed points against the top's grid, `signoff run` on both levels with the release bars, the own layout checks beside the top's sign-off, then the IR maps |
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
