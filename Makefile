@@ -17,7 +17,7 @@ include $(wildcard checks/*/*.mk)
 include $(wildcard flow/handoff/*.mk)
 
 .PHONY: help test model-test function-slice function-top early-top signoff signoff-slice \
-        top-signoff-build signoff-top own-checks own-checks-layout own-checks-ir layout-picture clean
+        top-signoff-build signoff-top release own-checks own-checks-layout own-checks-ir layout-picture clean
 
 help:
 	@echo "make test        landing checks (model, bench, mutants, slice to global placement, early sign-off)"
@@ -51,9 +51,8 @@ SIGNOFF_STEPS = slice-final signoff-slice+top-signoff-build top-sources-check \
                 signoff-top+own-checks-layout own-checks-ir
 
 # Each sign-off run writes its figures to runs/signoff.csv, which the
-# record check of the next run compares against. The runs hold the release
-# bars, under which nothing may be open.
-SIGNOFF_FLAGS ?= --record --release -j 10
+# record check of the next run compares against
+SIGNOFF_FLAGS ?= --record -j 10
 
 signoff:
 	@mkdir -p build; rm -f build/signoff_failed.list; \
@@ -81,6 +80,17 @@ top-signoff-build:
 
 signoff-top:
 	signoff run signoff/fcv_top.toml $(SIGNOFF_FLAGS) --out build/signoff/fcv_top
+
+# The release bars, under which nothing may be open, on the layouts of the
+# last make signoff. A release compares its figures with the record, which
+# it cannot write itself: commit runs/signoff.csv of that make signoff first.
+release:
+	( signoff run signoff/fcv_slice.toml --release -j 6 --out build/release/fcv_slice > build/release_fcv_slice.log 2>&1; \
+	  echo $$? > build/release_fcv_slice.status ) & \
+	( signoff run signoff/fcv_top.toml --release -j 8 --out build/release/fcv_top > build/release_fcv_top.log 2>&1; \
+	  echo $$? > build/release_fcv_top.status ) & \
+	wait; tail -n 3 build/release_fcv_slice.log build/release_fcv_top.log; \
+	test "$$(cat build/release_fcv_slice.status)" = 0 && test "$$(cat build/release_fcv_top.status)" = 0
 
 # ---------------------------------------------------------------- layout picture
 # The final slice above the final top, for the README
