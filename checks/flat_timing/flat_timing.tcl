@@ -8,6 +8,10 @@ set out_dir     $::env(FLAT_OUT)
 set with_spef   [expr {$::env(FLAT_SPEF) ne "0"}]
 set slice_count 8
 set skew_limit  30.0
+# Each slice's register mean lies within this of the top's register mean
+# (design review R9: the top's tree reaches each slice pin early by the
+# slice's own insertion delay)
+set balance_limit 15.0
 
 set failures {}
 set summary  {}
@@ -341,8 +345,12 @@ for {set n 0} {$n < $slice_count} {incr n} {
   }
   set pin_time [lindex [statistics $pin_times] 2]
   set copy_mean [dict get $level_mean clk u_slice_$n]
-  note "%-22s %10.1f %10.1f %12.1f" u_slice_$n $pin_time [expr {$copy_mean - $pin_time}] \
-    [expr {$copy_mean - [dict get $level_mean clk top]}]
+  set balance [expr {$copy_mean - [dict get $level_mean clk top]}]
+  note "%-22s %10.1f %10.1f %12.1f" u_slice_$n $pin_time [expr {$copy_mean - $pin_time}] $balance
+  if {abs($balance) > $balance_limit} {
+    lappend failures [format "registers of u_slice_%d on clk lie %.1f ps from the top's mean (at most %.0f)" \
+      $n $balance $balance_limit]
+  }
 }
 
 # ---------------------------------------------------------------- port registers
