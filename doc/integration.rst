@@ -17,20 +17,21 @@ formats and registers are given in the Caph-FCV interface document, and the
 behaviour and budgets in the Caph-FCV specification.
 
 Every figure below names the run that made it. The layouts of record are
-slice-r2 and top-r2. Neither level is signed off yet, and the misses that
-stand are listed in section 11. The main figures of the block are listed
-below.
+slice-r5 and top-r4, of release 1.0 (commit 91ef5da), built and judged by
+one ``make signoff``: both levels pass sign-off under the release bars,
+and the one miss that stands is listed in section 11. The main figures of
+the block are listed below.
 
 =============================== ======================================= ===========
 Figure                          Value                                   Run
 =============================== ======================================= ===========
-Outline                         517.968 um x 150.930 um                 top-r2
-Signal pins                     341, all on the west edge, M4 and M6    top-r2
-Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r2
-Routing inside the block        M1 to M9 (signals to M7)                top-r2
-Placed instances                270,193 (8 x 30,290 + 27,873)           slice-r2, top-r2
+Outline                         517.968 um x 150.930 um                 top-r4
+Signal pins                     341, all on the west edge, M4 and M6    top-r4
+Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r4
+Routing inside the block        M1 to M9 (signals to M7)                top-r4
+Placed instances                268,795 (8 x 30,195 + 27,235)           slice-r5, top-r4
 Core clock, target              1.0 GHz at SS, 0.63 V, 100 C
-Power, power virus, TT          51.89 mW                                top-r2
+Power, power virus, TT          65.99 mW                                top-r4
 =============================== ======================================= ===========
 
 2 Ports and budgets
@@ -123,9 +124,9 @@ tree can treat it as the block's insertion delay at the ports.
 ========== ============== ======
 Corner     Mean arrival   Run
 ========== ============== ======
-SS         592.5 ps       top-r2
-TT         449.9 ps       top-r2
-FF         369.1 ps       top-r2
+SS         579.3 ps       top-r4
+TT         436.5 ps       top-r4
+FF         355.5 ps       top-r4
 ========== ============== ======
 
 4 Scan
@@ -137,9 +138,9 @@ listed below. Every chain inverts at each flip-flop.
 ====== ========== ================================================ =========== ========
 Chain  Clock      Content                                          Flip-flops  Run
 ====== ========== ================================================ =========== ========
-0 to 7 ``clk``    Chain k runs through the four chains of slice k  6,136 each  slice-r2
-8      ``clk``    The top's own ``clk`` flip-flops                 7,906       top-r2
-9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r2
+0 to 7 ``clk``    Chain k runs through the four chains of slice k  6,136 each  slice-r5
+8      ``clk``    The top's own ``clk`` flip-flops                 7,906       top-r4
+9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r4
 ====== ========== ================================================ =========== ========
 
 In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both clocks run at
@@ -186,33 +187,36 @@ supply of the sign-off's typical power corner.
 =========================================== ========== ================= ======================
 Level                                       Share      Measured VDD, VSS Run
 =========================================== ========== ================= ======================
-Slice, from its M6 supply pins              0.5%       0.249%, 0.270%    slice-r2
-Top, from the bumps to the slice pins       1.9%       0.367%, 0.358%    top-r2
-Both levels, added                          2.4%       0.616%, 0.628%    slice-r2, top-r2
+Slice, from its M6 supply pins              0.5%       0.162%, 0.160%    slice-r5
+Top, from the bumps to the slice pins       1.9%       0.374%, 0.369%    top-r4
+Both levels, added                          2.4%       0.536%, 0.529%    slice-r5, top-r4
 =========================================== ========== ================= ======================
 
-The top's figures come from a sign-off IR run (``signoff run --only ir``)
-on the bump points written for top-r2's die.
+The figures come from the release runs of both levels. At 1.25 times the
+virus power the two levels add up to 0.671% on VDD and 0.661% on VSS
+(``make ir-combined``), against 3%.
 
 5.3 Power
 ---------
 
 The sign-off power check simulates the power-virus run (``+test=virus``) on
 each level's final netlist, without cell delays, and computes power with
-the extracted parasitics at the typical corner (TT, 0.70 V, 25 C). Its
-window is the whole run, 0 to 4,358.7 ns, which takes in the reset, the
-CONFIG write, 256 virus tiles at one record per cycle on each stream and
-the drain. The streams are busy in 3,072 of its 4,359 cycles, so the
-power while the virus runs lies above the averages below. Glitch power is
-not included.
+the extracted parasitics at the typical corner (TT, 0.70 V, 25 C). The
+slice is judged over the 64 rows of one virus tile (1,811.5 to 1,875.5 ns),
+in which every slot of both rasterizers is busy (specification, section
+10.1); the top adds its own cells over the whole run, 0 to 4,358.7 ns, to
+eight times that slice figure, an upper bound for the block. Glitch power
+is not included. The whole-run figures of run handoff-a1 are kept below
+for comparison.
 
 ============================================== ============ ======================
 Item                                           Power        Run
 ============================================== ============ ======================
-One slice, virus run                           5.957 mW     slice-r2
-Top's own cells, virus run                     4.233 mW     top-r2
-Block, virus run (8 slices and the top)        51.89 mW     top-r2
-Block at 1.25 times virus power                64.86 mW     top-r2
+One slice, virus tile rows                     7.749 mW     slice-r5
+One slice, whole virus run                     5.957 mW     slice-r2
+Top's own cells, whole virus run               4.00 mW      top-r4
+Block, virus (8 slices and the top)            65.99 mW     top-r4
+Block at 1.25 times virus power                82.49 mW     top-r4
 Block, virus SAIF replayed flat (section 7)    51.61 mW     handoff-a1
 Block, workload run, replayed flat             46.96 mW     handoff-a1
 ============================================== ============ ======================
@@ -220,8 +224,8 @@ Block, workload run, replayed flat             46.96 mW     handoff-a1
 The sign-off figure of the block adds the top's own cells to eight times
 the slice's figure from the slice's own run. The replayed figures come
 from one simulation of the whole block on both final netlists (section
-7), over the same window and at the same corner, and the virus figure lies
-0.54% under the sign-off's. The workload run (``+test=workload``, 8 records a tile on each
+7), over the whole run and at the same corner, and the virus figure lay
+0.54% under the sign-off's of the time (51.89 mW, top-r2, whole run). The workload run (``+test=workload``, 8 records a tile on each
 stream, 512 pixels a cycle) lasts 3,869 cycles, and its steady window runs
 from 395 ns to 2,763 ns. Its figure, too, is the average over the whole
 run.
@@ -272,8 +276,13 @@ warning. A slice LEF without one pin fails this check
 (tests/cases/views_lef_pin_dropped.sed), and a level whose final database
 is missing fails before any session starts (``make views-bad``).
 
-The views of slice-r2 and top-r2 were built in 12 minutes with one thread
-(run handoff-a1) and passed the read-back.
+The views of slice-r5 and top-r4 were built by ``make views-fcv_slice``
+and ``make views-fcv_top`` (two threads, about 3 and 6 minutes of corner
+sessions) and passed the read-back; the slice's three Liberty views and
+its LEF are byte for byte those that the top was built on. Each data
+input pin of the Liberty views carries the 150 ps slew budget of section
+2 (210 slice inputs, 252 top inputs). Those of slice-r2 and top-r2 (run
+handoff-a1) were built in 12 minutes with one thread.
 
 7 Virus activity
 ================
@@ -374,15 +383,15 @@ mask.
 11 Open items at hand-off
 =========================
 
-Neither level is signed off. The misses that stand are listed below, each
-with its figure in the project's list of open sign-off items.
+Both levels were built and judged by one ``make signoff`` (runs slice-r5
+and top-r4), and both pass sign-off under the release bars. The one miss
+that stands is listed below, with its figure in the project's list of
+open items.
 
-============================================================ ============
-Miss                                                         Run
-============================================================ ============
-101 scan-enable pins of the slice at 0.658 ns of slew at SS  slice-r2
-Setup -71.0 ps at SS and hold -24.0 ps at FF in column 3     top-r2
-``test_mode`` net at 1.380 ns of slew at SS                  top-r2
-One port register 89 ps after the mean, against 50 ps        top-r2
-Three clock pins at 66.1 ps of slew at TT, against 60 ps     top-r2
-============================================================ ============
+================================================================== ========
+Miss                                                               Run
+================================================================== ========
+Slices' register means -19.1 to +8.1 ps from the top's at SS       top-r4
+(-14.8 to +15.5 ps at FF), against 15 ps; timing is met in flat
+timing with this spread (setup +31.0 ps, hold +4.4 ps)
+================================================================== ========

@@ -58,6 +58,8 @@ slice-r3     fcv_slice   sign-off   +0.051    0.000     +0.012    0           0 
 slice-r4     fcv_slice   sign-off   +0.048    0.000     +0.012    0           0       4,721      30,195 placed, PASS
 top-r3       fcv_top     sign-off   -0.037    -0.041    +0.005    0           0       not read   26,208 placed
 top-r3-e1    fcv_top     ECO        +0.007    0.000     +0.005    0           0       not read   32 cells, incremental route
+slice-r5     fcv_slice   sign-off   +0.048    0.000     +0.012    0           0       4,721      30,195 placed, release PASS
+top-r4       fcv_top     sign-off   +0.023    0.000     +0.004    0           0       4,869      27,235 placed, release PASS
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -155,3 +157,10 @@ Notes on the rows:
   the DRC column from ``signoff run --only routing,lvs,slack,electrical``
   on its final layout (hold at FF); drc itself was not run. The
   incremental route finished in its first try.
+- slice-r5 and top-r4: one ``make signoff`` in a clean clone of main at
+  commit 91ef5da (records Slice clock tree, routing and sign-off, section
+  Run slice-r5, and Top clock tree, routing and sign-off, section Run
+  top-r4). The top is built on slice-r5's views with the 150 ps input
+  slew budget and its ECO stage ran inside the build. Slack of top-r4 is
+  from its record run, hold at FF; the slice's figures from its release
+  run.

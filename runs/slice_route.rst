@@ -392,3 +392,46 @@ maps before (1.309 mV on VDD, 1.417 mV on VSS): the nine VDD hot spots
 along the north port band and at the clock root, and the VSS hot spot at
 the clock root, are cleared at 30% more power
 (runs/ir_fcv_slice_hot_spots_after.txt).
+
+Run slice-r5: the slice of the release build
+============================================
+
+slice-r5 is the slice of one ``make signoff`` in a clean clone of main
+(clone made at commit 54c0523 and brought forward to 91ef5da during the
+run; no file that the slice's build reads changed between them, and both
+sign-off runs below ran with signoff/pending empty). ``make slice-final``
+built it from synthesis to GDS in 81 minutes (4,886 s of stage time, eight
+threads), and every figure of its sign-off equals slice-r4's: the flow
+repeats exactly with its threads pinned.
+
+* ``signoff run signoff/fcv_slice.toml --record -j 10`` (the sign-off
+  step of that ``make signoff``): ``SIGNOFF PASS fcv_slice: 27 passed``,
+  19 figures written to runs/signoff.csv, unchanged from slice-r4's.
+* ``signoff run signoff/fcv_slice.toml --release -j 4`` on the same
+  layout, after that record: ``SIGNOFF PASS fcv_slice: 28 passed``, with
+  ``record`` passing (21 of 21 figures within 2%) and ``lock`` passing
+  against the locked limits; release in report.json is true. It took 28
+  minutes.
+
+=============================== =================
+Figure (release run)            slice-r5
+=============================== =================
+Setup, func, SS                 +48.4 ps
+Hold, func, FF                  +12.0 ps
+Setup, shift, SS                +5.72 ns
+Port register skew              11.7 ps
+Clock pin slew (TT)             41.1 ps
+Virus power (tile rows)         7.75 mW
+IR drop, worst rail             1.137 mV, 0.162%
+Placed cells                    30,195
+Mutants                         96.7%
+Lines covered                   100%
+drc                             0 (36 of 91 windows)
+=============================== =================
+
+The first attempt of this ``make signoff`` passed ``--record`` and
+``--release`` in one run, which signoff refuses ("CI and releases compare
+figures with the record; write it in a run of your own"); the make step
+was stopped and started again, and ``make signoff`` now judges each level
+in a record run of the recorded checks and then a whole run with the
+release bars.

@@ -17,33 +17,46 @@ rasterizer east, compare between them, ports and reporter along the north
 pin edge; grey cells are clock and hold buffers) and the routed top below
 (eight slices in two mirrored rows across the 24.6 um spine, the head at
 the west edge, bump pads over the block). `make layout-picture` draws it
-with `flow/scripts/layout_picture.py` from both final databases (slice-r3
-and top-r3).
+with `flow/scripts/layout_picture.py` from both final databases (slice-r5
+and top-r4).
 
-**Status: not signed off.** The slice is signed off: run slice-r4 gave
-SIGNOFF PASS at commit 4d542a5 (`signoff run signoff/fcv_slice.toml
---record`, runs/slice_route.rst). The top is not yet. Run top-r3, built
-on slice-r3's views with the designed register tree, the denser M7 grid
-and the slew margin, passed drc, lvs, routing, clocks, bench,
-coverage and mutants in a full sign-off run, and missed setup by 36.8 ps
-on 2 endpoints and slew on 18 pins (0.331 ns). The ECO stage that `make
-signoff` runs between routing and the finish stages closed both on it
-(run top-r3-e1: setup +6.7 ps, hold +5.0 ps, no slew miss, lvs and clocks
-clean; runs/top_route.rst). No single `make signoff` has run this flow
-yet, and the top's `levels` group needs a slice run that judges the GDS
-inside it.
+**Status: Release 1.0, commit 91ef5da. Both levels are signed off:
+SIGNOFF PASS for `fcv_slice` and `fcv_top` under the release bars
+(`signoff run --release`), from one `make signoff` in a clean checkout.**
+One target of the project's own remains missed: the slices' clock balance
+against the top (15 ps), by 4.1 ps at SS (open items).
 
-- The levels of this pass were built in steps, not by one `make
-  signoff`: slice-r3 and top-r3 in one clone, slice-r4 from slice-r3's
-  global placement in a second. The ECO stage that `make signoff` now runs
-  between routing and the finish stages was run on top-r3 as a step of
-  its own (run top-r3-e1) and is recorded with it.
-- Flat timing of top-r3 with slice-r3 shows the designed tree on target:
-  the slices' register means lie -12.9 to +0.6 ps from the top's, its port
-  registers within 11.2 ps of their mean, and the top holds 1,431 hold
-  buffers against 3,153 in top-r2.
-- The hot-spot pass cleared every hot spot of the slice's maps at 30% more
-  power (runs/ir_fcv_slice_*_after.png).
+All figures below come from one `make signoff` in a clean clone of main
+(runs slice-r5 and top-r4, commit 91ef5da; runs/slice_route.rst and
+runs/top_route.rst):
+
+- **fcv_slice: SIGNOFF PASS**, in a whole run with the release bars
+  (`signoff run signoff/fcv_slice.toml --release`: 28 passed, `record`
+  and `lock` among them), after the record run of the same layout.
+- **fcv_top: SIGNOFF PASS**, in a whole run with the release bars
+  (`signoff run signoff/fcv_top.toml --release`: 30 passed, with drc,
+  lvs, `levels` on the slice's run, `record` and `lock`; the drc deck runs
+  on the windows that signoff draws, 167 of 832), after
+  the record run of the same layout. Setup +22.6 ps at SS and hold +4.4 ps
+  at FF after the ECO stage inside the build; 0 slew misses with the
+  slice pins held to their 150 ps budget.
+- The own layout checks pass: floorplan and scan targets of both levels,
+  scan shift through all 4 + 10 chains, the four-state reset run and the
+  edge-load proof, and flat timing in both modes at SS and FF (setup
+  +31.0 ps and hold +4.4 ps worst, the former `scan_in[7]` miss now at
+  +60.4 ps). One target that the flat timing run printed but did not
+  judge is missed: the slices' register means lie -19.1 to +8.1 ps from
+  the top's at SS (target 15 ps; -12.8 to +0.3 ps in top-r3). The check
+  now judges it and fails (signoff/pending, open items).
+- The IR maps after the hot-spot work and the combined drop pass: 0.671%
+  on VDD and 0.661% on VSS at 1.25 times the virus power, against 3%.
+  The top's head spots are cleared; four spots on each rail, where a
+  slice takes its supply, remain (runs/top_route.rst).
+- `make signoff` reported "every step passed" (2026-12-26, 2 h 45 min
+  after the routed slice). Its own checks ran the flat timing check of 91ef5da,
+  which printed the slices' balance without judging it; the check now
+  judges it (commit 16d1dbc) and fails on these layouts, which is the one
+  miss listed.
 
 **RTL freeze:** the RTL is frozen at commit 37916a8 (specification,
 section 13). Coverage runs in the landing checks from the freeze on, and
@@ -52,29 +65,30 @@ test, recorded in runs/.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst). The slice figures
-come from `signoff run signoff/fcv_slice.toml --record` on the final
-layout of slice-r4, the top's from `signoff run signoff/fcv_top.toml` on
-the final layout of top-r3 and from flat timing of top-r3 with slice-r3.
+Each figure names the run that made it (runs/runs.rst). The slice's
+figures come from its release run on slice-r5, the top's from the record
+run on top-r4 (equal to its release run's), and the flat figures from `make
+flat-timing` on both final layouts, all in the same `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +48.4 ps setup (SS), +12.0 ps hold (FF), extracted, func | slice-r4, signoff |
-| Core clock at SS, top | 1.0 ns, setup slack >= 0 | +6.7 ps setup (SS), +5.0 ps hold (FF) after the ECO stage (-36.8 ps on 2 endpoints before it), extracted; flat timing of top-r3 with the slices also three `scan_in` paths into slice 7 at -85.2 ps | top-r3-e1 and top-r3, signoff; top-r3, flat timing |
-| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r4, top-r3 |
-| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r4, top-r3 |
-| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; every port path met at SS in top-r2 (`output_setup` +0.057 ns on `scan_out[8]`), not read separately for top-r3 | top-r2 |
-| Modes | func and shift | slice: setup +5.72 ns and hold +12.0 ps in shift | slice-r4 |
-| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534; top: chains 0 to 7 through the slices, chain 8 and chain 9 (pclk); all shift in simulation of top-r2's final netlists, not yet of top-r3's | slice-r2, top-r2 |
-| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r4 |
-| SLVT share | at most 35% of cells | slice 10.2%; top 5.6% (own final checks, not yet run on slice-r4 and top-r3) | slice-r2, top-r2 |
-| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.162% VDD, 0.160% VSS (1.14 mV) at 7.75 mW over the rows of one virus tile | slice-r4 |
-| Port register skew | within 30 ps of the mean | slice 11.7 ps; top, flat, -11.2 / +11.1 ps from the mean | slice-r4, top-r3 flat timing |
-| Slice clock balance (R9) | slice registers within 15 ps of the top's mean | -12.9 to +0.6 ps at SS, flat and extracted; 1,431 hold buffers in the top (3,153 in top-r2) | top-r3, flat timing |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +48.4 ps setup (SS), +12.0 ps hold (FF), extracted, func | slice-r5, signoff |
+| Core clock at SS, top | 1.0 ns, setup slack >= 0 | +22.6 ps setup (SS), +4.4 ps hold (FF), extracted, after the ECO stage of `make signoff` (-21.8 ps and -7.3 ps before it); flat with the slices +31.0 ps and +4.4 ps | top-r4, signoff and flat timing |
+| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r5, top-r4 |
+| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r5, top-r4 |
+| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; `slack` passes in both modes at every corner with the port paths timed | top-r4 |
+| Input slew at a level's pins | 150 ps, the project's own budget (integration notes, section 2) | every data input pin of the views carries it; the top's repair and `electrical` hold the slice pins to it | top-r4 |
+| Modes | func and shift | setup in shift +5.72 ns (slice), +5.10 ns (top) | slice-r5, top-r4 |
+| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534; top: chains 0 to 7 through the slices (6,136 each), chain 8 (7,906) and chain 9 (65, pclk); all shift in simulation of the final netlists | slice-r5, top-r4 |
+| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r5 |
+| SLVT share | at most 35% of cells | slice 10.3%, top 5.8% (own final checks) | slice-r5, top-r4 |
+| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.162% VDD, 0.160% VSS (1.14 mV) at 7.75 mW over the rows of one virus tile; top 0.374% VDD, 0.369% VSS (2.62 mV) at 65.99 mW; both levels added at 1.25 x virus 0.671% and 0.661% | slice-r5, top-r4 |
+| Port register skew | within 30 ps of the mean | slice 11.7 ps; top, flat, -11.0 / +18.5 ps from the mean at SS | slice-r5, top-r4 flat timing |
+| Slice clock balance (R9) | slice registers within 15 ps of the top's mean | **missed**: -19.1 to +8.1 ps at SS, -14.8 to +15.5 ps at FF, flat and extracted (top-r3: -12.8 to +0.3 ps); 1,633 hold buffers in the top | top-r4, flat timing |
 | Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | signoff `bench` |
 | Report latency | at most 10 cycles after rasterizing | 5 cycles; an RTL assertion holds every report in every run | signoff `bench` |
-| Slice size | about 26,000 cells | 25,445 cells at synthesis, 30,195 placed instances after tree and repair | slice-r4 |
-| Block size | about 222,000 placed instances | 8 x 30,194 + 26,208 = 267,760 placed instances (taps and fill aside), 21% over | slice-r3, top-r3 |
+| Slice size | about 26,000 cells | 25,445 cells at synthesis, 30,195 placed instances after tree and repair | slice-r5 |
+| Block size | about 222,000 placed instances | 8 x 30,195 + 27,235 = 268,795 placed instances (taps and fill aside), 21% over | slice-r5, top-r4 |
 
 ## Using the repository
 
@@ -91,7 +105,7 @@ sign-off verdict.
 | `make top-place` | Top on the slice's abstract through placement |
 | `make slice-final` | Slice through clock tree, routing, fill and GDS |
 | `make top-signoff-build` | Top views from the routed slice, then the top through GDS |
-| `make signoff` | Every level to GDS, the committed bump feed points against the top's grid, `signoff run` on both levels with the release bars, the own layout checks beside the top's sign-off, then the IR maps |
+| `make signoff` | Every level to GDS, the committed bump feed points against the top's grid, then for each level a `signoff run --record` of the checks whose figures runs/signoff.csv holds and a whole `signoff run --release`; the own layout checks beside the top's sign-off, then the IR maps (`SIGNOFF_BARS=` judges without the release bars) |
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
@@ -116,27 +130,30 @@ sign-off verdict.
 
 ## Open items
 
-Each miss of the sign-off runs stands in signoff/pending with its figure.
+Each miss stands in signoff/pending with its figure.
 
-- Top: setup -36.8 ps on 2 endpoints and 18 slew misses on top-r3 before
-  its ECO; top-r3-e1 closed both with routing, lvs and clocks clean, and
-  drc was not run on the ECO'd layout (runs/top_route.rst).
-- Flat timing: one `scan_in[7]` path into slice 7 at -85.7 ps in func at
-  SS after the ECO (top-r3-e1), which passed at +41.6 ps on top-r2 and
-  slice-r2. The slice's hold cell behind the pin is now an HB4xp67, which
-  takes 455 ps at the slew of the top's 450 um feed; the top's own
-  sign-off reads the slice's Liberty view and does not see it.
-- The next `make signoff` must run in one clean clone from the top of the
-  flow: this pass built the slice in two steps and the top on slice-r3's
-  views, and its own checks other than flat timing were not run.
-- The top's IR after the hot-spot pass is not measured: in the sign-off
-  runs of top-r3 and top-r3-e1 the slices' power did not reach the top's
-  power and IR groups, so their drop leaves the slices' current out. The
-  top's "after" maps wait for a `make signoff` whose slice run judges the
-  slices' GDS.
-- The block has 267,760 placed instances, 21% over the estimate of about
-  222,000: the slice's scan, tree and hold repair take it from 25,445 cells
-  to 30,195 instances.
+- **Slice clock balance (own target, design review R9).** Flat timing of
+  top-r4 with slice-r5 puts the slices' register means -19.1 to +8.1 ps
+  from the top's at SS and -14.8 to +15.5 ps at FF, against 15 ps (top-r3:
+  -12.8 to +0.3 ps). Timing is met with it (flat setup +31.0 ps, hold
+  +4.4 ps). The slice clock pins of column 1 arrive 27 ps after those of
+  columns 2 and 3 on the routed layout, while the tree stage had them
+  within 3.5 ps on placement parasitics; which wires moved was not read.
+  This is the first miss of the target since it was met; the flat timing
+  check judges it since commit 16d1dbc and fails.
+- **Top IR hot spots at the slice supply pins.** Four one-bin spots per
+  rail remain where the slices take their supply, 2.62 mV (0.374%) at
+  worst at 27% more power than the before maps; the head's spots are
+  cleared and the combined drop is 0.671% against 3% (runs/top_route.rst,
+  section Top IR after the hot-spot work).
+- **Input slew budget.** Every data input of both levels' views carries a
+  150 ps budget, to which the views' setup is characterized. The chip
+  must hold the top's inputs to it (integration notes, section 2).
+- **Block size.** The block has 268,795 placed instances (8 x 30,195 +
+  27,235), 21% over the estimate of about 222,000; signoff counts 217,082
+  logic cells at all levels. The slice's scan, tree and hold repair take
+  it from 25,445 cells to 30,195 instances, and the top's repair for the
+  slice pins' slew budget added about 1,000 buffers.
 - In the four-state netlist run, the slot edge registers (no reset) are set
   to 0 when `rst_n` first rises, because the merged load multiplexer in
   gates passes an unknown that the RTL does not. A proof on the netlist
@@ -150,15 +167,17 @@ Each miss of the sign-off runs stands in signoff/pending with its figure.
   run (specification, section 5.3). The slice is signed off over the rows
   of one tile, and the top counts each slice at that figure, an upper
   bound (specification, section 10.1).
-- Mutant survivors: two in the slice's draw change no output in a
-  zero-delay simulation; three in the top's draw (one slice's `scan_en`,
-  the GAP_REPORTS carry into bit 24 and counter saturation) need 2^24 to
-  2^32 events or are not visible at the ports (runs/mutants.rst). The new
+- Mutant survivors of the release runs: two in the slice's draw (96.7%
+  caught), which change no output in a zero-delay simulation; three in the
+  top's (93.3% caught): one slice's `scan_en`, the GAP_REPORTS carry into
+  bit 24 and counter saturation, which need 2^24 to 2^32 events or are not
+  visible at the ports (runs/mutants.rst). The
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 1,082 s (11 passed) in a
-  rehearsal from a clean clone of commit a512a6d with an empty HOME, on a
-  machine shared with two sign-off runs, and 1,355 s at 8bb0a0a, against
-  2,006 s before (runs/ci.rst). That is under the 20 minutes aimed at on a
-  loaded machine, but not yet shown on a quiet one.
-- Release 1.0 waits for closure of the top.
+- The landing checks run in six lanes: 963 s (11 passed) in a rehearsal
+  from a clean clone of commit bf4a033 with an empty HOME, on a machine
+  shared with the top's build and the slice's sign-off (runs/ci.rst).
+- The hand-off views of both levels were built from slice-r5's and
+  top-r4's final databases (`make views-fcv_slice` and `make
+  views-fcv_top`, each read back: VIEWS PASS); the virus SAIF was last
+  replayed on slice-r2 and top-r2 (run handoff-a1).
