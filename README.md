@@ -137,8 +137,9 @@ Each miss stands in signoff/pending with its figure.
   from the top's at SS and -14.8 to +15.5 ps at FF, against 15 ps (top-r3:
   -12.8 to +0.3 ps). Timing is met with it (flat setup +31.0 ps, hold
   +4.4 ps). The slice clock pins of column 1 arrive 27 ps after those of
-  columns 2 and 3 on the routed layout, while the tree stage had them
-  within 3.5 ps on placement parasitics; which wires moved was not read.
+  columns 2 and 3 on the routed layout: the tree is balanced on placement
+  parasitics, which run 44 to 84 ps slow against the extracted trunk, and
+  33 to 40 ps more at the far column 3 than at the others.
   This is the first miss of the target since it was met; the flat timing
   check judges it since commit 16d1dbc and fails.
 - **Top IR hot spots at the slice supply pins.** Four one-bin spots per
