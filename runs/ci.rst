@@ -169,3 +169,21 @@ shared with other builds: commit 8bb0a0a passed 11 steps in 1,355 s
 (landing-3), and commit a512a6d, which adds the ECO stage, the slew margin
 and the records, passed 11 steps in 1,082 s (landing-4) beside two
 sign-off runs. ``function-slice`` bounded both (1,027 s and 929 s).
+
+Rehearsals of release 1.0
+=========================
+
+Three rehearsals ran the whole landing check from a clean clone of main
+with an empty HOME (``env -u HOME .ci/run``), each on a machine shared
+with the release build:
+
+=========== =========================================== ======== ========
+Commit      Change that CI reads                        Passed   Time
+=========== =========================================== ======== ========
+972f2b1     slew budget of the views (top abstract)     11 of 11 911 s
+bf4a033     make signoff's record and release runs      11 of 11 963 s
+16d1dbc     flat timing judges the slices' balance      11 of 11 969 s
+=========== =========================================== ======== ========
+
+``function-slice`` bounded each (797 to 827 s). Commits after 16d1dbc
+change records and documents only.

@@ -175,9 +175,10 @@ Each miss stands in signoff/pending with its figure.
   visible at the ports (runs/mutants.rst). The
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 963 s (11 passed) in a rehearsal
-  from a clean clone of commit bf4a033 with an empty HOME, on a machine
-  shared with the top's build and the slice's sign-off (runs/ci.rst).
+- The landing checks run in six lanes: 969 s (11 passed) in a rehearsal
+  from a clean clone of commit 16d1dbc with an empty HOME, on a machine
+  shared with the release build (runs/ci.rst); later commits change
+  records and documents only.
 - The hand-off views of both levels were built from slice-r5's and
   top-r4's final databases (`make views-fcv_slice` and `make
   views-fcv_top`, each read back: VIEWS PASS); the virus SAIF was last
