@@ -701,23 +701,25 @@ as the sign-off count does.
 =========================================== ========= ========= ==========
 Item                                        Estimate  Measured  Run
 =========================================== ========= ========= ==========
-Slice, synthesized cells                    26,000    25,445    slice-r2
-Slice, placed cells of the final layout     26,000    30,290    slice-r2
-Top's own logic, synthesized cells          14,000    22,976    top-r2
-Top's own logic, placed cells               14,000    27,873    top-r2
-Block, placed instances                     222,000   270,193   top-r2
+Slice, synthesized cells                    26,000    25,445    slice-r5
+Slice, placed cells of the final layout     26,000    30,195    slice-r5
+Top's own logic, synthesized cells          14,000    22,968    top-r4
+Top's own logic, placed cells               14,000    27,235    top-r4
+Block, placed instances                     222,000   268,795   top-r4
 =========================================== ========= ========= ==========
 
-The block is 22% above the estimate. The estimate counted synthesized
+The block is 21% above the estimate. The estimate counted synthesized
 cells, and the slice's synthesis is 2% below it. The slice grows after
-synthesis, by cells that the estimate left out. Its final layout
-holds 3,850 hold buffers, 1,038 clock tree cells (buffers, delay buffers
+synthesis, by cells that the estimate left out. The final layout of
+slice-r2 holds 3,850 hold buffers, 1,038 clock tree cells (buffers, delay buffers
 and dummy loads), 248 port buffers and 708 repair and scan output buffers,
 while 999 synthesized cells (buffers and a tie cell) were removed, so it
 has 4,845 cells more than its synthesis. Three quarters of the hold
 buffers sit on scan links, which the flow repairs at the core clock. The
 top's own logic was already above the estimate at synthesis (section
-8.2), and 3,153 of its placed cells are hold buffers. Both levels keep
+8.2), and 1,633 of its placed cells in top-r4 are hold buffers (3,153 in
+top-r2); the top's repair to the slice pins' slew budget added about
+1,000 buffers (integration notes, section 2). Both levels keep
 the function of the RTL, and no logic was added or removed to reach the
 estimate.
 
@@ -922,8 +924,27 @@ worst drops are 2.076 mV on VDD and 2.050 mV on VSS, against 2.572 and
 2.509 mV, and no hot spot is left in the head or the spine. The feed points
 of slices 5 and 7 on VDD and of slices 0 and 2 on VSS stay above the
 threshold. Global routing of top-r2's clock tree stage kept zero overflow
-with the new grid. Maps after the change need the slice and the top built
-with their new grids.
+with the new grid.
+
+The maps after the hot-spot work come from the release runs of slice-r5
+and top-r4, which carry both new grids and the designed register tree,
+at the slice's tile-row power (7.75 mW a slice, 65.99 mW for the block,
+27% above the before maps' 51.89 mW). They are summarised below, counted
+above the thresholds of the maps before.
+
+========= ===== ========= ===== ==================================================
+Level     Rail  Worst     Spots Places
+========= ===== ========= ===== ==================================================
+fcv_slice VDD   1.137 mV  0     none
+fcv_slice VSS   1.123 mV  0     none
+fcv_top   VDD   2.621 mV  4     Current feed points of slices 5, 7, 1 and 3
+fcv_top   VSS   2.581 mV  4     Current feed points of slices 0, 2, 4 and 6
+========= ===== ========= ===== ==================================================
+
+Every hot spot of the slice and every hot spot of the top's head and
+spine is cleared. The feed points of the slices stay above the thresholds:
+they measure the via arrays around the one node at which the top's
+analysis feeds each slice's current, at 27% more power.
 
 10.3 Drop of the block
 ----------------------
@@ -933,7 +954,9 @@ each rail, the worst drop of the slice and the worst drop of the top are
 added, multiplied by 1.25 and held to 3% of the supply. The IR map script
 checks this sum. With slice-r2-pw and top-r2, VDD reaches
 (1.779 + 2.572) x 1.25 = 5.44 mV and VSS (1.932 + 2.509) x 1.25 = 5.55 mV,
-which are 0.777% and 0.793% of 0.70 V.
+which are 0.777% and 0.793% of 0.70 V. With the release runs of slice-r5
+and top-r4, VDD reaches (1.137 + 2.621) x 1.25 = 4.70 mV and VSS
+(1.123 + 2.581) x 1.25 = 4.63 mV, which are 0.671% and 0.661% of 0.70 V.
 
 11 Timing budgets
 =================
