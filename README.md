@@ -24,7 +24,7 @@ and top-r4).
 SIGNOFF PASS for `fcv_slice` and `fcv_top` under the release bars
 (`signoff run --release`), from one `make signoff` in a clean checkout.**
 One target of the project's own remains missed: the slices' clock balance
-against the top (15 ps), by 4.1 ps at SS (open items).
+against the top (15 ps), by 4.1 ps at SS and 0.5 ps at FF (open items).
 
 All figures below come from one `make signoff` in a clean clone of main
 (runs slice-r5 and top-r4, commit 91ef5da; runs/slice_route.rst and
@@ -36,8 +36,8 @@ runs/top_route.rst):
 - **fcv_top: SIGNOFF PASS**, in a whole run with the release bars
   (`signoff run signoff/fcv_top.toml --release`: 30 passed, with drc,
   lvs, `levels` on the slice's run, `record` and `lock`; the drc deck runs
-  on the windows that signoff draws, 167 of 832), after
-  the record run of the same layout. Setup +22.6 ps at SS and hold +4.4 ps
+  on the windows that signoff draws, 167 of 832), after the record run
+  of the same layout. Setup +22.6 ps at SS and hold +4.4 ps
   at FF after the ECO stage inside the build; 0 slew misses with the
   slice pins held to their 150 ps budget.
 - The own layout checks pass: floorplan and scan targets of both levels,
@@ -53,8 +53,8 @@ runs/top_route.rst):
   The top's head spots are cleared; four spots on each rail, where a
   slice takes its supply, remain (runs/top_route.rst).
 - `make signoff` reported "every step passed" (2026-12-26, 2 h 45 min
-  after the routed slice). Its own checks ran the flat timing check of 91ef5da,
-  which printed the slices' balance without judging it; the check now
+  after the routed slice). Its own checks ran the flat timing check of
+  91ef5da, which printed the slices' balance without judging it; the check now
   judges it (commit 16d1dbc) and fails on these layouts, which is the one
   miss listed.
 
