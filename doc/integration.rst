@@ -217,7 +217,8 @@ One slice, whole virus run                     5.957 mW     slice-r2
 Top's own cells, whole virus run               4.00 mW      top-r4
 Block, virus (8 slices and the top)            65.99 mW     top-r4
 Block at 1.25 times virus power                82.49 mW     top-r4
-Block, virus SAIF replayed flat (section 7)    51.61 mW     handoff-a1
+Block, virus SAIF replayed flat (section 7)    51.44 mW     handoff-a2
+Block, virus SAIF replayed flat, on r2         51.61 mW     handoff-a1
 Block, workload run, replayed flat             46.96 mW     handoff-a1
 ============================================== ============ ======================
 

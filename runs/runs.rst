@@ -60,6 +60,7 @@ top-r3       fcv_top     sign-off   -0.037    -0.041    +0.005    0           0 
 top-r3-e1    fcv_top     ECO        +0.007    0.000     +0.005    0           0       not read   32 cells, incremental route
 slice-r5     fcv_slice   sign-off   +0.048    0.000     +0.012    0           0       4,721      30,195 placed, release PASS
 top-r4       fcv_top     sign-off   +0.023    0.000     +0.004    0           0       4,869      27,235 placed, release PASS
+handoff-a2   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r5/r4
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -164,3 +165,9 @@ Notes on the rows:
   slew budget and its ECO stage ran inside the build. Slack of top-r4 is
   from its record run, hold at FF; the slice's figures from its release
   run.
+- handoff-a2: ``make views-fcv_slice``, ``make views-fcv_top``, ``make
+  virus-activity`` and ``make virus-power`` in the clone of the release
+  build, on slice-r5's and top-r4's final databases and netlists. The
+  virus simulation's build took 2,436 s and its run 263 s; the replay read
+  51.443 mW at TT with 942,234 of 959,633 pins annotated from the SAIF
+  (the rest are clock pins).

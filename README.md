@@ -181,5 +181,7 @@ Each miss stands in signoff/pending with its figure.
   records and documents only.
 - The hand-off views of both levels were built from slice-r5's and
   top-r4's final databases (`make views-fcv_slice` and `make
-  views-fcv_top`, each read back: VIEWS PASS); the virus SAIF was last
-  replayed on slice-r2 and top-r2 (run handoff-a1).
+  views-fcv_top`, each read back: VIEWS PASS). `make virus-activity` and
+  `make virus-power` on the same netlists (run handoff-a2) replayed the
+  whole virus run flat at 51.44 mW (TT, 98.2% of pins from the SAIF);
+  sign-off's 65.99 mW counts each slice over its busiest tile instead.
