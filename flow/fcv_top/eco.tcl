@@ -57,6 +57,11 @@ lassign [snapshot] cells_before nets_before
 remove_fillers
 global_route -start_incremental
 
+# ---------------------------------------------------------------- slices' clock
+source [file join [file dirname [info script]] eco_balance.tcl]
+balance_slices
+report_state "after the slices' clock balance"
+
 # ---------------------------------------------------------------- slew and capacitance
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20 -verbose

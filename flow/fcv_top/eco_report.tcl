@@ -9,4 +9,63 @@ proc report_state { label } {
   report_tns -digits 1
   report_tns -min -digits 1
   report_check_types -max_slew -max_capacitance -violators -digits 1
+  report_balance
+}
+
+# ---------------------------------------------------------------- clock balance
+# The slices' register means against the top's, as flat timing judges them
+# (design review R9, 15 ps at SS and at FF), read on the routed top: each
+# slice's clk pin arrival plus its insertion delay from its view and the
+# view's offset (slice_clock.tcl), against the mean of the top's registers.
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] slice_clock.tcl]
+
+# {slice {corner offset}} in ps, and the top's own means
+proc slice_offsets {} {
+  set insertion(slow) [slice_insertion SLOW]
+  set insertion(fast) [slice_insertion FAST]
+  set ::top_groups {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [sta::get_full_name $pin]
+    set group [expr { [regexp {^g_column\\?\[(\d+)\\?\]} $name -> column] ? "column_$column" : "head" }]
+    dict for {corner time} $corners {
+      lappend registers($corner,$group) [sta::time_sta_ui $time]
+      lappend registers($corner,all) [sta::time_sta_ui $time]
+    }
+  }
+  foreach corner {slow fast} {
+    set values $registers($corner,all)
+    set top($corner) [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    foreach key [lsort [array names registers $corner,*]] {
+      set group [lindex [split $key ,] 1]
+      set values $registers($key)
+      dict set ::top_groups $corner $group [expr { [tcl::mathop::+ {*}$values] / [llength $values] - ($group eq "all" ? 0 : $top($corner)) }]
+    }
+  }
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "fcv_slice" } { continue }
+    set pin [sta::find_pin [$inst getName]/clk]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+      dict set offsets [$inst getName] $corner \
+        [expr { [sta::time_sta_ui $time] + $insertion($corner) + $::view_offset($corner) - $top($corner) }]
+    }
+  }
+  return $offsets
+}
+
+proc report_balance {} {
+  set offsets [slice_offsets]
+  foreach corner {slow fast} {
+    set line [format "clock balance %s: top registers %.1f ps" $corner [dict get $::top_groups $corner all]]
+    dict for {group value} [dict get $::top_groups $corner] {
+      if { $group ne "all" } { append line [format ", %s %+.1f" $group $value] }
+    }
+    puts $line
+    set line "clock balance $corner: slices - top registers (ps):"
+    foreach name [lsort -dictionary [dict keys $offsets]] {
+      append line [format " %s %+.1f" $name [dict get $offsets $name $corner]]
+    }
+    puts $line
+  }
 }

@@ -130,7 +130,7 @@ top-route: top-cts
 # says so and the route log carries FLW-0961.
 TOP_ECO_LOGS     = $(TOP_BUILD)/logs/asap7/fcv_top/base
 TOP_ECO_LOG      = $(TOP_ECO_LOGS)/5_4_eco.log
-TOP_ECO_SCRIPTS  = $(addprefix $(TOP_FLOW)/,eco.tcl eco_extract.tcl eco_route.tcl eco_report.tcl)
+TOP_ECO_SCRIPTS  = $(addprefix $(TOP_FLOW)/,eco.tcl eco_extract.tcl eco_route.tcl eco_report.tcl eco_balance.tcl slice_clock.tcl)
 TOP_ECO_SETTINGS = FCV_ECO_SETUP_MARGIN=10 FCV_ECO_HOLD_MARGIN=5
 TOP_ECO_RUN      = $(TOP_ORFS) run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(abspath $(TOP_FLOW)/$(1)) \
                    RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null

@@ -1,0 +1,177 @@
+# ============================================================================
+# eco_balance.tcl    the slices' clock set on the routed, extracted top
+# ============================================================================
+
+# Sourced by eco.tcl once the extracted parasitics are read, ahead of the
+# timing repair. The tree stage leaves each column's slices about 10 ps
+# early (tree_balance.tcl), since the trunk's routed layers are known only
+# now. A column whose slices lie more than 3 ps early here, midway between
+# SS and FF, gets buffers between its slice buffer and its two slices:
+# only that short net is routed again, and the trunk's wires stay as they
+# are. Each option is tried on every such column at once and taken back,
+# and each column keeps the option that brings its worse corner nearest
+# the top's register mean. The last buffer drives the slices, so that
+# their clock pins keep a strong driver.
+
+set ::balance_options {
+  {BUFx12_ASAP7_75t_L}
+  {BUFx8_ASAP7_75t_L}
+  {BUFx6f_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
+set ::balance_tolerance 3.0
+
+# {slice buffer {slice instances}}
+proc slice_columns {} {
+  set columns {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^clock_column_\d+_slices$} [$inst getName]] } { continue }
+    set slices {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [[[$iterm getInst] getMaster] getName] eq "fcv_slice" } {
+        lappend slices [[$iterm getInst] getName]
+      }
+    }
+    if { [llength $slices] } {
+      dict set columns [$inst getName] $slices
+    }
+  }
+  return $columns
+}
+
+# {slow fast}: the mean offset of a column's slices
+proc column_offset { offsets slices } {
+  set result {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach slice $slices {
+      set sum [expr { $sum + [dict get $offsets $slice $corner] }]
+    }
+    lappend result [expr { $sum / [llength $slices] }]
+  }
+  return $result
+}
+
+# Puts the masters in a chain between the slice buffer and its slices;
+# returns the cells made
+proc insert_chain { buffer masters } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set inst [$block findInst $buffer]
+  set net [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  set feed $net
+  set made {}
+  set index 0
+  foreach master $masters {
+    set name ${buffer}_eco_$index
+    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $output
+    $cell setLocation [expr { $x + ($index + 1) * [$block getDbUnitsPerMicron] }] $y
+    $cell setPlacementStatus PLACED
+    lappend made $name
+    set feed $output
+    incr index
+  }
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "fcv_slice" } {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  foreach name [concat [list $buffer] $made] {
+    est::estimate_parasitic_net [sta::find_net [[[[$block findInst $name] findITerm Y] getNet] getName]]
+  }
+  return $made
+}
+
+proc remove_chain { buffer made } {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $buffer] findITerm Y] getNet]
+  set last [[[$block findInst [lindex $made end]] findITerm Y] getNet]
+  foreach iterm [$last getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "fcv_slice" } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach name $made {
+    set cell [$block findInst $name]
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+
+proc balance_slices {} {
+  set columns [slice_columns]
+  if { [dict size $columns] == 0 } {
+    utl::error FLW 946 "no slice buffer found for the clock balance"
+  }
+  set offsets [slice_offsets]
+  set early {}
+  dict for {buffer slices} $columns {
+    lassign [column_offset $offsets $slices] slow fast
+    set best($buffer) [list {} $slow $fast [slice_miss $slow $fast]]
+    utl::info FLW 947 [format "%s: slices %+.1f ps at SS, %+.1f ps at FF" $buffer $slow $fast]
+    if { [slice_centre $slow $fast] < -$::balance_tolerance } {
+      lappend early $buffer
+    }
+  }
+  foreach masters $::balance_options {
+    if { ![llength $early] } { break }
+    set made {}
+    foreach buffer $early {
+      dict set made $buffer [insert_chain $buffer $masters]
+    }
+    set trial [slice_offsets]
+    foreach buffer $early {
+      lassign [column_offset $trial [dict get $columns $buffer]] slow fast
+      set miss [slice_miss $slow $fast]
+      utl::info FLW 948 [format "%s with %s: %+.1f ps at SS, %+.1f ps at FF" $buffer [join $masters " + "] $slow $fast]
+      if { $miss < [lindex $best($buffer) 3] - 0.5 } {
+        set best($buffer) [list $masters $slow $fast $miss]
+      }
+      remove_chain $buffer [dict get $made $buffer]
+    }
+  }
+  set cells 0
+  foreach buffer $early {
+    lassign $best($buffer) masters slow fast
+    if { [llength $masters] } {
+      insert_chain $buffer $masters
+      incr cells [llength $masters]
+    }
+    utl::info FLW 949 [format "%s takes %s: %+.1f ps at SS, %+.1f ps at FF" $buffer \
+      [expr { [llength $masters] ? [join $masters " + "] : "nothing" }] $slow $fast]
+  }
+  utl::info FLW 950 "slices' clock balanced with $cells buffers in [llength $early] of [dict size $columns] columns"
+
+  # The trials leave the estimator with nets that it holds as changed, and
+  # the repair then stops (EST-0104). The parasitics are therefore set up
+  # as at the start of the session, extracted where the wires stay, and the
+  # slice nets and their new buffers' nets are estimated from placement.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  }
+  set block [ord::get_db_block]
+  foreach buffer $early {
+    est::estimate_parasitic_net [sta::find_net [[[[$block findInst $buffer] findITerm Y] getNet] getName]]
+    set index 0
+    while { [set cell [$block findInst ${buffer}_eco_$index]] ne "NULL" } {
+      est::estimate_parasitic_net [sta::find_net [[[$cell findITerm Y] getNet] getName]]
+      incr index
+    }
+  }
+}
