@@ -3,15 +3,25 @@
 # ============================================================================
 
 # Sourced by eco.tcl once the extracted parasitics are read, ahead of the
-# timing repair. The tree stage leaves each column's slices about 10 ps
-# early (tree_balance.tcl), since the trunk's routed layers are known only
-# now. A column whose slices lie more than 3 ps early here, midway between
-# SS and FF, gets buffers between its slice buffer and its two slices:
-# only that short net is routed again, and the trunk's wires stay as they
-# are. Each option is tried on every such column at once and taken back,
-# and each column keeps the option that brings its worse corner nearest
-# the top's register mean. The last buffer drives the slices, so that
-# their clock pins keep a strong driver.
+# timing repair. The trunk's routed layers, and with them the slices'
+# balance against the top's registers, are known only once the wires are
+# final: between two global routes of one placement the slices moved by 10
+# to 20 ps (runs/top_route.rst, section Second attempt at the slices'
+# balance). The balance is therefore set here, on the extracted
+# parasitics, in two steps that can only add delay:
+#
+# * If a column's slices lie late, midway between SS and FF, every tap
+#   gets one buffer between it and its branches, so that all the top's
+#   registers move together; the option is the least that leaves no
+#   column late.
+# * A column whose slices lie more than 3 ps early gets buffers between
+#   its slice buffer and its two slices; it keeps the option that brings
+#   its worse corner nearest the top's register mean.
+#
+# Each option is tried on every such buffer at once and taken back. Only
+# the nets at the new buffers are routed again; the trunk keeps its wires.
+# The last buffer drives the old loads, so that they keep a strong driver.
+# New clock wires are estimated on M6, where the taps' nets of top-r4 ran.
 
 set ::balance_options {
   {BUFx12_ASAP7_75t_L}
@@ -24,6 +34,11 @@ set ::balance_options {
   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
+set ::tap_options {
+  {BUFx12_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 }
 set ::balance_tolerance 3.0
 
@@ -58,14 +73,29 @@ proc column_offset { offsets slices } {
   return $result
 }
 
-# Puts the masters in a chain between the slice buffer and its slices;
-# returns the cells made
+# A load that follows the chain: the slices behind a slice buffer, every
+# load behind a tap
+proc chain_load { buffer iterm } {
+  if { [string match clock_tap_* $buffer] } {
+    return [expr { [$iterm isInputSignal] && [[$iterm getInst] getName] ne $buffer }]
+  }
+  return [expr { [[[$iterm getInst] getMaster] getName] eq "fcv_slice" }]
+}
+
+# Puts the masters in a chain between the buffer and its loads; returns
+# the cells made
 proc insert_chain { buffer masters } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set inst [$block findInst $buffer]
   set net [[$inst findITerm Y] getNet]
   lassign [$inst getLocation] x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [chain_load $buffer $iterm] } {
+      lappend loads $iterm
+    }
+  }
   set feed $net
   set made {}
   set index 0
@@ -82,11 +112,9 @@ proc insert_chain { buffer masters } {
     set feed $output
     incr index
   }
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] getName] eq "fcv_slice" } {
-      $iterm disconnect
-      $iterm connect $feed
-    }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
   }
   foreach name [concat [list $buffer] $made] {
     est::estimate_parasitic_net [sta::find_net [[[[$block findInst $name] findITerm Y] getNet] getName]]
@@ -99,7 +127,7 @@ proc remove_chain { buffer made } {
   set net [[[$block findInst $buffer] findITerm Y] getNet]
   set last [[[$block findInst [lindex $made end]] findITerm Y] getNet]
   foreach iterm [$last getITerms] {
-    if { [[[$iterm getInst] getMaster] getName] eq "fcv_slice" } {
+    if { [$iterm isInputSignal] } {
       $iterm disconnect
       $iterm connect $net
     }
@@ -114,16 +142,63 @@ proc remove_chain { buffer made } {
 }
 
 proc balance_slices {} {
+  set block [ord::get_db_block]
+  set_wire_rc -clock -layer M6
   set columns [slice_columns]
   if { [dict size $columns] == 0 } {
     utl::error FLW 946 "no slice buffer found for the clock balance"
   }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { [string match clock_tap_* [$inst getName]] } {
+      lappend taps [$inst getName]
+    }
+  }
   set offsets [slice_offsets]
+  set latest -1e9
+  dict for {buffer slices} $columns {
+    lassign [column_offset $offsets $slices] slow fast
+    utl::info FLW 947 [format "%s: slices %+.1f ps at SS, %+.1f ps at FF" $buffer $slow $fast]
+    set latest [expr { max($latest, [slice_centre $slow $fast]) }]
+  }
+
+  # taps, when a column is late
+  set changed {}
+  if { $latest > $::balance_tolerance } {
+    set chosen {}
+    foreach masters $::tap_options {
+      set made {}
+      foreach tap $taps {
+        dict set made $tap [insert_chain $tap $masters]
+      }
+      set trial [slice_offsets]
+      set latest -1e9
+      dict for {buffer slices} $columns {
+        lassign [column_offset $trial $slices] slow fast
+        set latest [expr { max($latest, [slice_centre $slow $fast]) }]
+      }
+      utl::info FLW 971 [format "taps with %s: latest column %+.1f ps (midway, SS)" [join $masters " + "] $latest]
+      dict for {tap cells} $made {
+        remove_chain $tap $cells
+      }
+      set chosen $masters
+      if { $latest <= -$::balance_tolerance } {
+        break
+      }
+    }
+    foreach tap $taps {
+      insert_chain $tap $chosen
+      lappend changed $tap
+    }
+    utl::info FLW 972 "[llength $taps] taps take [join $chosen { + }]"
+    set offsets [slice_offsets]
+  }
+
+  # slices, where early
   set early {}
   dict for {buffer slices} $columns {
     lassign [column_offset $offsets $slices] slow fast
     set best($buffer) [list {} $slow $fast [slice_miss $slow $fast]]
-    utl::info FLW 947 [format "%s: slices %+.1f ps at SS, %+.1f ps at FF" $buffer $slow $fast]
     if { [slice_centre $slow $fast] < -$::balance_tolerance } {
       lappend early $buffer
     }
@@ -151,6 +226,7 @@ proc balance_slices {} {
     if { [llength $masters] } {
       insert_chain $buffer $masters
       incr cells [llength $masters]
+      lappend changed $buffer
     }
     utl::info FLW 949 [format "%s takes %s: %+.1f ps at SS, %+.1f ps at FF" $buffer \
       [expr { [llength $masters] ? [join $masters " + "] : "nothing" }] $slow $fast]
@@ -160,13 +236,12 @@ proc balance_slices {} {
   # The trials leave the estimator with nets that it holds as changed, and
   # the repair then stops (EST-0104). The parasitics are therefore set up
   # as at the start of the session, extracted where the wires stay, and the
-  # slice nets and their new buffers' nets are estimated from placement.
+  # nets at the new buffers are estimated from placement.
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
   }
-  set block [ord::get_db_block]
-  foreach buffer $early {
+  foreach buffer $changed {
     est::estimate_parasitic_net [sta::find_net [[[[$block findInst $buffer] findITerm Y] getNet] getName]]
     set index 0
     while { [set cell [$block findInst ${buffer}_eco_$index]] ne "NULL" } {

@@ -194,12 +194,7 @@ foreach group $groups {
 # trunk branch beside the column's tap buffer. Below the tap they came out
 # 23 ps late, since the slice's insertion delay is longer than the register
 # branches below a tap (run top-c9a). Column c is the c-th slice position
-# from the west. A slice buffer more than 60 um from its branch gets a
-# repeater midway. In routed top-r4 the slices on the legs of 115 and
-# 123 um lay 11.0 and 15.1 ps later against the top's registers at FF than
-# at SS, those on the short legs 6.4 and 7.9 ps: a wire's delay does not
-# scale with the corner as the cells' does (runs/top_route.rst, section
-# Second attempt at the slices' balance).
+# from the west.
 set slice_xs {}
 foreach entry $::slice_clock_pins {
   lappend slice_xs [[[$block findInst [lindex $entry 0]] getBBox] xMin]
@@ -216,12 +211,7 @@ foreach group [array names slice_pins] {
     lappend xs [lindex [$iterm getAvgXY] 1]
   }
   set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }]
-  set feed $branch($tap_side($group))
-  if { abs($x - $branch_x($tap_side($group))) > 60 * $micron } {
-    set feed [add_buffer clock_${group}_slices_feed $trunk_master \
-      [expr { ($x + $branch_x($tap_side($group))) / 2.0 }] $spine_y $feed]
-  }
-  set net [add_buffer clock_${group}_slices $trunk_master $x $spine_y $feed]
+  set net [add_buffer clock_${group}_slices $trunk_master $x $spine_y $branch($tap_side($group))]
   foreach iterm $slice_pins($group) {
     $iterm connect $net
   }

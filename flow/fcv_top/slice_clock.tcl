@@ -1,6 +1,6 @@
 # ============================================================================
-# slice_clock.tcl    the slices' clock targets, shared by the tree stage
-#                    (tree_balance.tcl) and the ECO stage (eco_balance.tcl)
+# slice_clock.tcl    the slices' clock targets, for the ECO stage's balance
+#                    (eco_balance.tcl) and its reports (eco_report.tcl)
 # ============================================================================
 
 # Flat timing judges each slice's register mean against the top's within

@@ -6,16 +6,7 @@
 # balanced here at the slow corner, by chains of small buffers ahead of
 # their branch buffers. A chain step is about 17 ps, so a gap under 9 ps is
 # left. With 7 ps the steps swung from side to side and added 159 buffers
-# (run top-c9a, runs/top_route.rst). The taps are then trimmed within 3 ps
-# by the size of their own buffers.
-#
-# Every arrival here is read on global-route parasitics. On placement
-# parasitics top-r4's trunk balanced within 3.5 ps, yet the routed slices
-# lay -19.1 to +8.1 ps from the top's registers: the estimate put the
-# slices 11 ps late against the registers' leaf trees and missed the layers
-# of the long trunk nets (runs/top_route.rst, section Run top-r4). The
-# global route is run here, each edit is routed incrementally, and the
-# route stage routes the whole design again.
+# (run top-c9a, runs/top_route.rst).
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -23,9 +14,6 @@ set micron [$block getDbUnitsPerMicron]
 set ::delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set ::delay_step   17.0
 set tolerance      9.0
-set trim_tolerance 3.0
-# End buffers from fast to slow, for the trim
-set ::end_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
@@ -73,35 +61,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 966 "$moved leaf buffers moved to the centre of their registers."
 
-# ---------------------------------------------------------------- global route
-# The routing layers and adjustments are those of the floorplan stage,
-# which the database holds.
-global_route -congestion_iterations 30
-utl::info FLW 967 "register tree balanced on global-route parasitics"
-
-# Edits between these two are routed incrementally
-proc edits_begin {} {
-  global_route -start_incremental
-}
-proc edits_end {} {
-  global_route -end_incremental
-}
-
 # ---------------------------------------------------------------- slice insertion delay
-# The slices' targets and their insertion delay from the views are shared
-# with the ECO stage (slice_clock.tcl).
-source [file join [file dirname [info script]] slice_clock.tcl]
-set ::insertion(slow) [slice_insertion SLOW]
-set ::insertion(fast) [slice_insertion FAST]
-
-# Global routes differ from run to run, and with them the layers of the
-# long trunk nets: the trunk's ends moved by up to 23 ps between the
-# global route here and the route stage's (runs top-c10a to top-c10c). The
-# slices are therefore left 10 ps early at this stage, and the ECO stage
-# sets them on the routed, extracted layout by buffers between each
-# column's slice buffer and its slices (eco_balance.tcl), which can only
-# delay them.
-set ::slice_lead 10.0
+# The view gives the earliest and latest register of the slice, and its
+# insertion delay is taken midway, as the port budgets count from the mean.
+proc slice_insertion { corner } {
+  set text [read [open [lindex [regexp -all -inline {\S+fcv_slice_\S+\.lib} $::env(${corner}_LIB_FILES)] 0]]]
+  set pattern {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
+  foreach side {min max} {
+    if { ![regexp [string map [list SIDE $side] $pattern] $text -> value($side)] } {
+      utl::error FLW 944 "no $side clock-tree path in the $corner slice view"
+    }
+  }
+  return [expr { ($value(min) + $value(max)) / 2.0 }]
+}
+set insertion(slow) [slice_insertion SLOW]
+set insertion(fast) [slice_insertion FAST]
 
 # ---------------------------------------------------------------- branch of a register
 # Walks up the clock nets from a register to the branch buffer above it
@@ -135,7 +109,7 @@ proc branch_of { net } {
 proc branch_arrivals {} {
   global branch_cache
   array unset branch_cache
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   set sums {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set branch [branch_of [[sta::sta_to_db_pin $pin] getNet]]
@@ -216,7 +190,6 @@ set arrivals [branch_arrivals]
 # branches against the latest branch of their tap
 for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
-  edits_begin
   dict for {group branches} $::clock_tap_branches {
     set means {}
     foreach branch $branches {
@@ -232,7 +205,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
     }
   }
-  edits_end
   if { !$added } {
     break
   }
@@ -242,91 +214,28 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
 # taps against each other and slices early by their insertion delay. A
 # slice later than the registers of its column delays every tap.
-proc slice_offset { arrivals group corner } {
-  set slices [branch_mean $arrivals clock_${group}_slices $corner]
-  if { $slices eq "" } {
-    return ""
-  }
-  set top [branch_mean $arrivals $::clock_branches $corner]
-  return [expr { $slices + $::insertion($corner) + $::view_offset($corner) - $top }]
-}
-
-proc tap_ends { arrivals } {
-  set ends {}
-  set top [branch_mean $arrivals $::clock_branches slow]
-  foreach group $::clock_groups {
-    dict set ends clock_tap_$group [branch_mean $arrivals [dict get $::clock_tap_branches $group] slow]
-    set slow [slice_offset $arrivals $group slow]
-    if { $slow ne "" } {
-      set fast [slice_offset $arrivals $group fast]
-      dict set ends clock_${group}_slices [expr { $top + [slice_centre $slow $fast] + $::slice_lead }]
-    }
-  }
-  return $ends
-}
-
 for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
-  set ends [tap_ends $arrivals]
+  set ends {}
+  foreach group $::clock_groups {
+    dict set ends clock_tap_$group [branch_mean $arrivals [dict get $::clock_tap_branches $group] slow]
+    set slices [branch_mean $arrivals clock_${group}_slices slow]
+    if { $slices ne "" } {
+      dict set ends clock_${group}_slices [expr { $slices + $insertion(slow) }]
+    }
+  }
   set latest [tcl::mathfunc::max {*}[dict values $ends]]
-  edits_begin
   dict for {branch mean} $ends {
     if { $latest - $mean > $tolerance } {
       incr added [delay_ahead $branch [expr { $latest - $mean }]]
     }
   }
-  edits_end
   if { !$added } {
     break
   }
   set arrivals [branch_arrivals]
   incr rounds
 }
-
-# Trim: a tap more than 3 ps early steps its buffer one size down, and a
-# step that overshoots by more than 3 ps is taken back and the tap kept.
-# The slice buffers keep their size, so that the slices' clock pins see the
-# slew that their views were written for.
-set trimmed 0
-set held {}
-for {set pass 0} {$pass < 5} {incr pass} {
-  set ends [tap_ends $arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $ends]]
-  set stepped {}
-  edits_begin
-  dict for {name mean} $ends {
-    set inst [$block findInst $name]
-    set index [lsearch $::end_masters [[$inst getMaster] getName]]
-    if { [string match clock_tap_* $name] && $latest - $mean > $trim_tolerance && $name ni $held
-         && $index >= 0 && $index < [llength $::end_masters] - 1 } {
-      $inst swapMaster [$db findMaster [lindex $::end_masters [expr { $index + 1 }]]]
-      lappend stepped $name [lindex $::end_masters $index]
-    }
-  }
-  edits_end
-  if { ![llength $stepped] } {
-    break
-  }
-  set arrivals [branch_arrivals]
-  set ends [tap_ends $arrivals]
-  set back 0
-  edits_begin
-  foreach {name master} $stepped {
-    if { [dict get $ends $name] - $latest > $trim_tolerance } {
-      [$block findInst $name] swapMaster [$db findMaster $master]
-      lappend held $name
-      incr back
-    } else {
-      incr trimmed
-    }
-  }
-  edits_end
-  if { $back } {
-    set arrivals [branch_arrivals]
-  }
-  incr rounds
-}
-utl::info FLW 968 "taps trimmed by $trimmed buffer size steps, ends (slices 10 ps early by design): [join [lmap {name mean} [tap_ends $arrivals] { format "%s %.1f" $name $mean }] {, }] ps"
 
 # ---------------------------------------------------------------- report
 foreach corner {slow fast} {
@@ -335,13 +244,13 @@ foreach corner {slow fast} {
     set line [format "%s %-9s" $corner $group]
     set means [lmap branch [dict get $::clock_tap_branches $group] { branch_mean $arrivals $branch $corner }]
     append line [format "  branches %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-    set offset [slice_offset $arrivals $group $corner]
-    if { $offset ne "" } {
-      append line [format "  slices %+.1f ps" $offset]
+    set slices [branch_mean $arrivals clock_${group}_slices $corner]
+    if { $slices ne "" } {
+      append line [format "  slices %+.1f ps" [expr { $slices + $insertion($corner) - $top_mean }]]
     }
     utl::info FLW 962 $line
   }
   utl::info FLW 963 [format "%s register mean %.1f ps" $corner $top_mean]
 }
-utl::info FLW 964 "register tree balanced in $rounds rounds with $::delay_count delay buffers, on global-route parasitics"
+utl::info FLW 964 "register tree balanced in $rounds rounds with $::delay_count delay buffers"
 global_connect
