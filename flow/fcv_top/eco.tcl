@@ -3,7 +3,13 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# The first round edits the router's output with its fill, the second the
+# first round's output (top.mk, top-eco)
+if { ![info exists ::env(FCV_ECO_EDIT_INPUT)] } {
+  set ::env(FCV_ECO_EDIT_INPUT) 5_3_fillcell.odb
+  set ::env(FCV_ECO_EDIT_SPEF) 5_4_eco_before.spef
+}
+load_design $::env(FCV_ECO_EDIT_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_report.tcl]
@@ -20,7 +26,7 @@ set hold_margin  $::env(FCV_ECO_HOLD_MARGIN)
 # with no wire (EST-0027), and hold is repaired short.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(FCV_ECO_EDIT_SPEF)
 }
 report_state "before the edits"
 

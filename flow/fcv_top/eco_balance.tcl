@@ -20,6 +20,9 @@
 #
 # Each option is tried on every such buffer at once and taken back. Only
 # the nets at the new buffers are routed again; the trunk keeps its wires.
+# The first round's estimate of the taps' new nets was 10.6 ps fast at SS
+# once routed (run top-r6a), so a second round, on the first round's
+# extraction, sets the slices again after the first round's route.
 # The last buffer drives the old loads, so that they keep a strong driver.
 # New clock wires are estimated on M6, where the taps' nets of top-r4 ran.
 
@@ -42,13 +45,36 @@ set ::tap_options {
 }
 set ::balance_tolerance 3.0
 
+# The ECO stage runs two rounds; the second finds the chains of the first
+# and sets what the routing of the first left (top.mk, top-eco)
+set ::eco_round [expr { [info exists ::env(FCV_ECO_ROUND)] ? $::env(FCV_ECO_ROUND) : 1 }]
+set ::chain_tag [expr { $::eco_round == 1 ? "eco" : "eco$::eco_round" }]
+
+# The last cell of a buffer's chains from earlier rounds, or the buffer
+proc chain_end { buffer } {
+  set block [ord::get_db_block]
+  set end $buffer
+  while { 1 } {
+    set next ""
+    foreach iterm [[[[$block findInst $end] findITerm Y] getNet] getITerms] {
+      if { [string match ${buffer}_eco*_* [[$iterm getInst] getName]] && [$iterm isInputSignal] } {
+        set next [[$iterm getInst] getName]
+      }
+    }
+    if { $next eq "" } {
+      return $end
+    }
+    set end $next
+  }
+}
+
 # {slice buffer {slice instances}}
 proc slice_columns {} {
   set columns {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![regexp {^clock_column_\d+_slices$} [$inst getName]] } { continue }
     set slices {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    foreach iterm [[[[[ord::get_db_block] findInst [chain_end [$inst getName]]] findITerm Y] getNet] getITerms] {
       if { [[[$iterm getInst] getMaster] getName] eq "fcv_slice" } {
         lappend slices [[$iterm getInst] getName]
       }
@@ -87,7 +113,7 @@ proc chain_load { buffer iterm } {
 proc insert_chain { buffer masters } {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set inst [$block findInst $buffer]
+  set inst [$block findInst [chain_end $buffer]]
   set net [[$inst findITerm Y] getNet]
   lassign [$inst getLocation] x y
   set loads {}
@@ -100,7 +126,7 @@ proc insert_chain { buffer masters } {
   set made {}
   set index 0
   foreach master $masters {
-    set name ${buffer}_eco_$index
+    set name ${buffer}_${::chain_tag}_$index
     set cell [odb::dbInst_create $block [$db findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -116,7 +142,8 @@ proc insert_chain { buffer masters } {
     $iterm disconnect
     $iterm connect $feed
   }
-  foreach name [concat [list $buffer] $made] {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  foreach name $made {
     est::estimate_parasitic_net [sta::find_net [[[[$block findInst $name] findITerm Y] getNet] getName]]
   }
   return $made
@@ -124,7 +151,7 @@ proc insert_chain { buffer masters } {
 
 proc remove_chain { buffer made } {
   set block [ord::get_db_block]
-  set net [[[$block findInst $buffer] findITerm Y] getNet]
+  set net [[[$block findInst [lindex $made 0]] findITerm A] getNet]
   set last [[[$block findInst [lindex $made end]] findITerm Y] getNet]
   foreach iterm [$last getITerms] {
     if { [$iterm isInputSignal] } {
@@ -239,12 +266,13 @@ proc balance_slices {} {
   # nets at the new buffers are estimated from placement.
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(FCV_ECO_EDIT_SPEF)
   }
   foreach buffer $changed {
-    est::estimate_parasitic_net [sta::find_net [[[[$block findInst $buffer] findITerm Y] getNet] getName]]
     set index 0
-    while { [set cell [$block findInst ${buffer}_eco_$index]] ne "NULL" } {
+    set cell [$block findInst ${buffer}_${::chain_tag}_0]
+    est::estimate_parasitic_net [sta::find_net [[[$cell findITerm A] getNet] getName]]
+    while { [set cell [$block findInst ${buffer}_${::chain_tag}_$index]] ne "NULL" } {
       est::estimate_parasitic_net [sta::find_net [[[$cell findITerm Y] getNet] getName]]
       incr index
     }
