@@ -61,6 +61,15 @@ top-r3-e1    fcv_top     ECO        +0.007    0.000     +0.005    0           0 
 slice-r5     fcv_slice   sign-off   +0.048    0.000     +0.012    0           0       4,721      30,195 placed, release PASS
 top-r4       fcv_top     sign-off   +0.023    0.000     +0.004    0           0       4,869      27,235 placed, release PASS
 handoff-a2   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r5/r4
+top-c10a     fcv_top     tree       not read  not read  not read  n/a         n/a     not read   balance on GR parasitics
+top-c10b     fcv_top     global rt  -0.010    -0.010    +0.010    0           n/a     not read   slices midway SS/FF, 1,781 hold buffers
+top-c10c     fcv_top     global rt  not read  not read  +0.010    0           n/a     not read   clock layers M5-M7 (no effect)
+top-c10d     fcv_top     tree       not read  not read  not read  n/a         n/a     not read   slices 10 ps early, stopped
+top-r4-b1    fcv_top     ECO        -0.0001   -0.0002   -0.007    n/a         n/a     not read   slices' balance, dry run on r4
+top-r5       fcv_top     det route  -0.051    not read  +0.009    0           82      not read   stalled in detailed routing
+top-r4-b2    fcv_top     ECO        +0.0002   not read  -0.006    n/a         n/a     not read   taps, then slices; dry run on r4
+top-r6a      fcv_top     ECO        +0.009    not read  -0.004    0           n/a     not read   first round routed, stopped
+top-r6a-b    fcv_top     ECO        +0.021    not read  +0.005    n/a         n/a     not read   second round, dry run on r6a
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -165,6 +174,30 @@ Notes on the rows:
   slew budget and its ECO stage ran inside the build. Slack of top-r4 is
   from its record run, hold at FF; the slice's figures from its release
   run.
+- top-c10a to top-c10d: record Top clock tree, routing and sign-off,
+  section Second attempt at the slices' balance. Each starts from
+  top-r4's placement in a copy of its build, with the tree stage of the
+  commit under test run by hand at eight threads; top-c10b and top-c10c
+  went on through the route stage's global route, whose repair figures
+  are given (setup at SS, hold with its 10 ps margin; the repair of
+  top-c10c found no setup miss, its slack was not read). top-c10a was
+  stopped during its repair session and top-c10d during detailed routing.
+- top-r4-b1: the ECO stage of commit 4fd7291 in a dry run (no route) on
+  a copy of top-r4's routed database, with top-r4's extraction; slack is
+  the session's after the slices' balance and before repair.
+  top-r4-b2: the same with commit d4c27ae (taps first, then slices).
+- top-r6a: ``make signoff`` in a clean clone of commit d4c27ae with the
+  release build's slice and the top's stages up to the router's output
+  copied in; stopped after the ECO stage. Slack from the ECO's extraction
+  of its routed output (section Run top-r6a). top-r6a-b: the second round
+  of commit b937262 in a dry run on top-r6a's output and extraction;
+  slack is that session's after its repair, on estimates.
+- top-r5: ``make signoff`` in a clean clone of commit 4fd7291 with the
+  release's slice and the top's placement copied in; stopped in the
+  seventh iteration of detailed routing, after 42 minutes in the sixth.
+  Slack and hold are its tree-stage repair session's (placement
+  parasitics, slices 10 ps early by design); the DRC column is the
+  router's count after the sixth iteration.
 - handoff-a2: ``make views-fcv_slice``, ``make views-fcv_top``, ``make
   virus-activity`` and ``make virus-power`` in the clone of the release
   build, on slice-r5's and top-r4's final databases and netlists. The
