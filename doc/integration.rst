@@ -17,21 +17,21 @@ formats and registers are given in the Caph-FCV interface document, and the
 behaviour and budgets in the Caph-FCV specification.
 
 Every figure below names the run that made it. The layouts of record are
-slice-r5 and top-r4, of release 1.0 (commit 91ef5da), built and judged by
+slice-r5 and top-r7, of release 1.1 (commit b937262), built and judged by
 one ``make signoff``: both levels pass sign-off under the release bars,
-and the one miss that stands is listed in section 11. The main figures of
-the block are listed below.
+and no miss stands (section 11). The main figures of the block are listed
+below.
 
 =============================== ======================================= ===========
 Figure                          Value                                   Run
 =============================== ======================================= ===========
-Outline                         517.968 um x 150.930 um                 top-r4
-Signal pins                     341, all on the west edge, M4 and M6    top-r4
-Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r4
-Routing inside the block        M1 to M9 (signals to M7)                top-r4
-Placed instances                268,795 (8 x 30,195 + 27,235)           slice-r5, top-r4
+Outline                         517.968 um x 150.930 um                 top-r7
+Signal pins                     341, all on the west edge, M4 and M6    top-r7
+Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r7
+Routing inside the block        M1 to M9 (signals to M7)                top-r7
+Placed instances                268,958 (8 x 30,195 + 27,398)           slice-r5, top-r7
 Core clock, target              1.0 GHz at SS, 0.63 V, 100 C
-Power, power virus, TT          65.99 mW                                top-r4
+Power, power virus, TT          66.06 mW                                top-r7
 =============================== ======================================= ===========
 
 2 Ports and budgets
@@ -117,16 +117,20 @@ reset it waits for CORE_READY.
 3.2 Clock arrival
 -----------------
 
-The mean arrival of ``clk`` at the top's 444 port registers, measured from
-the ``clk`` pin with extracted parasitics, is listed below. The chip's clock
-tree can treat it as the block's insertion delay at the ports.
+The mean arrival of ``clk`` at the top's 7,910 ``clk`` registers, measured
+from the ``clk`` pin with extracted parasitics by the sign-off timing
+sessions, is listed below; the port budgets count from the register nearest
+that mean. The chip's clock tree can treat it as the block's insertion
+delay at the ports. It is 28 ps (SS) later than release 1.0's 579.3 ps,
+since the ECO stage puts one buffer behind each tap of the top's tree to
+balance the slices against the top's registers.
 
 ========== ============== ======
 Corner     Mean arrival   Run
 ========== ============== ======
-SS         579.3 ps       top-r4
-TT         436.5 ps       top-r4
-FF         355.5 ps       top-r4
+SS         607.5 ps       top-r7
+TT         458.6 ps       top-r7
+FF         374.2 ps       top-r7
 ========== ============== ======
 
 4 Scan
@@ -139,8 +143,8 @@ listed below. Every chain inverts at each flip-flop.
 Chain  Clock      Content                                          Flip-flops  Run
 ====== ========== ================================================ =========== ========
 0 to 7 ``clk``    Chain k runs through the four chains of slice k  6,136 each  slice-r5
-8      ``clk``    The top's own ``clk`` flip-flops                 7,906       top-r4
-9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r4
+8      ``clk``    The top's own ``clk`` flip-flops                 7,906       top-r7
+9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r7
 ====== ========== ================================================ =========== ========
 
 In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both clocks run at
@@ -188,12 +192,12 @@ supply of the sign-off's typical power corner.
 Level                                       Share      Measured VDD, VSS Run
 =========================================== ========== ================= ======================
 Slice, from its M6 supply pins              0.5%       0.162%, 0.160%    slice-r5
-Top, from the bumps to the slice pins       1.9%       0.374%, 0.369%    top-r4
-Both levels, added                          2.4%       0.536%, 0.529%    slice-r5, top-r4
+Top, from the bumps to the slice pins       1.9%       0.374%, 0.369%    top-r7
+Both levels, added                          2.4%       0.537%, 0.529%    slice-r5, top-r7
 =========================================== ========== ================= ======================
 
 The figures come from the release runs of both levels. At 1.25 times the
-virus power the two levels add up to 0.671% on VDD and 0.661% on VSS
+virus power the two levels add up to 0.671% on VDD and 0.662% on VSS
 (``make ir-combined``), against 3%.
 
 5.3 Power
@@ -214,9 +218,9 @@ Item                                           Power        Run
 ============================================== ============ ======================
 One slice, virus tile rows                     7.749 mW     slice-r5
 One slice, whole virus run                     5.957 mW     slice-r2
-Top's own cells, whole virus run               4.00 mW      top-r4
-Block, virus (8 slices and the top)            65.99 mW     top-r4
-Block at 1.25 times virus power                82.49 mW     top-r4
+Top's own cells, whole virus run               4.07 mW      top-r7
+Block, virus (8 slices and the top)            66.06 mW     top-r7
+Block at 1.25 times virus power                82.58 mW     top-r7
 Block, virus SAIF replayed flat (section 7)    51.44 mW     handoff-a2
 Block, virus SAIF replayed flat, on r2         51.61 mW     handoff-a1
 Block, workload run, replayed flat             46.96 mW     handoff-a1
@@ -277,9 +281,9 @@ warning. A slice LEF without one pin fails this check
 (tests/cases/views_lef_pin_dropped.sed), and a level whose final database
 is missing fails before any session starts (``make views-bad``).
 
-The views of slice-r5 and top-r4 were built by ``make views-fcv_slice``
-and ``make views-fcv_top`` (two threads, about 3 and 6 minutes of corner
-sessions) and passed the read-back; the slice's three Liberty views and
+The views of slice-r5 (run handoff-a2) and top-r7 (run handoff-a3) were
+built by ``make views-fcv_slice`` and ``make views-fcv_top`` (two threads,
+about 3 and 5 minutes of corner sessions) and passed the read-back; the slice's three Liberty views and
 its LEF are byte for byte those that the top was built on. Each data
 input pin of the Liberty views carries the 150 ps slew budget of section
 2 (210 slice inputs, 252 top inputs). Those of slice-r2 and top-r2 (run
@@ -385,14 +389,10 @@ mask.
 =========================
 
 Both levels were built and judged by one ``make signoff`` (runs slice-r5
-and top-r4), and both pass sign-off under the release bars. The one miss
-that stands is listed below, with its figure in the project's list of
-open items.
-
-================================================================== ========
-Miss                                                               Run
-================================================================== ========
-Slices' register means -19.1 to +8.1 ps from the top's at SS       top-r4
-(-14.8 to +15.5 ps at FF), against 15 ps; timing is met in flat
-timing with this spread (setup +31.0 ps, hold +4.4 ps)
-================================================================== ========
+and top-r7), and both pass sign-off under the release bars. No miss
+stands. The one miss of release 1.0, the slices' register means against
+the top's (-19.1 to +8.1 ps at SS and -14.8 to +15.5 ps at FF on top-r4,
+against 15 ps), is closed: flat timing of top-r7 reads +1.2 to +7.7 ps at
+SS and -2.9 to +8.6 ps at FF. The balance is set by the top's ECO stage
+on the extracted layout, which moved the block's clock insertion delay
+(section 3.2).

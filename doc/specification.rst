@@ -703,9 +703,9 @@ Item                                        Estimate  Measured  Run
 =========================================== ========= ========= ==========
 Slice, synthesized cells                    26,000    25,445    slice-r5
 Slice, placed cells of the final layout     26,000    30,195    slice-r5
-Top's own logic, synthesized cells          14,000    22,968    top-r4
-Top's own logic, placed cells               14,000    27,235    top-r4
-Block, placed instances                     222,000   268,795   top-r4
+Top's own logic, synthesized cells          14,000    22,968    top-r7
+Top's own logic, placed cells               14,000    27,398    top-r7
+Block, placed instances                     222,000   268,958   top-r7
 =========================================== ========= ========= ==========
 
 The block is 21% above the estimate. The estimate counted synthesized
@@ -717,8 +717,8 @@ while 999 synthesized cells (buffers and a tie cell) were removed, so it
 has 4,845 cells more than its synthesis. Three quarters of the hold
 buffers sit on scan links, which the flow repairs at the core clock. The
 top's own logic was already above the estimate at synthesis (section
-8.2), and 1,633 of its placed cells in top-r4 are hold buffers (3,153 in
-top-r2); the top's repair to the slice pins' slew budget added about
+8.2), and 1,784 of its placed cells in top-r7 are hold buffers (1,633 in
+top-r4, 3,153 in top-r2); the top's repair to the slice pins' slew budget added about
 1,000 buffers (integration notes, section 2). Both levels keep
 the function of the RTL, and no logic was added or removed to reach the
 estimate.
@@ -927,8 +927,8 @@ threshold. Global routing of top-r2's clock tree stage kept zero overflow
 with the new grid.
 
 The maps after the hot-spot work come from the release runs of slice-r5
-and top-r4, which carry both new grids and the designed register tree,
-at the slice's tile-row power (7.75 mW a slice, 65.99 mW for the block,
+and top-r7, which carry both new grids and the designed register tree,
+at the slice's tile-row power (7.75 mW a slice, 66.06 mW for the block,
 27% above the before maps' 51.89 mW). They are summarised below, counted
 above the thresholds of the maps before.
 
@@ -938,7 +938,7 @@ Level     Rail  Worst     Spots Places
 fcv_slice VDD   1.137 mV  0     none
 fcv_slice VSS   1.123 mV  0     none
 fcv_top   VDD   2.621 mV  4     Current feed points of slices 5, 7, 1 and 3
-fcv_top   VSS   2.581 mV  4     Current feed points of slices 0, 2, 4 and 6
+fcv_top   VSS   2.583 mV  4     Current feed points of slices 0, 2, 4 and 6
 ========= ===== ========= ===== ==================================================
 
 Every hot spot of the slice and every hot spot of the top's head and
@@ -955,8 +955,8 @@ added, multiplied by 1.25 and held to 3% of the supply. The IR map script
 checks this sum. With slice-r2-pw and top-r2, VDD reaches
 (1.779 + 2.572) x 1.25 = 5.44 mV and VSS (1.932 + 2.509) x 1.25 = 5.55 mV,
 which are 0.777% and 0.793% of 0.70 V. With the release runs of slice-r5
-and top-r4, VDD reaches (1.137 + 2.621) x 1.25 = 4.70 mV and VSS
-(1.123 + 2.581) x 1.25 = 4.63 mV, which are 0.671% and 0.661% of 0.70 V.
+and top-r7, VDD reaches (1.137 + 2.621) x 1.25 = 4.70 mV and VSS
+(1.123 + 2.583) x 1.25 = 4.63 mV, which are 0.671% and 0.662% of 0.70 V.
 
 11 Timing budgets
 =================

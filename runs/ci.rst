@@ -187,3 +187,13 @@ bf4a033     make signoff's record and release runs      11 of 11 963 s
 
 ``function-slice`` bounded each (797 to 827 s). Commits after 16d1dbc
 change records and documents only.
+
+Rehearsal of release 1.1
+========================
+
+The landing check ran from a clean clone of main at commit 6d2c977 (the
+ECO stage's two rounds of the slices' balance, and its records) with an
+empty HOME (``env -u HOME CI=true bash .ci/run``), on a machine shared
+with the ECO stage of run top-r7: 11 of 11 passed in 1,118 s, bounded by
+``function-slice`` (887 s). The ECO stage is not part of the landing
+check. Commits after 6d2c977 change records and documents only.

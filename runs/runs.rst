@@ -70,6 +70,8 @@ top-r5       fcv_top     det route  -0.051    not read  +0.009    0           82
 top-r4-b2    fcv_top     ECO        +0.0002   not read  -0.006    n/a         n/a     not read   taps, then slices; dry run on r4
 top-r6a      fcv_top     ECO        +0.009    not read  -0.004    0           n/a     not read   first round routed, stopped
 top-r6a-b    fcv_top     ECO        +0.021    not read  +0.005    n/a         n/a     not read   second round, dry run on r6a
+top-r7       fcv_top     sign-off   +0.018    0.000     +0.004    0           0       4,882      27,398 placed, release PASS
+handoff-a3   fcv_top     hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views of top-r7
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -192,6 +194,14 @@ Notes on the rows:
   of its routed output (section Run top-r6a). top-r6a-b: the second round
   of commit b937262 in a dry run on top-r6a's output and extraction;
   slack is that session's after its repair, on estimates.
+- top-r7: ``make signoff`` in a clean clone of commit b937262 with the
+  release build's slice and the top's stages up to the router's output
+  copied in (record Top clock tree, routing and sign-off, section Run
+  top-r7). Slack from its record run, hold at FF. The slice's release run
+  in the same ``make signoff`` passed with slice-r5's figures.
+- handoff-a3: ``make views-fcv_top`` in the clone of top-r7, on its final
+  database: three corner sessions of 90 to 101 s and the read-back, VIEWS
+  PASS (341 pins, 537 timing arc sets a corner).
 - top-r5: ``make signoff`` in a clean clone of commit 4fd7291 with the
   release's slice and the top's placement copied in; stopped in the
   seventh iteration of detailed routing, after 42 minutes in the sixth.

@@ -18,17 +18,21 @@ pin edge; grey cells are clock and hold buffers) and the routed top below
 (eight slices in two mirrored rows across the 24.6 um spine, the head at
 the west edge, bump pads over the block). `make layout-picture` draws it
 with `flow/scripts/layout_picture.py` from both final databases (slice-r5
-and top-r4).
+and top-r7).
 
-**Status: Release 1.0, commit 91ef5da. Both levels are signed off:
+**Status: Release 1.1, commit b937262. Both levels are signed off:
 SIGNOFF PASS for `fcv_slice` and `fcv_top` under the release bars
-(`signoff run --release`), from one `make signoff` in a clean checkout.**
-One target of the project's own remains missed: the slices' clock balance
-against the top (15 ps), by 4.1 ps at SS and 0.5 ps at FF (open items).
+(`signoff run --release`), from one `make signoff` in a clean checkout,
+and every target of the project's own is met.** Release 1.1 closes the
+slices' clock balance against the top, missed in release 1.0 (commit
+91ef5da): the ECO stage now sets it on the routed, extracted layout.
 
 All figures below come from one `make signoff` in a clean clone of main
-(runs slice-r5 and top-r4, commit 91ef5da; runs/slice_route.rst and
-runs/top_route.rst):
+(runs slice-r5 and top-r7, commit b937262; runs/slice_route.rst and
+runs/top_route.rst). The clone took the release build's slice and the
+top's stages up to the router's output, whose inputs are those of commit
+91ef5da unchanged, so that the top's ECO stage and everything after it
+ran:
 
 - **fcv_slice: SIGNOFF PASS**, in a whole run with the release bars
   (`signoff run signoff/fcv_slice.toml --release`: 28 passed, `record`
@@ -37,26 +41,21 @@ runs/top_route.rst):
   (`signoff run signoff/fcv_top.toml --release`: 30 passed, with drc,
   lvs, `levels` on the slice's run, `record` and `lock`; the drc deck runs
   on the windows that signoff draws, 167 of 832), after the record run
-  of the same layout. Setup +22.6 ps at SS and hold +4.4 ps
-  at FF after the ECO stage inside the build; 0 slew misses with the
-  slice pins held to their 150 ps budget.
+  of the same layout. Setup +18.3 ps at SS and hold +4.1 ps at FF after
+  the two rounds of the ECO stage inside the build; 0 slew misses with
+  the slice pins held to their 150 ps budget.
 - The own layout checks pass: floorplan and scan targets of both levels,
   scan shift through all 4 + 10 chains, the four-state reset run and the
   edge-load proof, and flat timing in both modes at SS and FF (setup
-  +31.0 ps and hold +4.4 ps worst, the former `scan_in[7]` miss now at
-  +60.4 ps). One target that the flat timing run printed but did not
-  judge is missed: the slices' register means lie -19.1 to +8.1 ps from
-  the top's at SS (target 15 ps; -12.8 to +0.3 ps in top-r3). The check
-  now judges it and fails (signoff/pending, open items).
+  +13.7 ps and hold +4.1 ps worst), with the slices' register means
+  +1.2 to +7.7 ps from the top's at SS and -2.9 to +8.6 ps at FF, against
+  15 ps.
 - The IR maps after the hot-spot work and the combined drop pass: 0.671%
-  on VDD and 0.661% on VSS at 1.25 times the virus power, against 3%.
+  on VDD and 0.662% on VSS at 1.25 times the virus power, against 3%.
   The top's head spots are cleared; four spots on each rail, where a
   slice takes its supply, remain (runs/top_route.rst).
-- `make signoff` reported "every step passed" (2026-12-26, 2 h 45 min
-  after the routed slice). Its own checks ran the flat timing check of
-  91ef5da, which printed the slices' balance without judging it; the check now
-  judges it (commit 16d1dbc) and fails on these layouts, which is the one
-  miss listed.
+- `make signoff` reported "every step passed" (2026-12-26, 2 h 13 min
+  from the top's ECO stage on).
 
 **RTL freeze:** the RTL is frozen at commit 37916a8 (specification,
 section 13). Coverage runs in the landing checks from the freeze on, and
@@ -67,28 +66,28 @@ test, recorded in runs/.
 
 Each figure names the run that made it (runs/runs.rst). The slice's
 figures come from its release run on slice-r5, the top's from the record
-run on top-r4 (equal to its release run's), and the flat figures from `make
+run on top-r7 (equal to its release run's), and the flat figures from `make
 flat-timing` on both final layouts, all in the same `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +48.4 ps setup (SS), +12.0 ps hold (FF), extracted, func | slice-r5, signoff |
-| Core clock at SS, top | 1.0 ns, setup slack >= 0 | +22.6 ps setup (SS), +4.4 ps hold (FF), extracted, after the ECO stage of `make signoff` (-21.8 ps and -7.3 ps before it); flat with the slices +31.0 ps and +4.4 ps | top-r4, signoff and flat timing |
-| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r5, top-r4 |
-| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r5, top-r4 |
-| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; `slack` passes in both modes at every corner with the port paths timed | top-r4 |
-| Input slew at a level's pins | 150 ps, the project's own budget (integration notes, section 2) | every data input pin of the views carries it; the top's repair and `electrical` hold the slice pins to it | top-r4 |
-| Modes | func and shift | setup in shift +5.72 ns (slice), +5.10 ns (top) | slice-r5, top-r4 |
-| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534; top: chains 0 to 7 through the slices (6,136 each), chain 8 (7,906) and chain 9 (65, pclk); all shift in simulation of the final netlists | slice-r5, top-r4 |
+| Core clock at SS, top | 1.0 ns, setup slack >= 0 | +18.3 ps setup (SS), +4.1 ps hold (FF), extracted, after the ECO stage of `make signoff` (-21.8 ps and -7.3 ps before it); flat with the slices +13.7 ps and +4.1 ps | top-r7, signoff and flat timing |
+| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r5, top-r7 |
+| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r5, top-r7 |
+| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; `slack` passes in both modes at every corner with the port paths timed | top-r7 |
+| Input slew at a level's pins | 150 ps, the project's own budget (integration notes, section 2) | every data input pin of the views carries it; the top's repair and `electrical` hold the slice pins to it | top-r7 |
+| Modes | func and shift | setup in shift +5.72 ns (slice), +5.07 ns (top) | slice-r5, top-r7 |
+| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534; top: chains 0 to 7 through the slices (6,136 each), chain 8 (7,906) and chain 9 (65, pclk); all shift in simulation of the final netlists | slice-r5, top-r7 |
 | Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r5 |
-| SLVT share | at most 35% of cells | slice 10.3%, top 5.8% (own final checks) | slice-r5, top-r4 |
-| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.162% VDD, 0.160% VSS (1.14 mV) at 7.75 mW over the rows of one virus tile; top 0.374% VDD, 0.369% VSS (2.62 mV) at 65.99 mW; both levels added at 1.25 x virus 0.671% and 0.661% | slice-r5, top-r4 |
-| Port register skew | within 30 ps of the mean | slice 11.7 ps; top, flat, -11.0 / +18.5 ps from the mean at SS | slice-r5, top-r4 flat timing |
-| Slice clock balance (R9) | slice registers within 15 ps of the top's mean | **missed**: -19.1 to +8.1 ps at SS, -14.8 to +15.5 ps at FF, flat and extracted (top-r3: -12.8 to +0.3 ps); 1,633 hold buffers in the top | top-r4, flat timing |
+| SLVT share | at most 35% of cells | slice 10.3%, top 5.8% (own final checks) | slice-r5, top-r7 |
+| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.162% VDD, 0.160% VSS (1.14 mV) at 7.75 mW over the rows of one virus tile; top 0.374% VDD, 0.369% VSS (2.62 mV) at 66.06 mW; both levels added at 1.25 x virus 0.671% and 0.662% | slice-r5, top-r7 |
+| Port register skew | within 30 ps of the mean | slice 11.7 ps; top, flat, -16.8 / +19.6 ps from the mean at SS | slice-r5, top-r7 flat timing |
+| Slice clock balance (R9) | slice registers within 15 ps of the top's mean | +1.2 to +7.7 ps at SS, -2.9 to +8.6 ps at FF, flat and extracted (top-r4: -19.1 to +8.1 and -14.8 to +15.5 ps); 1,784 hold buffers in the top | top-r7, flat timing |
 | Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | signoff `bench` |
 | Report latency | at most 10 cycles after rasterizing | 5 cycles; an RTL assertion holds every report in every run | signoff `bench` |
 | Slice size | about 26,000 cells | 25,445 cells at synthesis, 30,195 placed instances after tree and repair | slice-r5 |
-| Block size | about 222,000 placed instances | 8 x 30,195 + 27,235 = 268,795 placed instances (taps and fill aside), 21% over | slice-r5, top-r4 |
+| Block size | about 222,000 placed instances | 8 x 30,195 + 27,398 = 268,958 placed instances (taps and fill aside), 21% over | slice-r5, top-r7 |
 
 ## Using the repository
 
@@ -130,18 +129,22 @@ sign-off verdict.
 
 ## Open items
 
-Each miss stands in signoff/pending with its figure.
+No miss stands: signoff/pending is empty. The items below are limits and
+conditions of the release.
 
-- **Slice clock balance (own target, design review R9).** Flat timing of
-  top-r4 with slice-r5 puts the slices' register means -19.1 to +8.1 ps
-  from the top's at SS and -14.8 to +15.5 ps at FF, against 15 ps (top-r3:
-  -12.8 to +0.3 ps). Timing is met with it (flat setup +31.0 ps, hold
-  +4.4 ps). The slice clock pins of column 1 arrive 27 ps after those of
-  columns 2 and 3 on the routed layout: the tree is balanced on placement
-  parasitics, which run 44 to 84 ps slow against the extracted trunk, and
-  33 to 40 ps more at the far column 3 than at the others.
-  This is the first miss of the target since it was met; the flat timing
-  check judges it since commit 16d1dbc and fails.
+- **How the slices' clock balance is held.** The balance (design review
+  R9, 15 ps) is set after routing, by the two rounds of the top's ECO
+  stage on the extracted layout, and not by the tree: between two global
+  routes of one placement the slices moved by 10 to 20 ps, and a tree
+  balanced on global-route parasitics stalled in detailed routing
+  (runs/top_route.rst, section Second attempt at the slices' balance,
+  runs top-c10a to top-r7). The worst figure is +8.6 ps at FF. The ECO's
+  own report reads the slices 3 to 4 ps earlier than flat timing does,
+  because the slice's insertion delay comes from its view and a fixed
+  offset, which do not follow the slew of the new buffers. The taps'
+  buffers moved the top's register mean 28 ps later at SS (607.5 ps),
+  which the chip's clock tree sees as the block's insertion delay
+  (integration notes, section 3.2).
 - **Top IR hot spots at the slice supply pins.** Four one-bin spots per
   rail remain where the slices take their supply, 2.62 mV (0.374%) at
   worst at 27% more power than the before maps; the head's spots are
@@ -150,8 +153,8 @@ Each miss stands in signoff/pending with its figure.
 - **Input slew budget.** Every data input of both levels' views carries a
   150 ps budget, to which the views' setup is characterized. The chip
   must hold the top's inputs to it (integration notes, section 2).
-- **Block size.** The block has 268,795 placed instances (8 x 30,195 +
-  27,235), 21% over the estimate of about 222,000; signoff counts 217,082
+- **Block size.** The block has 268,958 placed instances (8 x 30,195 +
+  27,398), 21% over the estimate of about 222,000; signoff counts 217,082
   logic cells at all levels. The slice's scan, tree and hold repair take
   it from 25,445 cells to 30,195 instances, and the top's repair for the
   slice pins' slew budget added about 1,000 buffers.
@@ -175,13 +178,16 @@ Each miss stands in signoff/pending with its figure.
   visible at the ports (runs/mutants.rst). The
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 969 s (11 passed) in a rehearsal
-  from a clean clone of commit 16d1dbc with an empty HOME, on a machine
-  shared with the release build (runs/ci.rst); later commits change
-  records and documents only.
-- The hand-off views of both levels were built from slice-r5's and
-  top-r4's final databases (`make views-fcv_slice` and `make
-  views-fcv_top`, each read back: VIEWS PASS). `make virus-activity` and
-  `make virus-power` on the same netlists (run handoff-a2) replayed the
-  whole virus run flat at 51.44 mW (TT, 98.2% of pins from the SAIF);
-  sign-off's 65.99 mW counts each slice over its busiest tile instead.
+- The landing checks run in six lanes: 1,118 s (11 passed) in a
+  rehearsal from a clean clone of commit 6d2c977 with an empty HOME, on a
+  machine shared with the ECO stage of top-r7 (runs/ci.rst); later
+  commits change records and documents only.
+- The hand-off views were built from slice-r5's final database (`make
+  views-fcv_slice`, run handoff-a2) and from top-r7's (`make
+  views-fcv_top`, run handoff-a3), each read back: VIEWS PASS. `make
+  virus-activity` and `make virus-power` ran on the netlists of slice-r5
+  and top-r4 (run handoff-a2) and replayed the whole virus run flat at
+  51.44 mW (TT, 98.2% of pins from the SAIF); they were not run again on
+  top-r7, whose netlist adds 163 cells (clock and hold buffers).
+  Sign-off's 66.06 mW on top-r7 counts each slice over its busiest tile
+  instead.
