@@ -196,4 +196,6 @@ ECO stage's two rounds of the slices' balance, and its records) with an
 empty HOME (``env -u HOME CI=true bash .ci/run``), on a machine shared
 with the ECO stage of run top-r7: 11 of 11 passed in 1,118 s, bounded by
 ``function-slice`` (887 s). The ECO stage is not part of the landing
-check. Commits after 6d2c977 change records and documents only.
+check. A second rehearsal at commit 482e2e6 (the release records, with
+signoff/pending emptied), on an otherwise idle machine, passed 11 of 11
+in 1,013 s. Commits after it change records only.
