@@ -178,10 +178,9 @@ conditions of the release.
   visible at the ports (runs/mutants.rst). The
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 1,118 s (11 passed) in a
-  rehearsal from a clean clone of commit 6d2c977 with an empty HOME, on a
-  machine shared with the ECO stage of top-r7 (runs/ci.rst); later
-  commits change records and documents only.
+- The landing checks run in six lanes: 1,013 s (11 passed) in a
+  rehearsal from a clean clone of commit 482e2e6 with an empty HOME
+  (runs/ci.rst); later commits change records and documents only.
 - The hand-off views were built from slice-r5's final database (`make
   views-fcv_slice`, run handoff-a2) and from top-r7's (`make
   views-fcv_top`, run handoff-a3), each read back: VIEWS PASS. `make
