@@ -26,12 +26,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 $outputs
 
 # ---------------------------------------------------------------- ports, budgets against clk
-# The top keeps 600 ps of each boundary path and the slice 400 ps. The
-# minimum of 0 splits hold across the boundary between both levels.
+# The top keeps 600 ps of each boundary path and the slice 400 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 600 $inputs
-set_input_delay  {*}$outside -min 0   $inputs
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0   $outputs
+
+# ---------------------------------------------------------------- ports, hold budget
+# The minimum input delays are the earliest arrivals that the top
+# guarantees at FF against the slice's mean register arrival (integration
+# notes, section 3.3). flag_ready arrives ahead of that mean.
+set_input_delay  {*}$outside -min 10  [get_ports {poly_* shot_* cfg_* scan_in* rst_n}]
+set_input_delay  {*}$outside -min -15 [get_ports flag_ready]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en test_mode}]

@@ -4,7 +4,7 @@
 
 SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT   := $(abspath $(SLICE_FLOW_DIR)/../..)
-COMMON_FLOW    := $(PROJECT_ROOT)/flow/common
+export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 
 # ---------------------------------------------------------------- design
 export DESIGN_NAME        = fcv_slice
@@ -71,6 +71,14 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
+# Scan links are repaired to a margin of their own after the functional
+# endpoints (flow/common/hold_margins.tcl). Ordered by leaf, a link's two
+# flip-flops share their clock path, and from repair to sign-off of
+# slice-r5 the hold slack of same-leaf links moved by -4.1 ps at worst at
+# FF. 5 ps covers that move and 6 ps is the slice's own floor at sign-off.
+export SCAN_HOLD_MARGIN     = 11
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/hold_margins.tcl
+
 # ---------------------------------------------------------------- clock tree
 # Port budgets count from the tree's mean arrival, so timing is repaired
 # after the tree, in POST_CTS_TCL, with the SDC read again.
@@ -81,6 +89,12 @@ export FCV_SLICE_FLOW_SDC     = $(PROJECT_ROOT)/constraints/fcv_slice_place.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 20
+# The builder's dummy loads are left out: without them the register
+# arrivals at placement spread 0.2 ps wider at SS, repair took 3 more hold
+# buffers, and the slice keeps 373 fewer cells (runs/area_recovery.rst).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+                                -sink_clustering_max_diameter 20 -dont_use_dummy_load \
+                                -buf_list {$(CTS_BUF_LIST)}
 
 # ---------------------------------------------------------------- routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

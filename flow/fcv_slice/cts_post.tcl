@@ -6,6 +6,9 @@
 # reads from the tree once it is built. ORFS has unset SDC_FILE here.
 set ::clock_tree_built 1
 read_sdc $::env(FCV_SLICE_FLOW_SDC)
+
+# ---------------------------------------------------------------- scan order
+source $::env(COMMON_FLOW)/scan_order.tcl
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
@@ -15,6 +18,7 @@ estimate_parasitics -placement
 # freed for this repair.
 repair_design_helper
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+source $::env(COMMON_FLOW)/hold_margins.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
