@@ -37,7 +37,7 @@ set_output_delay {*}$outside -min 0   $outputs
 # ---------------------------------------------------------------- ports, hold budget
 # The minimum input delays are the earliest arrivals that the top
 # guarantees at FF against the slice's mean register arrival (integration
-# notes, section 3.3). flag_ready arrives ahead of that mean.
-set_input_delay  {*}$outside -min 10  [get_ports {poly_* shot_* cfg_* scan_in* rst_n}]
+# notes, section 2). flag_ready arrives ahead of that mean.
+set_input_delay  {*}$outside -min 10  [get_ports {poly_valid poly_data* shot_valid shot_data* cfg_* scan_in* rst_n}]
 set_input_delay  {*}$outside -min -15 [get_ports flag_ready]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en test_mode}]

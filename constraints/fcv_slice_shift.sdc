@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 4000 $inputs
-set_input_delay  {*}$outside -min 10   [get_ports {poly_* shot_* cfg_* scan_in* rst_n}]
+set_input_delay  {*}$outside -min 10   [get_ports {poly_valid poly_data* shot_valid shot_data* cfg_* scan_in* rst_n}]
 set_input_delay  {*}$outside -min -15  [get_ports flag_ready]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_en test_mode}]
 set_output_delay {*}$outside -max 4000 $outputs

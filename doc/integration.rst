@@ -68,6 +68,29 @@ up to one period only while the slice registers are clocked together with
 the spine's. The top's clock tree is built for that from the slice's routed
 views, and any change of the slice's tree needs a new top tree.
 
+The slice's minimum input delays form its hold budget. They are the
+earliest arrivals that the top guarantees at the slice pins at FF (a spine
+register's clock-to-output and wire, against the slice's mean register
+arrival), less 10 ps for the changes of a new top tree within the balance
+of section 3.2. The arrivals below were measured by flat timing of top-r7
+with extracted parasitics, over all eight slices. ``flag_ready`` arrives
+ahead of the slice's mean, so its budget is negative. ``scan_en`` and
+``test_mode`` are constant in both modes and keep 0. Flat timing of both
+modes checks hold across the boundary on every build.
+
+================================================ ================= ==========
+Slice inputs                                     Earliest arrival  Budget
+================================================ ================= ==========
+``poly_valid``, ``poly_data``                    +35.7 ps          10 ps
+``shot_valid``, ``shot_data``                    +21.8 ps          10 ps
+``cfg_tolerance``, ``cfg_min_shot``              +24.5 ps          10 ps
+``scan_in[0]``                                   +35.0 ps          10 ps
+``scan_in[3:1]``, from the slice's own chains    +20.8 ps          10 ps
+``rst_n``                                        +191.1 ps         10 ps
+``flag_ready``                                   -2.7 ps           -15 ps
+``scan_en``, ``test_mode``                       constant          0
+================================================ ================= ==========
+
 Every data input of both levels has a slew budget of 150 ps at SS. The
 Liberty views of each level are written with that slew on their data inputs
 (``set_input_transition -max``), so their scalar setup values hold for any

@@ -17,13 +17,34 @@ sdc  = ["constraints/fcv_slice_shift.sdc"]
 # ---------------------------------------------------------------- port budgets
 # Every slice port is a register, and each boundary path runs from a spine
 # register of the top into the slice or back. The top keeps 600 ps of the
-# 1 ns period and the slice 400 ps. A minimum of 0 leaves each level its own
-# share of hold across the boundary.
+# 1 ns period and the slice 400 ps. The minimum input delays are the
+# slice's hold budget, the earliest arrivals that the top guarantees at FF
+# (integration notes, section 2).
+[[timing.port]]
+name      = ["flag_ready"]
+modes     = ["func"]
+input_ns  = [-0.015, 0.6]
+
+[[timing.port]]
+name      = ["poly_valid", "poly_data*", "shot_valid", "shot_data*", "cfg_*", "scan_in*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.010, 0.6]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["flag_ready"]
+modes     = ["shift"]
+input_ns  = [-0.015, 4.0]
+
+[[timing.port]]
+name      = ["poly_valid", "poly_data*", "shot_valid", "shot_data*", "cfg_*", "scan_in*", "rst_n"]
+modes     = ["shift"]
+input_ns  = [0.010, 4.0]
 
 [[timing.port]]
 name      = ["*"]
