@@ -71,11 +71,12 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
-# Scan links are repaired to a margin of their own after the functional
-# endpoints (flow/common/hold_margins.tcl). Ordered by leaf, a link's two
-# flip-flops share their clock path, and from repair to sign-off of
-# slice-r5 the hold slack of same-leaf links moved by -4.1 ps at worst at
-# FF. 5 ps covers that move and 6 ps is the slice's own floor at sign-off.
+# Scan links inside one tree leaf are repaired to a margin of their own
+# after every other endpoint (flow/common/hold_margins.tcl). Their two
+# flip-flops share the whole clock path, and from repair to sign-off of
+# slice-r5 the hold slack of such links moved by -4.1 ps at worst at FF,
+# against -6.3 ps for links across clock gates. 5 ps covers that move and
+# 6 ps is the slice's own floor at sign-off.
 export SCAN_HOLD_MARGIN     = 11
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/hold_margins.tcl
 
