@@ -579,7 +579,13 @@ and without taking a stale value. Each crossing path is bounded by
 
 The design is full scan. Flip-flops are swapped for SDFH cells and stitched
 by location by a project script on the placed database, because
-``scan_replace`` does not work on ASAP7. Each slice has four chains. The top
+``scan_replace`` does not work on ASAP7. Each slice has four chains. Once
+the slice's clock tree is built, each of its chains is walked again one
+tree leaf at a time, the leaves of one clock gate together, so that most
+links join two flip-flops on one leaf and need no hold buffer. Such a link
+is repaired to a hold margin of 11 ps, the slice's floor of 6 ps at
+sign-off plus the 5 ps by which extraction moved links inside one leaf in
+slice-r5 (at most 4.1 ps). Every other endpoint keeps 15 ps. The top
 chains them as in the Caph-FCV interface document, section 7, with chains 0
 to 7 through the slices and chains 8 and 9 for the top's own ``clk`` and
 ``pclk`` flip-flops, so no chain mixes clocks.
@@ -964,8 +970,8 @@ and top-r7, VDD reaches (1.137 + 2.621) x 1.25 = 4.70 mV and VSS
 The top's I/O budgets count from the mean clock arrival at the top's port
 registers. Every slice port is a register, and the slice's budgets count
 from the mean arrival at the slice's registers. The budgets are listed
-below, as maximum delays outside the level, with a minimum of 0 in every
-case.
+below, as maximum delays outside the level. The minimum delay is 0, except
+at the slice's inputs, whose minimum input delays are its hold budget.
 
 ============ ============================================ ============ ============
 Level        Ports                                        ``func``     ``shift``
@@ -985,10 +991,12 @@ sits behind each report pin.
 The two budgets add up to one period only when the top's clock tree reaches
 each slice ``clk`` pin early by the slice's own insertion delay, so that
 slice and spine registers are clocked together. The top's tree is built to
-that target from the slice's routed abstract, at each corner. With a
-minimum input delay of 0 in the slice budgets, hold across the boundary is
-budgeted at both levels. Flat timing at SS and FF confirms the split
-before the top's tree is frozen.
+that target from the slice's routed abstract, at each corner. The slice's
+minimum input delays are what the top guarantees at the slice pins at FF,
+a spine register's clock-to-output and wire against the slice's mean
+register arrival, less 10 ps: 10 ps on the record, configuration, scan and
+reset inputs and -15 ps on ``flag_ready`` (integration notes, section 2).
+Flat timing of both modes at SS and FF confirms the split on every build.
 
 The known long paths are the edge step with its load multiplexer, the mask
 decode into the OR and the covered-twice detect, the first-flag encoder and
