@@ -117,68 +117,19 @@ top-grid-rebuild:
 top-route: top-cts
 	$(TOP_ORFS) route
 
-# ECO on the routed database, in two rounds of three sessions each, after
-# an extraction: the edits with an incremental global route (eco.tcl), the
-# detailed route of the changed nets with fill (eco_route.tcl), and an
-# extraction of the result for its report (eco_extract.tcl). The first
-# round reads the router's output with its fill (5_3_fillcell.odb), the
-# second the first round's output and extraction, and sets the slices'
-# clock again after the first round's new tap nets are routed
-# (eco_balance.tcl). The ECO runs again only when routing or one of its
-# scripts changed, and the second round's 5_4_eco.odb replaces 5_route.odb
-# for the finish stages. With nothing to repair a round still writes its
-# output. A router stop on pins without access (DRT-1231) adds the nets of
-# their instances to the route and tries again, up to three tries. A
-# fourth try routes every signal wire again on its guides. That is no ECO,
-# so make says so and the route log carries FLW-0961.
-TOP_ECO_LOGS     = $(TOP_BUILD)/logs/asap7/fcv_top/base
-TOP_ECO_LOG      = $(TOP_ECO_LOGS)/5_4_eco.log
-TOP_ECO_SCRIPTS  = $(addprefix $(TOP_FLOW)/,eco.tcl eco_extract.tcl eco_route.tcl eco_report.tcl eco_balance.tcl slice_clock.tcl)
-TOP_ECO_SETTINGS = FCV_ECO_SETUP_MARGIN=10 FCV_ECO_HOLD_MARGIN=5
-TOP_ECO_RUN      = $(TOP_ORFS) run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(abspath $(TOP_FLOW)/$(1)) \
-                   RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
-
-# One round: $(1) its number, $(2) the edited database, $(3) its extraction,
-# $(4) the name of the extraction written afterwards
-TOP_ECO_ROUND = \
-  $(call TOP_ECO_RUN,eco.tcl,5_4_2_eco_edit_r$(1),FCV_ECO_ROUND=$(1) FCV_ECO_EDIT_INPUT=$(2) FCV_ECO_EDIT_SPEF=$(3)) && \
-  [ -f $(TOP_RESULTS)/5_4_eco_grt.odb ] && \
-  rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_access_pins.txt && \
-  for try in 1 2 3 4; do \
-    [ $$try = 4 ] && echo "top-eco: three incremental routes stopped on DRT-1231, routing every net again (not an ECO)"; \
-    $(call TOP_ECO_RUN,eco_route.tcl,5_4_3_eco_route_r$(1),FCV_ECO_ALL_WIRES=$$([ $$try = 4 ] && echo 1 || echo 0)); \
-    cp $(TOP_ECO_LOGS)/5_4_3_eco_route_r$(1).log $(TOP_ECO_LOGS)/5_4_3_eco_route_r$(1)_try$$try.log; \
-    [ -f $(TOP_RESULTS)/5_4_eco.odb ] && break; \
-    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-      $(TOP_ECO_LOGS)/5_4_3_eco_route_r$(1).log >> $(TOP_RESULTS)/5_4_eco_access_pins.txt; \
-    grep -q DRT-1231 $(TOP_ECO_LOGS)/5_4_3_eco_route_r$(1).log || break; \
-  done && \
-  [ -f $(TOP_RESULTS)/5_4_eco.odb ] && \
-  $(call TOP_ECO_RUN,eco_extract.tcl,5_4_4_eco_extract_r$(1),FCV_ECO_INPUT=5_4_eco.odb \
-    FCV_ECO_SPEF=$(4) FCV_ECO_LABEL=after_round_$(1)) && \
-  [ -f $(TOP_RESULTS)/$(4) ] && \
-  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_r$(1).odb
+# ECO on the routed database in two rounds of edit, route and extraction
+# (flow/fcv_top/eco_stage.sh). Its 5_4_eco.odb replaces 5_route.odb for
+# the finish stages. The stage runs again only when the content of its
+# inputs or settings differs from the manifest that its last complete run
+# wrote (5_4_eco.sha256), and it fails make on any missing result.
+TOP_ECO_ARGS = $(TOP_RESULTS) $(TOP_BUILD)/logs/asap7/fcv_top/base $(TOP_ORFS)
 
 top-eco: top-route
-	if [ ! -f $(TOP_ECO_LOG) ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_ECO_LOG) ] \
-	   || [ -n "$$(find $(TOP_ECO_SCRIPTS) -newer $(TOP_ECO_LOG))" ]; then \
-	  rm -f $(TOP_ECO_LOG) $(TOP_RESULTS)/5_4_eco* && \
-	  $(call TOP_ECO_RUN,eco_extract.tcl,5_4_1_eco_extract,FCV_ECO_INPUT=5_3_fillcell.odb \
-	    FCV_ECO_SPEF=5_4_eco_before.spef FCV_ECO_LABEL=before) && \
-	  [ -f $(TOP_RESULTS)/5_4_eco_before.spef ] && \
-	  $(call TOP_ECO_ROUND,1,5_3_fillcell.odb,5_4_eco_before.spef,5_4_eco_round1.spef) && \
-	  $(call TOP_ECO_ROUND,2,5_4_eco_r1.odb,5_4_eco_round1.spef,5_4_eco_after.spef) && \
-	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
-	  cat $(addprefix $(TOP_ECO_LOGS)/,5_4_1_eco_extract.log 5_4_2_eco_edit_r1.log 5_4_3_eco_route_r1.log \
-	    5_4_4_eco_extract_r1.log 5_4_2_eco_edit_r2.log 5_4_3_eco_route_r2.log 5_4_4_eco_extract_r2.log) > $(TOP_ECO_LOG) \
-	  || { echo "top-eco failed, see $(TOP_ECO_LOGS)/5_4_*_eco_*.log"; exit 1; }; \
-	fi
+	$(TOP_FLOW)/eco_stage.sh $(TOP_ECO_ARGS)
 
 # Development look at the ECO's edits, without routing them
 top-eco-dry:
-	$(call TOP_ECO_RUN,eco_extract.tcl,5_4_1_eco_extract,FCV_ECO_INPUT=5_3_fillcell.odb \
-	  FCV_ECO_SPEF=5_4_eco_before.spef FCV_ECO_LABEL=before)
-	$(call TOP_ECO_RUN,eco.tcl,5_4_eco_dry,FCV_ECO_DRY=1 FCV_ECO_EDIT_INPUT=5_3_fillcell.odb FCV_ECO_EDIT_SPEF=5_4_eco_before.spef)
+	$(TOP_FLOW)/eco_stage.sh --dry $(TOP_ECO_ARGS)
 
 top-final: top-eco
 	$(TOP_ORFS) finish
