@@ -72,9 +72,22 @@ top-r6a      fcv_top     ECO        +0.009    not read  -0.004    0           n/
 top-r6a-b    fcv_top     ECO        +0.021    not read  +0.005    n/a         n/a     not read   second round, dry run on r6a
 top-r7       fcv_top     sign-off   +0.018    0.000     +0.004    0           0       4,882      27,398 placed, release PASS
 handoff-a3   fcv_top     hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views of top-r7
+slice-a1     fcv_slice   tree       +0.049    0.000     +0.011    n/a         n/a     not read   984 hold buffers, no dummy loads
+slice-a2     fcv_slice   tree       +0.044    0.000     +0.011    n/a         n/a     not read   981 hold buffers, 374 dummy loads
+slice-a3     fcv_slice   tree       +0.044    0.000     +0.015    n/a         n/a     not read   1,251 hold buffers, links at 15 ps
+slice-a4     fcv_slice   global rt  +0.049    0.000     +0.014    0           n/a     not read   1,064 + 54 hold buffers
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
+
+- slice-a1 to slice-a4: the slice's tree stage (``make slice-cts``) in
+  development clones on the placement of slice-r5, with the chains
+  ordered by tree leaf, the slice's hold budget at its inputs and the
+  scan-link margin (record Area and power recovery, section 3). Slack and
+  hold are the repair session's, on placement parasitics. slice-a4 is the
+  setting of commit 2948090 and went on through global routing (0
+  overflow, 201,163 um against slice-r5's 193,547 um, 54 hold buffers
+  more).
 
 - slots-N: the slot-count synthesis runs (record: Slot-count synthesis
   runs). Area is the synthesized cell area.

@@ -14,8 +14,8 @@ top (`fcv_top`) over eight copies of one hardened slice (`fcv_slice`).
 
 The picture shows the routed slice above (polygon rasterizer west, shot
 rasterizer east, compare between them, ports and reporter along the north
-pin edge; grey cells are clock and hold buffers) and the routed top below
-(eight slices in two mirrored rows across the 24.6 um spine, the head at
+pin edge; registers are coloured by unit and every other cell is grey) and
+the routed top below (eight slices in two mirrored rows across the 24.6 um spine, the head at
 the west edge, bump pads over the block). `make layout-picture` draws it
 with `flow/scripts/layout_picture.py` from both final databases (slice-r5
 and top-r7).
