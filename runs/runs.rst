@@ -75,7 +75,8 @@ handoff-a3   fcv_top     hand-off   n/a       n/a       n/a       n/a         n/
 slice-a1     fcv_slice   tree       +0.049    0.000     +0.011    n/a         n/a     not read   984 hold buffers, no dummy loads
 slice-a2     fcv_slice   tree       +0.044    0.000     +0.011    n/a         n/a     not read   981 hold buffers, 374 dummy loads
 slice-a3     fcv_slice   tree       +0.044    0.000     +0.015    n/a         n/a     not read   1,251 hold buffers, links at 15 ps
-slice-a4     fcv_slice   global rt  +0.049    0.000     +0.014    0           n/a     not read   1,064 + 54 hold buffers
+slice-a4     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0       4,383      27,014 placed, release PASS (dev)
+eco-s1       fcv_top     ECO        +0.018    0.000     +0.004    n/a         n/a     n/a        ECO script on top-r7, equal output
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -84,10 +85,15 @@ Notes on the rows:
   development clones on the placement of slice-r5, with the chains
   ordered by tree leaf, the slice's hold budget at its inputs and the
   scan-link margin (record Area and power recovery, section 3). Slack and
-  hold are the repair session's, on placement parasitics. slice-a4 is the
-  setting of commit 2948090 and went on through global routing (0
-  overflow, 201,163 um against slice-r5's 193,547 um, 54 hold buffers
-  more).
+  hold are the repair session's, on placement parasitics, except for
+  slice-a4. slice-a4 is the setting of commit 2948090. It went on through
+  global routing (0 overflow, 201,163 um against slice-r5's 193,547 um,
+  54 hold buffers more), routing and ``make signoff-slice`` in its
+  development clone (record Area and power recovery, section 4); its row
+  gives that sign-off's figures.
+- eco-s1: flow/fcv_top/eco_stage.sh (commit 621bddd) on a copy of
+  top-r7's build up to the router's output, 58 min at 8 threads; every
+  database equal to top-r7's (record Area and power recovery, section 5).
 
 - slots-N: the slot-count synthesis runs (record: Slot-count synthesis
   runs). Area is the synthesized cell area.

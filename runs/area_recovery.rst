@@ -1,0 +1,231 @@
+.. ============================================================================
+.. area_recovery.rst    hold buffers and area after release 1.1
+.. ============================================================================
+
+==========================================
+Area and power recovery, release 1.2
+==========================================
+
+Release 1.1 (slice-r5, top-r7) signed off both levels with 268,958 placed
+instances against the estimate of about 222,000. Most of the growth was
+hold buffers on paths that serve no function. This record gives their
+causes, the fixes, and the figures of release 1.2.
+
+1 Hold buffers of release 1.1
+=============================
+
+Every hold buffer (``hold<N>``) of the final databases was followed
+through any further hold buffers to the pins that its chain ends on, and
+back to the driver of its first input (flow/scripts/hold_classes.py, run
+with ``openroad -python`` on ``6_final.odb`` of slice-r5 and top-r7). A
+chain that starts at an input port, or at the port's buffer, counts as an
+input port whatever it ends on. The classes are listed below.
+
+======================== ================= =================
+Class of chain end       slice-r5          top-r7
+======================== ================= =================
+input port               207               927
+scan link                2,861             212
+scan link and logic      608               10
+register D pin           3                 58
+other logic              245               577
+all hold buffers         3,924             1,784
+======================== ================= =================
+
+In the slice, 3,469 of the 3,924 buffers (88%) serve scan links. Each
+chain was stitched by location alone, across clock gates and tree leaves,
+and a link's two flip-flops then see the skew between two branches of the
+tree with no logic between them. The links of slice-r5 are grouped below
+by the clock nets of their two flip-flops (6,132 links, read from
+``scan_chains.txt`` and ``6_final.odb``).
+
+============================== ======= ================ ============
+Clock nets of a link           Links   With a buffer    Share
+============================== ======= ================ ============
+same tree leaf                 1,808   113              6%
+same clock gate, other leaf    766     512              67%
+other clock gate               3,558   2,844            80%
+============================== ======= ================ ============
+
+In the top only 222 buffers serve scan links. Chain 8 already runs one
+clock gate at a time (3,885 links inside one leaf, 3,910 inside one gate
+and 174 across gates, 157 gate groups), so its scan links are not the
+cause there. The top's largest classes are the record inputs
+``poly_data`` (502 buffers) and ``shot_data`` (405) behind the top's
+minimum input delay of 0, which this job keeps, and register paths of the
+spine and the head that end in logic (577). Their largest sources are the
+stage output registers of the columns, the dealer's input registers and
+the report buffer entries. That class was not analysed further. Neither
+is a scan-link cause, so the top's flow is unchanged, and the top's hold
+buffers move only with the slice views that it is built on.
+
+2 Fixes in the slice
+====================
+
+2.1 Chain order by clock leaf
+-----------------------------
+
+After the tree is built, flow/common/scan_order.tcl walks each chain from
+its ``scan_in`` port to its ``scan_out`` buffer and reconnects its
+flip-flops one leaf at a time, the leaves of one clock gate together, in
+the order in which the placement stitch first met them. Each chain keeps
+its flip-flops, its ends and its length. The four chains of the slice-r5
+placement then visit 158, 152, 152 and 169 leaves of 41, 35, 44 and 41
+clock gate groups, and 627 of the 6,132 links cross from one leaf to
+another.
+
+2.2 A hold margin for scan links inside one leaf
+------------------------------------------------
+
+The hold slack of every scan input was read at FF with the flow's
+constraints on the tree database of slice-r5 (placement parasitics, as
+repair sees it) and on its final database with the sign-off SPEF. The
+change from repair to sign-off is listed below.
+
+============================== ======= ========= ========= ========= =========
+Links of slice-r5              Count   Worst     1%        5%        Median
+============================== ======= ========= ========= ========= =========
+same tree leaf                 1,808   -4.1 ps   -2.0 ps   -1.0 ps   -0.2 ps
+same clock gate, other leaf    766     -4.7 ps   -3.5 ps   -2.2 ps   -0.2 ps
+other clock gate               3,558   -6.3 ps   -3.8 ps   -2.4 ps   0.0 ps
+============================== ======= ========= ========= ========= =========
+
+A link inside one leaf shares its whole clock path, so only the leaf net's
+own wire and the link's wire move it. Its margin is the slice's floor of
+6 ps at sign-off plus 5 ps for the worst move, 11 ps
+(``SCAN_HOLD_MARGIN``). Links between leaves keep the functional margin of
+15 ps. flow/common/hold_margins.tcl takes the place of the platform's
+``repair_timing_helper`` after the tree and at global routing. It repairs
+every endpoint but the shared-leaf scan inputs to 15 ps, with those set
+false for hold, then removes the exception and repairs them to 11 ps.
+
+2.3 Hold budget at the slice inputs
+-----------------------------------
+
+The slice's minimum input delay was 0. It is now the earliest arrival that
+the top guarantees at the slice pins at FF, measured by flat timing of
+top-r7 with extracted parasitics, less 10 ps: 10 ps on the record,
+configuration, scan and reset inputs, and -15 ps on ``flag_ready``, which
+arrives 2.7 ps ahead of the slice's mean register arrival (integration
+notes, section 2). The sign-off port budgets of the slice follow.
+
+2.4 Clock dummy loads
+---------------------
+
+The tree builder hangs 373 to 374 dummy loads on leaf nets to even out
+their load. Two tree-stage runs of the same placement, with and without
+``-dont_use_dummy_load``, were compared at placement parasitics.
+
+=================================== ================ ================
+Tree stage                          slice-a2         slice-a1
+=================================== ================ ================
+Dummy loads                         374              0
+Register arrival, SS, min to max    216.3-254.9 ps   215.5-254.3 ps
+Register arrival, FF, min to max    124.7-151.4 ps   123.7-151.0 ps
+Worst hold skew, SS                 -90.2 ps         -91.9 ps
+Hold buffers after repair           981              984
+Setup slack, SS                     +43.6 ps         +49.1 ps
+=================================== ================ ================
+
+Without the loads the arrivals spread 0.2 ps more at SS and 0.6 ps more at
+FF, and repair needs 3 more buffers, so the loads are left out.
+
+3 Tree-stage trials
+===================
+
+Each trial ran the slice's tree stage (``make slice-cts``) on the
+placement of slice-r5, copied into a development clone. Hold buffers are
+classed as in section 1, on ``4_cts.odb``.
+
+======================== ========= ========== ========== ========== ==========
+Class                    slice-r5  slice-a3   slice-a2   slice-a1   slice-a4
+======================== ========= ========== ========== ========== ==========
+input port               207       207        207        207        207
+scan link                2,795     323        60         56         130
+scan link and logic      608       0          0          0          23
+register D pin           3         7          7          10         10
+other logic              235       714        707        711        694
+all hold buffers         3,848     1,251      981        984        1,064
+======================== ========= ========== ========== ========== ==========
+
+- slice-a3: chains by leaf, every scan link at 15 ps, budgets, dummy loads.
+- slice-a2: as slice-a3 with every scan link at 11 ps.
+- slice-a1: as slice-a2 without dummy loads.
+- slice-a4: as slice-a1 with 11 ps on links inside one leaf only (the
+  release setting).
+
+The chain order alone removed 2,597 buffers, the scan-link margin 270 more.
+The budget at the inputs removed none at the tree stage: each input path
+still needs one HB4xp67 at the 15 ps margin, since the budget adds 10 ps
+against a shortfall of up to about 25 ps. Repair of functional endpoints
+now needs 707 buffers of its own, where in slice-r5 a buffer on a flip-flop
+output that fed both the next scan input and logic (608 of them) served
+both.
+
+slice-a4 kept 11 ps on the 5,505 links inside one leaf and repaired the
+627 links between leaves and the four chain starts to 15 ps. That cost 80
+buffers against slice-a1, whose links between leaves ended at 11 ps
+although they can move by up to 6.3 ps before sign-off.
+
+4 Routed slice of slice-a4
+==========================
+
+slice-a4 went on through global and detailed routing and the finish
+stages (``make slice-final``), and ``make signoff-slice`` judged it, in
+the development clone. Its placement database equals slice-r5's, and its
+tree database equals the one that the release build of section 5 wrote
+(both compared byte for byte). Global routing had no overflow, and
+detailed routing ended with 0 violations after six iterations. The
+record run and the release run of ``signoff`` gave::
+
+    figures: ... placed_cells=27014 ... setup_slack_ns=0.045837 hold_slack_ns=0.012263 ...
+    SIGNOFF PASS fcv_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The figures are compared with slice-r5 below, with the hold buffers
+classed on ``6_final.odb``.
+
+=================================== ============ ============
+Figure                              slice-r5     slice-a4
+=================================== ============ ============
+Placed cells                        30,195       27,014
+Hold buffers                        3,924        1,118
+of which on scan links              3,469        161
+Clock dummy loads                   374          0
+Cell area                           4,721 um2    4,383 um2
+Wire length                         142,958 um   152,122 um
+Setup, SS, func                     +48.4 ps     +45.8 ps
+Hold, FF, func and shift            +12.0 ps     +12.3 ps
+Port register skew                  11.7 ps      11.0 ps
+Clock pin slew                      41.1 ps      41.0 ps
+Power, virus tile window            7.75 mW      7.51 mW
+IR drop, worst rail                 0.162%       0.161%
+Mutants caught                      96.7%        96.7%
+=================================== ============ ============
+
+The routed wire grew by 9,164 um (6.4%), the longer scan links between
+leaves and clock gates, with no overflow and no routing violation. The
+virus tile's power fell by 0.24 mW, mostly with the 2,806 hold buffers and
+374 dummy loads that the slice no longer switches.
+
+5 ECO stage as a script
+=======================
+
+The top's ECO stage ran as shell inside top.mk and ran again whenever a
+file date moved. It is now flow/fcv_top/eco_stage.sh, one block a step:
+the extraction of the routed top, two rounds of edit, incremental route
+(with the retries on DRT-1231 and the whole route on the fourth try) and
+extraction, and the copy of the result to ``5_route.odb``. After a
+complete stage it writes the SHA-256 of its inputs (``5_3_fillcell.odb``,
+``5_route.sdc``, its scripts), of its outputs, and its settings. The next
+call runs the stage only when one of them differs, and a failed stage
+leaves no manifest.
+
+In run eco-s1 the script ran on a copy of top-r7's build up to the
+router's output, with 8 threads: ``5_4_eco.odb``, both rounds' databases
+and ``5_route.odb`` came out equal to top-r7's byte for byte, and the
+SPEF files differed only in their date line. A second call, and a call
+after ``touch`` of three scripts, did nothing. A line added to
+eco_report.tcl, or a changed line of the manifest, started the stage
+again, and an ``error`` put into eco_extract.tcl failed make with no
+manifest left. The retry path and the dry run were exercised only with a
+stand-in for ORFS, since top-r7 needed no retry.
