@@ -6,18 +6,18 @@ fcv_slice,bench_steady_end_ns,2763
 fcv_slice,bench_steady_start_ns,395
 fcv_slice,bench_virus_rows_end_ns,1875.5
 fcv_slice,bench_virus_rows_start_ns,1811.5
-fcv_slice,cell_area_um2,4720.95
+fcv_slice,cell_area_um2,4383.01
 fcv_slice,core_area_um2,7198.55
 fcv_slice,die_area_um2,7394.16
 fcv_slice,excepted_endpoints,0
 fcv_slice,exceptions,4
-fcv_slice,hold_slack_ns,0.011962
+fcv_slice,hold_slack_ns,0.012263
 fcv_slice,period_ns,1
-fcv_slice,power_mw,7.74943
-fcv_slice,setup_slack_ns,0.048389
+fcv_slice,power_mw,7.51299
+fcv_slice,setup_slack_ns,0.045837
 fcv_slice,synth_cells,25445
 fcv_slice,timed_endpoints,24800
-fcv_slice,wire_length_um,142958
+fcv_slice,wire_length_um,152122
 fcv_top,bench_cycles,4359
 fcv_top,bench_pixels_per_cycle,512
 fcv_top,bench_records_per_cycle,1
