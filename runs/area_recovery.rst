@@ -174,7 +174,7 @@ slice-a4 went on through global and detailed routing and the finish
 stages (``make slice-final``), and ``make signoff-slice`` judged it, in
 the development clone. Its placement database equals slice-r5's, and its
 tree database equals the one that the release build of section 5 wrote
-(both compared byte for byte). Global routing had no overflow, and
+(section 6; both compared byte for byte). Global routing had no overflow, and
 detailed routing ended with 0 violations after six iterations. The
 record run and the release run of ``signoff`` gave::
 
@@ -229,3 +229,15 @@ eco_report.tcl, or a changed line of the manifest, started the stage
 again, and an ``error`` put into eco_extract.tcl failed make with no
 manifest left. The retry path and the dry run were exercised only with a
 stand-in for ORFS, since top-r7 needed no retry.
+
+6 Release build
+===============
+
+Release 1.2 is built by one ``make signoff`` in a clean clone of commit
+d79c2ce, with nothing copied in from an earlier build and the lock beside
+it. It started at 18:37 on 2026-12-26. The slice's synthesis, placement
+and tree databases came out equal to slice-r5's and slice-a4's, and its
+final database equal to slice-a4's, so slice-r6 is slice-a4 built again.
+The slice's record run and its release run passed::
+
+    SIGNOFF PASS fcv_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -199,3 +199,17 @@ with the ECO stage of run top-r7: 11 of 11 passed in 1,118 s, bounded by
 check. A second rehearsal at commit 482e2e6 (the release records, with
 signoff/pending emptied), on an otherwise idle machine, passed 11 of 11
 in 1,013 s. Commits after it change records only.
+
+Rehearsals of the area recovery
+===============================
+
+The landing check ran from a clean clone of main at commit 578248c (the
+slice's chain order, scan-link margin, hold budget and tree settings, and
+the sign-off port budgets) with an empty HOME (``env -u HOME CI=true bash
+.ci/run``), beside a slice route and the release build: 11 of 11 passed
+in 1,323 s. A second rehearsal at commit 3bde070 (the ECO stage as a
+script, and the records of slice-r6), at low priority beside the release
+build's top route, passed 11 of 11 in 985 s. The chain order runs after
+the tree, which the landing check
+does not reach, and the early sign-off of the placed slice reads the new
+port budgets.

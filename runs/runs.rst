@@ -77,6 +77,7 @@ slice-a2     fcv_slice   tree       +0.044    0.000     +0.011    n/a         n/
 slice-a3     fcv_slice   tree       +0.044    0.000     +0.015    n/a         n/a     not read   1,251 hold buffers, links at 15 ps
 slice-a4     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0       4,383      27,014 placed, release PASS (dev)
 eco-s1       fcv_top     ECO        +0.018    0.000     +0.004    n/a         n/a     n/a        ECO script on top-r7, equal output
+slice-r6     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0       4,383      27,014 placed, release PASS
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -91,6 +92,9 @@ Notes on the rows:
   54 hold buffers more), routing and ``make signoff-slice`` in its
   development clone (record Area and power recovery, section 4); its row
   gives that sign-off's figures.
+- slice-r6: the slice of ``make signoff`` in a clean clone of commit
+  d79c2ce with nothing copied in (record Area and power recovery,
+  section 6). Its databases equal slice-a4's byte for byte.
 - eco-s1: flow/fcv_top/eco_stage.sh (commit 621bddd) on a copy of
   top-r7's build up to the router's output, 58 min at 8 threads; every
   database equal to top-r7's (record Area and power recovery, section 5).
