@@ -241,3 +241,70 @@ final database equal to slice-a4's, so slice-r6 is slice-a4 built again.
 The slice's record run and its release run passed::
 
     SIGNOFF PASS fcv_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top, top-r8, was built on slice-r6's views. Its tree-stage repair
+inserted 1,072 hold buffers (top-r7: 1,452) and left setup at -39.8 ps on
+``scan_in[7]`` into slice 7 (``RSZ-0062``), global routing's repair 174
+(103), and the ECO stage's two rounds 54 and 176. The ECO stage read the
+routed top as follows, from its own extraction sessions.
+
+==================== ============ ============ ============ ============
+ECO stage, top-r8    Setup        Hold         Setup TNS    Hold TNS
+==================== ============ ============ ============ ============
+before the edits     -60.8 ps     -3.0 ps      -426.7 ps    -16.0 ps
+after round 1        -30.1 ps     -17.3 ps     -67.7 ps     -70.4 ps
+after round 2        +8.0 ps      +4.9 ps      0.0          0.0
+==================== ============ ============ ============ ============
+
+Before the edits, the slew at ``u_slice_3/scan_in[0]`` was 343.8 ps
+against its 150 ps budget, and round 2 cleared it. The record run of
+sign-off then read::
+
+    FAIL  slack        37 of 39 items passed, 139 s
+            fail hold/func/FF: -0.005554 ns (at least 0), flag_ready to u_core_regs.report_event[2]$_SDFF_PN0_/D; 3 of 17744 endpoints miss, by 0.01227 ns in all
+            fail hold/shift/FF: -0.005554 ns (at least 0), flag_ready to u_core_regs.report_event[2]$_SDFF_PN0_/D; 3 of 17744 endpoints miss, by 0.01227 ns in all
+
+The top's input delays count from the register nearest the mean clock
+arrival (``at_mean_arrival``). Sign-off times each corner in a session of
+its own, where that register is the one nearest the FF mean, clocked at
+360.4 ps in top-r8, while the head's ``report_event`` registers are
+clocked at 421.9 ps. The ECO stage's last extraction read the worst hold
+as +4.9 ps where sign-off reads -5.6 ps. Its sessions load SS and FF
+together, and there ``at_mean_arrival`` picks the register nearest both
+means at once, so the input delays can count from another register than
+at sign-off's FF. That is the likely cause; it was not confirmed by an
+ECO session with the fast corner alone, which was neither written nor
+run. The miss stands in signoff/pending.
+
+The top's figures are compared with top-r7 below, from the record runs.
+
+=================================== ============ ============
+Figure                              top-r7       top-r8
+=================================== ============ ============
+Placed cells                        27,398       27,120
+Hold buffers                        1,784        1,476
+Cell area                           4,882 um2    4,862 um2
+Wire length                         321,473 um   327,519 um
+Setup, SS                           +18.3 ps     +8.0 ps
+Hold, FF                            +4.1 ps      -5.6 ps
+Block power, sign-off               66.06 mW     64.24 mW
+Block placed instances              268,958      243,232
+=================================== ============ ============
+
+The top's hold buffers are classed below as in section 1.
+
+======================== ========= =========
+Class of chain end       top-r7    top-r8
+======================== ========= =========
+input port               927       622
+scan link                212       224
+scan link and logic      10        10
+register D pin           58        51
+other logic              577       569
+all hold buffers         1,784     1,476
+======================== ========= =========
+
+The input-port class fell by 305 buffers with the same 392 chains: the
+top's input registers sit closer to the reference register in top-r8.
+The top's flow did not change, so this follows from the new slice views
+and the placement and tree built on them, and is not a fix of its own.
