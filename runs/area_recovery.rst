@@ -308,3 +308,40 @@ The input-port class fell by 305 buffers with the same 392 chains: the
 top's input registers sit closer to the reference register in top-r8.
 The top's flow did not change, so this follows from the new slice views
 and the placement and tree built on them, and is not a fix of its own.
+
+Because the top's record run failed, ``make signoff`` did not start the
+top's release run, and the IR maps, which read both release runs, failed
+for want of it. ``make signoff`` ran 4 h 08 min (18:37 to 22:45) and
+ended with::
+
+    make signoff: failed: signoff-top own-checks-layout own-checks-ir
+
+The own layout checks of the same build passed their floorplan and scan
+targets at both levels (SLVT 10.9% in the slice and 6.0% in the top),
+scan shift through all 4 + 10 chains and the four-state reset run. Flat
+timing failed in all four sessions::
+
+    func-SS   FAIL  registers of u_slice_2 on clk lie 15.7 ps from the top's mean (at most 15)
+    func-SS   FAIL  registers of u_slice_6 on clk lie 15.7 ps from the top's mean (at most 15)
+    func-FF   FAIL  hold slack -1.7 ps on 2 endpoints
+
+The slices' register means lie -1.5 to +15.7 ps from the top's at SS and
+-1.3 to +9.2 ps at FF, where the ECO stage's last extraction put them at
+-5.1 to +11.3 ps and -4.2 to +7.0 ps. The ECO's own report reads the
+slices 3 to 4 ps earlier than flat timing, as in top-r7, and round 2 left
+slices 2 and 6 at +11.3 ps, inside its own bound but not inside flat
+timing's. Flat hold fails on the ``flag_ready`` paths of the sign-off
+miss, setup is +32.3 ps at SS, and across the slice boundary hold is
++52.1 ps from top to slice and +2.9 ps from slice to top at FF. Both
+misses stand in signoff/pending.
+
+7 Not run
+=========
+
+- The top's release run of ``signoff``, its IR and the combined drop.
+- ``make virus-activity`` and ``make virus-power`` on the release 1.2
+  netlists. They were started after the top's finish stage and did not
+  end before this record was written.
+- The ECO's hold repair in a session that loads the fast corner alone,
+  and any tighter balance bound for round 2.
+- A second ``make signoff`` in a clean clone once those are fixed.

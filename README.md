@@ -57,6 +57,65 @@ ran:
 - `make signoff` reported "every step passed" (2026-12-26, 2 h 13 min
   from the top's ECO stage on).
 
+**Release 1.2, area and power recovery (runs/area_recovery.rst).** Most
+of the block's growth over its estimate was hold buffers on scan links.
+Main now orders each slice chain by clock tree leaf after the tree,
+repairs links inside one leaf to a hold margin of their own (11 ps, every
+other endpoint 15 ps), gives the slice inputs the hold budget that the
+top guarantees (integration notes, section 2), and builds the slice's tree
+without dummy loads. The top's ECO stage runs from
+`flow/fcv_top/eco_stage.sh` and reruns when the content of its inputs
+changes. Release 1.2 is built by one `make signoff` in a clean clone of
+commit d79c2ce with nothing copied in, started 2026-12-26 18:37:
+
+- **fcv_slice (slice-r6): SIGNOFF PASS** under the release bars (28
+  passed, `record` and `lock` among them), after its record run. Its
+  databases equal those of the development run slice-a4.
+- **fcv_top (top-r8): not signed off.** Built on slice-r6's views through
+  both ECO rounds, its record run fails `slack` on hold at FF by 5.6 ps,
+  on 3 of 17,744 endpoints, all from the input `flag_ready` to the head's
+  `report_event` registers, in both modes. The ECO stage's last
+  extraction read the worst hold as +4.9 ps; its sessions load SS and FF
+  together, so the input delays can count from another reference
+  register than in sign-off's FF session. The miss stands in
+  signoff/pending. Setup is +8.0 ps at SS, the router left 0
+  violations, and the top has 27,120 placed cells and 1,476 hold buffers
+  (top-r7: 27,398 and 1,784).
+- The block has 8 x 27,014 + 27,120 = 243,232 placed instances, against
+  268,958 in release 1.1 and the target of at most 252,000, and the top's
+  record run puts its power at 64.24 mW against 66.06 mW.
+- The own layout checks of the same build: the floorplan and scan targets
+  of both levels pass (SLVT 10.9% in the slice, 6.0% in the top), scan
+  shift passes through all 4 + 10 chains, and the four-state reset run
+  passes. Flat timing fails twice: the registers of slices 2 and 6 lie
+  15.7 ps after the top's mean at SS, against 15 ps (design review R9),
+  and hold at FF misses by 1.7 ps on the same `flag_ready` paths. Flat
+  setup is +32.3 ps at SS, and the top-to-slice hold across the new
+  slice budget is +52.1 ps at FF. Both misses stand in signoff/pending.
+  The IR maps were not run, since the top's release run was not.
+- `make views` on slice-r6 and top-r8 gives VIEWS PASS at both levels
+  (run handoff-a4).
+- `make signoff` ran 4 h 08 min (18:37 to 22:45) and reported "failed:
+  signoff-top own-checks-layout own-checks-ir". The top's record run
+  failed, so its release run did not start, and the IR maps, which read
+  both release runs, could not run.
+
+The slice's figures against release 1.1 are listed below.
+
+| Figure | slice-r5 (release 1.1) | slice-r6 (release 1.2) | Target |
+|---|---|---|---|
+| Placed cells | 30,195 | 27,014 | at most 28,000 |
+| Hold buffers | 3,924 | 1,118 | at most 1,500 |
+| of them on scan links | 3,469 | 161 | |
+| Clock dummy loads | 374 | 0 | kept or removed on measured skew and hold |
+| Setup at SS | +48.4 ps | +45.8 ps | >= 0 |
+| Hold at FF, func and shift | +12.0 ps | +12.3 ps | >= +6 ps |
+| Port register skew | 11.7 ps | 11.0 ps | within 30 ps |
+| Power, virus tile window | 7.75 mW | 7.51 mW | lower |
+| Static IR, VDD / VSS | 0.162% / 0.160% | 0.161% / 0.150% | 0.5% |
+| SLVT share | 10.3% | 10.9% | at most 35% |
+| Mutants caught | 96.7% | 96.7% | |
+
 **RTL freeze:** the RTL is frozen at commit 37916a8 (specification,
 section 13). Coverage runs in the landing checks from the freeze on, and
 an RTL change now needs a reason from a report, a review or a failing
@@ -129,8 +188,17 @@ sign-off verdict.
 
 ## Open items
 
-No miss stands: signoff/pending is empty. The items below are limits and
-conditions of the release.
+Release 1.1 has no open miss. The release 1.2 build at commit d79c2ce
+has one, listed in signoff/pending and first below. The other items are
+limits and conditions of the releases.
+
+- **Top hold at FF in release 1.2 (top-r8).** -5.6 ps on three paths from
+  the input `flag_ready` to the head's `report_event` registers, in both
+  modes, where the ECO stage's two-corner sessions read the worst hold as
+  +4.9 ps (runs/area_recovery.rst, section 6). The ECO's hold repair in a
+  session with the fast corner alone was not written or run, so release
+  1.2 is not signed off at the top. The next `make signoff` must run in a
+  clean clone again.
 
 - **How the slices' clock balance is held.** The balance (design review
   R9, 15 ps) is set after routing, by the two rounds of the top's ECO
@@ -153,11 +221,12 @@ conditions of the release.
 - **Input slew budget.** Every data input of both levels' views carries a
   150 ps budget, to which the views' setup is characterized. The chip
   must hold the top's inputs to it (integration notes, section 2).
-- **Block size.** The block has 268,958 placed instances (8 x 30,195 +
-  27,398), 21% over the estimate of about 222,000; signoff counts 217,082
-  logic cells at all levels. The slice's scan, tree and hold repair take
-  it from 25,445 cells to 30,195 instances, and the top's repair for the
-  slice pins' slew budget added about 1,000 buffers.
+- **Block size.** Release 1.1 has 268,958 placed instances (8 x 30,195 +
+  27,398), 21% over the estimate of about 222,000. The release 1.2 build
+  has 243,232 (8 x 27,014 + 27,120), 9.6% over it and under the job's
+  target of 252,000: the slice's hold buffers fell from 3,924 to 1,118
+  and its dummy loads from 374 to 0, and the top's hold buffers from
+  1,784 to 1,476.
 - In the four-state netlist run, the slot edge registers (no reset) are set
   to 0 when `rst_n` first rises, because the merged load multiplexer in
   gates passes an unknown that the RTL does not. A proof on the netlist
@@ -178,8 +247,8 @@ conditions of the release.
   visible at the ports (runs/mutants.rst). The
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 1,013 s (11 passed) in a
-  rehearsal from a clean clone of commit 482e2e6 with an empty HOME
+- The landing checks run in six lanes: 985 s (11 passed) in a
+  rehearsal from a clean clone of commit 3bde070 with an empty HOME
   (runs/ci.rst); later commits change records and documents only.
 - The hand-off views were built from slice-r5's final database (`make
   views-fcv_slice`, run handoff-a2) and from top-r7's (`make
