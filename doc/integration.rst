@@ -68,7 +68,8 @@ up to one period only while the slice registers are clocked together with
 the spine's. The top's clock tree is built for that from the slice's routed
 views, and any change of the slice's tree needs a new top tree.
 
-The slice's minimum input delays form its hold budget. They are the
+The slice's minimum input delays form its hold budget, from the
+release 1.2 build on (release 1.1 used 0). They are the
 earliest arrivals that the top guarantees at the slice pins at FF (a spine
 register's clock-to-output and wire, against the slice's mean register
 arrival), less 10 ps for the changes of a new top tree within the balance

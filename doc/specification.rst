@@ -714,6 +714,11 @@ Top's own logic, placed cells               14,000    27,398    top-r7
 Block, placed instances                     222,000   268,958   top-r7
 =========================================== ========= ========= ==========
 
+The release 1.2 build (slice-r6 and top-r8, runs/area_recovery.rst) has
+27,014 placed cells a slice and 27,120 in the top, 243,232 for the block,
+9.6% above the estimate. Its slice signs off; its top does not yet
+(README, open items). The figures of release 1.1 follow.
+
 The block is 21% above the estimate. The estimate counted synthesized
 cells, and the slice's synthesis is 2% below it. The slice grows after
 synthesis, by cells that the estimate left out. The final layout of
