@@ -269,12 +269,17 @@ arrival (``at_mean_arrival``). Sign-off times each corner in a session of
 its own, where that register is the one nearest the FF mean, clocked at
 360.4 ps in top-r8, while the head's ``report_event`` registers are
 clocked at 421.9 ps. The ECO stage's last extraction read the worst hold
-as +4.9 ps where sign-off reads -5.6 ps. Its sessions load SS and FF
-together, and there ``at_mean_arrival`` picks the register nearest both
-means at once, so the input delays can count from another register than
-at sign-off's FF. That is the likely cause; it was not confirmed by an
-ECO session with the fast corner alone, which was neither written nor
-run. The miss stands in signoff/pending.
+as +4.9 ps where sign-off reads -5.6 ps. The ECO's sessions read
+``5_route.sdc``, the SDC that the tree stage wrote, in which the input
+delays count from the register chosen then
+(``g_column[2].u_shot_stage.u_stage.out_data[10]``). A session with the
+fast corner alone on the final database and SPEF put that register's
+early clock arrival at 373.1 ps, 12.7 ps after sign-off's reference at
+360.4 ps, which covers the 10.5 ps between the two readings. A session
+with both corners loaded picks a third reference and reads -9.1 ps on
+the same path, so the number of corners is not the cause. An ECO that
+reads the constraints again on its own layout, as sign-off does, was
+neither written nor run. The miss stands in signoff/pending.
 
 The top's figures are compared with top-r7 below, from the record runs.
 
@@ -342,6 +347,6 @@ misses stand in signoff/pending.
 - ``make virus-activity`` and ``make virus-power`` on the release 1.2
   netlists. They were started after the top's finish stage and did not
   end before this record was written.
-- The ECO's hold repair in a session that loads the fast corner alone,
-  and any tighter balance bound for round 2.
+- An ECO stage that reads the constraints again on its own layout, and
+  a tighter balance bound for round 2.
 - A second ``make signoff`` in a clean clone once those are fixed.

@@ -75,10 +75,11 @@ commit d79c2ce with nothing copied in, started 2026-12-26 18:37:
   both ECO rounds, its record run fails `slack` on hold at FF by 5.6 ps,
   on 3 of 17,744 endpoints, all from the input `flag_ready` to the head's
   `report_event` registers, in both modes. The ECO stage's last
-  extraction read the worst hold as +4.9 ps; its sessions load SS and FF
-  together, so the input delays can count from another reference
-  register than in sign-off's FF session. The miss stands in
-  signoff/pending. Setup is +8.0 ps at SS, the router left 0
+  extraction read the worst hold as +4.9 ps, because it reads the SDC
+  written at the tree stage, whose input delays count from the register
+  then nearest the mean clock arrival. On the final layout that register
+  arrives 12.7 ps after the one that sign-off picks at FF. The miss
+  stands in signoff/pending. Setup is +8.0 ps at SS, the router left 0
   violations, and the top has 27,120 placed cells and 1,476 hold buffers
   (top-r7: 27,398 and 1,784).
 - The block has 8 x 27,014 + 27,120 = 243,232 placed instances, against
@@ -194,10 +195,11 @@ limits and conditions of the releases.
 
 - **Top hold at FF in release 1.2 (top-r8).** -5.6 ps on three paths from
   the input `flag_ready` to the head's `report_event` registers, in both
-  modes, where the ECO stage's two-corner sessions read the worst hold as
-  +4.9 ps (runs/area_recovery.rst, section 6). The ECO's hold repair in a
-  session with the fast corner alone was not written or run, so release
-  1.2 is not signed off at the top. The next `make signoff` must run in a
+  modes, where the ECO stage read the worst hold as +4.9 ps from an SDC
+  whose input delays were fixed to a reference register at the tree stage
+  (runs/area_recovery.rst, section 6). An ECO that reads the constraints
+  again on its own layout was not written or run, so release 1.2 is not
+  signed off at the top. The next `make signoff` must run in a
   clean clone again.
 
 - **How the slices' clock balance is held.** The balance (design review
