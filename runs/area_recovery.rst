@@ -340,13 +340,21 @@ miss, setup is +32.3 ps at SS, and across the slice boundary hold is
 +52.1 ps from top to slice and +2.9 ps from slice to top at FF. Both
 misses stand in signoff/pending.
 
+``make views`` on the final databases of slice-r6 and top-r8 gave VIEWS
+PASS at both levels, and the top was built on the slice's hand-off views.
+``make virus-activity`` (``VIRUS_THREADS=4``, build 1,412 s, run 245 s)
+passed the bench, and ``make virus-power`` (279 s) read::
+
+    POWER annotated 891264 of 908507 pins (98.1%) from the SAIF; origins saif 891264 clock 17243
+    POWER total 50.351 mW
+
+against 51.443 mW on the netlists of slice-r5 and top-r4 (run
+handoff-a2), at TT over the whole virus run (run handoff-a4).
+
 7 Not run
 =========
 
 - The top's release run of ``signoff``, its IR and the combined drop.
-- ``make virus-activity`` and ``make virus-power`` on the release 1.2
-  netlists. They were started after the top's finish stage and did not
-  end before this record was written.
 - An ECO stage that reads the constraints again on its own layout, and
   a tighter balance bound for round 2.
 - A second ``make signoff`` in a clean clone once those are fixed.

@@ -79,7 +79,7 @@ slice-a4     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0 
 eco-s1       fcv_top     ECO        +0.018    0.000     +0.004    n/a         n/a     n/a        ECO script on top-r7, equal output
 slice-r6     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0       4,383      27,014 placed, release PASS
 top-r8       fcv_top     sign-off   +0.008    0.000     -0.006    0           0       4,862      27,120 placed, hold fails (3)
-handoff-a4   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views of slice-r6 and top-r8
+handoff-a4   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r6/r8
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -100,9 +100,10 @@ Notes on the rows:
 - top-r8: the top of the same ``make signoff``, built on slice-r6's
   views. Slack from its record run, hold at FF; 3 endpoints miss hold
   (signoff/pending). The DRC column is the router's count.
-- handoff-a4: ``make views`` in the clone of slice-r6 and top-r8, on their
-  final databases, while the top's release run went on: VIEWS PASS at both
-  levels, and the top was built on the slice's hand-off views.
+- handoff-a4: ``make views``, ``make virus-activity`` (four threads) and
+  ``make virus-power`` in the clone of slice-r6 and top-r8, on their final
+  databases and netlists: VIEWS PASS at both levels, and the virus replay
+  read 50.351 mW at TT with 891,264 of 908,507 pins from the SAIF.
 - eco-s1: flow/fcv_top/eco_stage.sh (commit 621bddd) on a copy of
   top-r7's build up to the router's output, 58 min at 8 threads; every
   database equal to top-r7's (record Area and power recovery, section 5).

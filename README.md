@@ -94,8 +94,11 @@ commit d79c2ce with nothing copied in, started 2026-12-26 18:37:
   setup is +32.3 ps at SS, and the top-to-slice hold across the new
   slice budget is +52.1 ps at FF. Both misses stand in signoff/pending.
   The IR maps were not run, since the top's release run was not.
-- `make views` on slice-r6 and top-r8 gives VIEWS PASS at both levels
-  (run handoff-a4).
+- `make views` on slice-r6 and top-r8 gives VIEWS PASS at both levels,
+  and `make virus-activity` (BENCH PASS, `VIRUS_THREADS=4`) with `make
+  virus-power` replays the whole virus run on both final netlists at
+  50.35 mW at TT, with 98.1% of pins from the SAIF, against 51.44 mW on
+  the netlists of slice-r5 and top-r4 (run handoff-a4).
 - `make signoff` ran 4 h 08 min (18:37 to 22:45) and reported "failed:
   signoff-top own-checks-layout own-checks-ir". The top's record run
   failed, so its release run did not start, and the IR maps, which read
