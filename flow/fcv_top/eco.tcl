@@ -9,8 +9,8 @@ if { ![info exists ::env(FCV_ECO_EDIT_INPUT)] } {
   set ::env(FCV_ECO_EDIT_INPUT) 5_3_fillcell.odb
   set ::env(FCV_ECO_EDIT_SPEF) 5_4_eco_before.spef
 }
-load_design $::env(FCV_ECO_EDIT_INPUT) 5_route.sdc
-set_propagated_clock [all_clocks]
+# The constraints are read once the parasitics are in (read_constraints)
+load_design $::env(FCV_ECO_EDIT_INPUT) 5_4_eco_empty.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_report.tcl]
 set block [ord::get_db_block]
@@ -28,6 +28,7 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(FCV_ECO_EDIT_SPEF)
 }
+read_constraints
 report_state "before the edits"
 
 # ---------------------------------------------------------------- snapshot

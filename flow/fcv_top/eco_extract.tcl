@@ -3,8 +3,8 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(FCV_ECO_INPUT) 5_route.sdc
-set_propagated_clock [all_clocks]
+# The constraints are read once the parasitics are in (read_constraints)
+load_design $::env(FCV_ECO_INPUT) 5_4_eco_empty.sdc
 source [file join [file dirname [info script]] eco_report.tcl]
 
 # ---------------------------------------------------------------- parasitics
@@ -19,5 +19,6 @@ file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+read_constraints
 
 report_state $::env(FCV_ECO_LABEL)

@@ -12,6 +12,26 @@ proc report_state { label } {
   report_balance
 }
 
+# ---------------------------------------------------------------- constraints
+# The sessions that time the routed top read the flow's SDC from its
+# source once their parasitics are in, as sign-off reads its own, so that
+# the port delays count from the register that lies nearest the clock
+# mean on this layout. The SDC that the route stage writes (5_route.sdc)
+# keeps the register chosen at the tree stage: in the release 1.2 build
+# (top-r8) that register arrived 12.7 ps after sign-off's at FF, and the
+# ECO read the hold of the flag_ready paths as +4.9 ps where sign-off read
+# -5.6 ps (run record Area and power recovery, section 6). The sessions
+# therefore load the database with an empty SDC (eco_stage.sh writes it).
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FCV_TOP_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    utl::info FLW 963 "port delays of $clock count from $label"
+  }
+}
+
 # ---------------------------------------------------------------- clock balance
 # The slices' register means against the top's, as flat timing judges them
 # (design review R9, 15 ps at SS and at FF), read on the routed top: each

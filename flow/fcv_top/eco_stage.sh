@@ -42,9 +42,18 @@ require() {
     fi
 }
 
+# The sessions that time the top load its database with an empty SDC and
+# read the flow's SDC from its source once the parasitics are in
+# (eco_report.tcl, read_constraints)
+write_empty_sdc() {
+    echo "# empty: the ECO sessions read the flow's SDC after their parasitics (eco_report.tcl)" \
+        > "$results/5_4_eco_empty.sdc"
+}
+
 # ---------------------------------------------------------------- dry run
 # The edits are reported and neither routed nor written
 if [ $dry = 1 ]; then
+    write_empty_sdc
     orfs_run eco_extract.tcl 5_4_1_eco_extract FCV_ECO_INPUT=5_3_fillcell.odb \
         FCV_ECO_SPEF=5_4_eco_before.spef FCV_ECO_LABEL=before
     orfs_run eco.tcl 5_4_eco_dry FCV_ECO_DRY=1 FCV_ECO_EDIT_INPUT=5_3_fillcell.odb \
@@ -69,6 +78,8 @@ inputs=(
     "$flow_dir/eco_report.tcl"
     "$flow_dir/eco_balance.tcl"
     "$flow_dir/slice_clock.tcl"
+    "$flow_dir/../../constraints/fcv_top_place.sdc"
+    "$flow_dir/../../constraints/fcv_top_flow.sdc"
 )
 outputs=(
     "$results/5_4_eco.odb"
@@ -92,6 +103,8 @@ fi
 trap 'status=$?; [ $status = 0 ] || echo "top-eco failed, see $logs/5_4_*_eco_*.log"' EXIT
 rm -f "$logs/5_4_eco.log" "$results"/5_4_eco*
 settings_text > "$settings_file"
+
+write_empty_sdc
 
 # ---------------------------------------------------------------- extraction of the routed top
 orfs_run eco_extract.tcl 5_4_1_eco_extract FCV_ECO_INPUT=5_3_fillcell.odb \

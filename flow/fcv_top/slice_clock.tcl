@@ -7,15 +7,19 @@
 # 15 ps at SS and at FF (design review R9). The top sees a slice only
 # through its view, whose clock-tree path gives the earliest and latest
 # register: the slice's insertion delay is taken midway. Flat timing reads
-# the slice's own register mean, which lies after that midpoint by 4.1 ps
-# at SS and 0.5 ps at FF (slice-r5 in the flat timing of top-r4); the
-# offsets below add it. A wire's delay does not scale with the corner as a
-# cell's does, so a slice balanced at SS alone drifts at FF: a slice is
-# set midway between its SS and FF offsets, counted in SS picoseconds, for
-# which a buffer's delay at FF is 0.56 of that at SS (the delay chains of
-# routed top-r4).
-set ::view_offset(slow) 4.1
-set ::view_offset(fast) 0.5
+# the slice's own register mean, which lies after that midpoint by 7.6 ps
+# at SS and 2.2 ps at FF (slice-r6 in the flat timing of top-r8, the
+# release 1.2 build: own tree 206.0 and 122.9 ps, view midpoints 198.4 and
+# 120.7 ps); the offsets below add it. slice-r5 in top-r4 gave 4.1 and
+# 0.5 ps; kept with slice-r6, they left the ECO's reading of every slice
+# 3.6 to 5.2 ps early at SS and 2.1 to 3.3 ps at FF against flat timing,
+# and slices 2 and 6 at +15.7 ps there. A wire's delay does not scale
+# with the corner as a cell's does, so a slice balanced at SS alone
+# drifts at FF: a slice is set midway between its SS and FF offsets,
+# counted in SS picoseconds, for which a buffer's delay at FF is 0.56 of
+# that at SS (the delay chains of routed top-r4).
+set ::view_offset(slow) 7.6
+set ::view_offset(fast) 2.2
 set ::step_ratio        0.56
 
 # Insertion delay of the slice at a corner (SLOW or FAST), from its view
