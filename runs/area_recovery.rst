@@ -351,10 +351,79 @@ passed the bench, and ``make virus-power`` (279 s) read::
 against 51.443 mW on the netlists of slice-r5 and top-r4 (run
 handoff-a2), at TT over the whole virus run (run handoff-a4).
 
-7 Not run
+7 ECO on its own constraints (run eco-s2)
+=========================================
+
+Two changes were made to the ECO stage (commit dc41eba):
+
+- The sessions that time the routed top (eco_extract.tcl and eco.tcl)
+  load the database with an empty SDC and read the flow's SDC from its
+  source once the parasitics are in, with the tree marked as built
+  (``read_constraints`` in eco_report.tcl). The port delays then count
+  from the register nearest the mean clock arrival on the layout being
+  edited, as in sign-off. Each session names that register (``FLW-0963``).
+  The two constraint files are inputs of the stage's manifest.
+- The slice's register mean lies after the midpoint of its view's clock
+  tree path by 7.6 ps at SS and 2.2 ps at FF in the flat timing of
+  top-r8 (own tree 206.0 and 122.9 ps on average, view midpoints 198.4
+  and 120.7 ps). flow/fcv_top/slice_clock.tcl had 4.1 and 0.5 ps from
+  slice-r5 in top-r4, which left the ECO's reading of every slice 3.6 to
+  5.2 ps early at SS and 2.1 to 3.3 ps early at FF.
+
+Run eco-s2 ran the stage of commit dc41eba on a copy of top-r8's build up
+to the router's output (the build of section 6, whose inputs are those of
+dc41eba but for the ECO scripts), with 7 threads, beside the first 1 h 20
+min of a release build; it took 78 min with the finish stage. It is a
+development run: the release build runs the stage with 8 threads, whose
+detailed routes need not equal these. Its own extraction sessions read:
+
+==================== ============ ============ ============ ============
+ECO stage, eco-s2    Setup        Hold         Setup TNS    Hold TNS
+==================== ============ ============ ============ ============
+before the edits     -60.8 ps     -3.0 ps      -411.1 ps    -16.0 ps
+after round 1        -36.0 ps     -12.0 ps     -88.1 ps     -73.6 ps
+after round 2        +9.4 ps      +4.8 ps      0.0          0.0
+==================== ============ ============ ============ ============
+
+Round 1 put one BUFx12 after each of the 5 trunk taps, since column 1's
+slices were late by the new offsets, and 5 buffers ahead of the slices;
+repair inserted 35 buffers for slew and 161 hold buffers. Round 2 put one
+BUFx6f ahead of column 3's slices, and repair inserted 3 buffers and 157
+hold buffers. The last extraction counted the port delays from
+``g_column[2].u_poly_stage.u_stage.out_data[96]`` and put the slices at
+-8.2 to +5.1 ps from the top's register mean at SS and -14.1 to +4.9 ps
+at FF.
+
+``signoff run signoff/fcv_top.toml --only slack,clocks`` on the finished
+layout read setup +9.4 ps and hold +4.8 ps, passed ``clocks``, and failed
+``slack`` only on the two pending rows of the hold miss, with "nothing
+fails under the pending row: remove the row". ``make flat-timing`` passed
+all four sessions:
+
+==================================== ============== ==============
+Flat timing, eco-s2                  SS             FF
+==================================== ============== ==============
+Setup, worst (func)                  +21.2 ps       +240.2 ps
+Hold, worst (func and shift)         +23.9 ps       +3.4 ps
+Slices' register means - top's       -8.7 to +5.2   -13.8 to +5.3
+Port register skew, top              -18.4 / +20.5  -18.6 / +14.3
+==================================== ============== ==============
+
+The slices' means in flat timing lie within 1.9 ps of the ECO's reading
+at SS and 0.8 ps at FF. Slices 2 and 6 are the closest to the 15 ps
+bound, at -13.8 ps at FF: column 2's slices lie 7.4 ps earlier against
+the top at FF than at SS, and the smallest delay that the balance can add
+(one buffer, 22.8 ps at SS and 12.5 ps at FF in round 2's trials) would
+have moved them to +16.1 ps at SS. The top has 1,564 hold buffers (top-r8: 1,476). The worst
+flat hold is now from slice 5's ``flag_data`` to the top's upper buffer
+(+3.4 ps at FF), and the ``flag_ready`` paths pass.
+
+With that, the pending rows of the top's hold and of flat timing were
+taken out (commit 4afaf91), and release 1.2 was built again from that
+commit (section 8).
+
+8 Not run
 =========
 
-- The top's release run of ``signoff``, its IR and the combined drop.
-- An ECO stage that reads the constraints again on its own layout, and
-  a tighter balance bound for round 2.
-- A second ``make signoff`` in a clean clone once those are fixed.
+- The top's release run of ``signoff``, its IR and the combined drop, in
+  the build of section 6.

@@ -80,6 +80,7 @@ eco-s1       fcv_top     ECO        +0.018    0.000     +0.004    n/a         n/
 slice-r6     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0       4,383      27,014 placed, release PASS
 top-r8       fcv_top     sign-off   +0.008    0.000     -0.006    0           0       4,862      27,120 placed, hold fails (3)
 handoff-a4   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r6/r8
+eco-s2       fcv_top     ECO        +0.009    0.000     +0.005    n/a         n/a     not read   own SDC on top-r8, flat PASS
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -107,6 +108,11 @@ Notes on the rows:
 - eco-s1: flow/fcv_top/eco_stage.sh (commit 621bddd) on a copy of
   top-r7's build up to the router's output, 58 min at 8 threads; every
   database equal to top-r7's (record Area and power recovery, section 5).
+
+- eco-s2: the ECO stage of commit dc41eba on a copy of top-r8's build up
+  to the router's output, 7 threads, 78 min with the finish stage; slack
+  and clocks of sign-off and make flat-timing on its final layout (record
+  Area and power recovery, section 7).
 
 - slots-N: the slot-count synthesis runs (record: Slot-count synthesis
   runs). Area is the synthesized cell area.

@@ -193,17 +193,23 @@ sign-off verdict.
 ## Open items
 
 Release 1.1 has no open miss. The release 1.2 build at commit d79c2ce
-has one, listed in signoff/pending and first below. The other items are
+had one, first below; signoff/pending is empty for the second build. The other items are
 limits and conditions of the releases.
 
 - **Top hold at FF in release 1.2 (top-r8).** -5.6 ps on three paths from
   the input `flag_ready` to the head's `report_event` registers, in both
   modes, where the ECO stage read the worst hold as +4.9 ps from an SDC
   whose input delays were fixed to a reference register at the tree stage
-  (runs/area_recovery.rst, section 6). An ECO that reads the constraints
-  again on its own layout was not written or run, so release 1.2 is not
-  signed off at the top. The next `make signoff` must run in a
-  clean clone again.
+  (runs/area_recovery.rst, section 6). The ECO stage now reads the flow's
+  SDC from its source on its own layout, and the slices' view offsets
+  come from slice-r6 (commit dc41eba). Run eco-s2, that stage on a copy of
+  top-r8's routed build, read hold +4.8 ps and setup +9.4 ps in sign-off's
+  `slack` and passed flat timing in all four sessions, the slices within
+  -13.8 to +5.3 ps of the top's mean (section 7 of the same record). The
+  pending rows were then taken out, and release 1.2 is being built again
+  by `make signoff` in a clean clone of commit 4afaf91 (started
+  2026-12-27 01:21). Until that run passes, release 1.2 is not signed
+  off at the top.
 
 - **How the slices' clock balance is held.** The balance (design review
   R9, 15 ps) is set after routing, by the two rounds of the top's ECO
