@@ -213,3 +213,10 @@ build's top route, passed 11 of 11 in 985 s. The chain order runs after
 the tree, which the landing check
 does not reach, and the early sign-off of the placed slice reads the new
 port budgets.
+
+A third rehearsal at commit aa4bfe9 (the ECO stage that reads the flow's
+SDC after its parasitics, the slices' view offsets from slice-r6, and
+signoff/pending emptied), from a clean clone with an empty HOME, beside
+the slice route of the second release build and a sign-off run of
+eco-s2 (load average 12 to 16 on 15 cores), passed 11 of 11 in 1,564 s.
+The ECO stage is not part of the landing check.
