@@ -397,8 +397,10 @@ at FF.
 ``signoff run signoff/fcv_top.toml --only slack,clocks`` on the finished
 layout read setup +9.4 ps and hold +4.8 ps, passed ``clocks``, and failed
 ``slack`` only on the two pending rows of the hold miss, with "nothing
-fails under the pending row: remove the row". ``make flat-timing`` passed
-all four sessions:
+fails under the pending row: remove the row". A second run, ``--only
+placement,grid,routing,lvs,drc,electrical,parasitics,corners,power,ir``
+with 4 jobs, passed all ten. ``make flat-timing`` passed all four
+sessions:
 
 ==================================== ============== ==============
 Flat timing, eco-s2                  SS             FF
@@ -422,8 +424,45 @@ With that, the pending rows of the top's hold and of flat timing were
 taken out (commit 4afaf91), and release 1.2 was built again from that
 commit (section 8).
 
-8 Not run
+8 Second release build (commit 4afaf91)
+=======================================
+
+``make signoff`` started in a clean clone of commit 4afaf91, with nothing
+copied in and the lock beside it, at 01:21 on 2026-12-27. A first start
+at commit dc41eba was stopped after 1 h 50 min in the slice's finish
+stages, because signoff/pending at that commit still held the top's
+hold rows, which sign-off fails once nothing fails under them (run eco-s2,
+section 7).
+
+The slice, slice-r7, finished at 03:15 (1 h 54 min; slice-r6 took 1 h 34
+min). Its placement, tree, route and final databases and its netlist are
+equal byte for byte to slice-r6's, and its SPEF differs only in the date
+line. Its record run and its release run passed, and its rows of
+runs/signoff.csv came out equal to slice-r6's::
+
+    SIGNOFF PASS fcv_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top, top-r9, was built on slice-r7's views up to detailed routing.
+Its global route ended at 03:48 with a database equal byte for byte to
+top-r8's (``5_1_grt.odb``), and the router's first two passes
+reported the same violation counts as top-r8's (32,016 and 9,492), but
+each took about 1.5 to 1.6 times the processor time of the same pass in
+top-r8 (0th pass: 2 h 36 min against 1 h 38 min of processor time, 20 min
+54 s against 13 min 36 s of wall time; 1st pass: 2 h 11 min against 1 h
+28 min; 8 threads both). At 04:44 the router was in its third pass,
+which put the end of the build, with the ECO stage and both of the top's
+sign-off runs, after the end of the working session. The build was
+stopped with the session, before the top's ECO stage: top-r9 has no
+final database, and release 1.2 is not signed off at the top.
+
+9 Not run
 =========
 
-- The top's release run of ``signoff``, its IR and the combined drop, in
-  the build of section 6.
+- The top's ECO stage, finish stage, record run and release run in a
+  release build of commit 4afaf91 or later, its IR maps and the combined
+  drop, and flat timing of the release layouts. Run eco-s2 (section 7)
+  covers the ECO's change on top-r8's routed build only: slack and clocks
+  of sign-off, and flat timing.
+- ``make views``, ``make virus-activity`` and ``make virus-power`` on the
+  release 1.2 layouts. Those of handoff-a4 were run on slice-r6, which
+  equals slice-r7, and top-r8.

@@ -81,6 +81,8 @@ slice-r6     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0 
 top-r8       fcv_top     sign-off   +0.008    0.000     -0.006    0           0       4,862      27,120 placed, hold fails (3)
 handoff-a4   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r6/r8
 eco-s2       fcv_top     ECO        +0.009    0.000     +0.005    n/a         n/a     not read   own SDC on top-r8, flat PASS
+slice-r7     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0       4,383      equal to slice-r6, release PASS
+top-r9       fcv_top     det route  not read  not read  not read  0           n/a     not read   stopped in detailed routing
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -113,6 +115,11 @@ Notes on the rows:
   to the router's output, 7 threads, 78 min with the finish stage; slack
   and clocks of sign-off and make flat-timing on its final layout (record
   Area and power recovery, section 7).
+
+- slice-r7, top-r9: the second release 1.2 build, ``make signoff`` in a
+  clean clone of commit 4afaf91; slice-r7's databases equal slice-r6's,
+  and top-r9 was stopped with the session in detailed routing (record Area
+  and power recovery, section 8).
 
 - slots-N: the slot-count synthesis runs (record: Slot-count synthesis
   runs). Area is the synthesized cell area.

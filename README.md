@@ -57,52 +57,59 @@ ran:
 - `make signoff` reported "every step passed" (2026-12-26, 2 h 13 min
   from the top's ECO stage on).
 
-**Release 1.2, area and power recovery (runs/area_recovery.rst).** Most
-of the block's growth over its estimate was hold buffers on scan links.
-Main now orders each slice chain by clock tree leaf after the tree,
-repairs links inside one leaf to a hold margin of their own (11 ps, every
-other endpoint 15 ps), gives the slice inputs the hold budget that the
-top guarantees (integration notes, section 2), and builds the slice's tree
-without dummy loads. The top's ECO stage runs from
-`flow/fcv_top/eco_stage.sh` and reruns when the content of its inputs
-changes. Release 1.2 is built by one `make signoff` in a clean clone of
-commit d79c2ce with nothing copied in, started 2026-12-26 18:37:
+**Release 1.2, area and power recovery (runs/area_recovery.rst): not
+yet signed off at the top.** Most of the block's growth over its
+estimate was hold buffers on scan links. Main now orders each slice
+chain by clock tree leaf after the tree, repairs links inside one leaf to
+a hold margin of their own (11 ps, every other endpoint 15 ps), gives the
+slice inputs the hold budget that the top guarantees (integration notes,
+section 2), and builds the slice's tree without dummy loads. The top's
+ECO stage runs from `flow/fcv_top/eco_stage.sh`, reruns when the content
+of its inputs changes, and, from commit dc41eba, reads the flow's SDC
+from its source on its own layout, so that its port delays count from
+the register nearest the mean clock arrival as in sign-off.
 
-- **fcv_slice (slice-r6): SIGNOFF PASS** under the release bars (28
-  passed, `record` and `lock` among them), after its record run. Its
-  databases equal those of the development run slice-a4.
-- **fcv_top (top-r8): not signed off.** Built on slice-r6's views through
-  both ECO rounds, its record run fails `slack` on hold at FF by 5.6 ps,
-  on 3 of 17,744 endpoints, all from the input `flag_ready` to the head's
-  `report_event` registers, in both modes. The ECO stage's last
-  extraction read the worst hold as +4.9 ps, because it reads the SDC
-  written at the tree stage, whose input delays count from the register
-  then nearest the mean clock arrival. On the final layout that register
-  arrives 12.7 ps after the one that sign-off picks at FF. The miss
-  stands in signoff/pending. Setup is +8.0 ps at SS, the router left 0
-  violations, and the top has 27,120 placed cells and 1,476 hold buffers
-  (top-r7: 27,398 and 1,784).
-- The block has 8 x 27,014 + 27,120 = 243,232 placed instances, against
-  268,958 in release 1.1 and the target of at most 252,000, and the top's
-  record run puts its power at 64.24 mW against 66.06 mW.
-- The own layout checks of the same build: the floorplan and scan targets
-  of both levels pass (SLVT 10.9% in the slice, 6.0% in the top), scan
-  shift passes through all 4 + 10 chains, and the four-state reset run
-  passes. Flat timing fails twice: the registers of slices 2 and 6 lie
-  15.7 ps after the top's mean at SS, against 15 ps (design review R9),
-  and hold at FF misses by 1.7 ps on the same `flag_ready` paths. Flat
-  setup is +32.3 ps at SS, and the top-to-slice hold across the new
-  slice budget is +52.1 ps at FF. Both misses stand in signoff/pending.
-  The IR maps were not run, since the top's release run was not.
-- `make views` on slice-r6 and top-r8 gives VIEWS PASS at both levels,
-  and `make virus-activity` (BENCH PASS, `VIRUS_THREADS=4`) with `make
-  virus-power` replays the whole virus run on both final netlists at
-  50.35 mW at TT, with 98.1% of pins from the SAIF, against 51.44 mW on
-  the netlists of slice-r5 and top-r4 (run handoff-a4).
-- `make signoff` ran 4 h 08 min (18:37 to 22:45) and reported "failed:
-  signoff-top own-checks-layout own-checks-ir". The top's record run
-  failed, so its release run did not start, and the IR maps, which read
-  both release runs, could not run.
+- **First release build**, `make signoff` in a clean clone of commit
+  d79c2ce with nothing copied in, started 2026-12-26 18:37, 4 h 08 min:
+  - **fcv_slice (slice-r6): SIGNOFF PASS** under the release bars (28
+    passed, `record` and `lock` among them), after its record run.
+  - **fcv_top (top-r8): not signed off.** Its record run failed `slack`
+    on hold at FF by 5.6 ps, on 3 of 17,744 endpoints from the input
+    `flag_ready` to the head's `report_event` registers, in both modes.
+    The ECO stage had read +4.9 ps, from the SDC written at the tree
+    stage, whose input delays count from a register that arrives 12.7 ps
+    after sign-off's reference on the final layout. Setup was +8.0 ps at
+    SS; the top had 27,120 placed cells and 1,476 hold buffers (top-r7:
+    27,398 and 1,784).
+  - Flat timing failed twice: slices 2 and 6 lay 15.7 ps after the
+    top's register mean at SS (limit 15 ps, design review R9), and hold
+    at FF missed by 1.7 ps on the same `flag_ready` paths.
+  - The block had 8 x 27,014 + 27,120 = 243,232 placed instances
+    (release 1.1: 268,958; target at most 252,000), and the top's record
+    run put its power at 64.24 mW (release 1.1: 66.06 mW).
+  - `make views` gave VIEWS PASS at both levels, and the virus replay
+    read 50.35 mW at TT with 98.1% of pins from the SAIF (run
+    handoff-a4, slice-r6 and top-r8).
+- **The ECO fix, run eco-s2.** The ECO stage of commit dc41eba, on a copy
+  of top-r8's build up to the router's output (7 threads, a development
+  run), left sign-off's `slack` at hold +4.8 ps and setup +9.4 ps, with
+  `clocks` passing, and a second `signoff run --only` passed `placement`,
+  `grid`, `routing`, `lvs`, `drc`, `electrical`, `parasitics`,
+  `corners`, `power` and `ir` on the same layout. Flat timing
+  passed in all four sessions: setup +21.2 ps at SS, hold +3.4 ps at FF,
+  the slices -13.8 to +5.3 ps from the top's mean (runs/area_recovery.rst,
+  section 7). The pending rows were then taken out (commit 4afaf91).
+- **Second release build**, `make signoff` in a clean clone of commit
+  4afaf91, started 2026-12-27 01:21:
+  - **fcv_slice (slice-r7): SIGNOFF PASS** under the release bars (28
+    passed), its databases equal byte for byte to slice-r6's.
+  - **fcv_top (top-r9): not built to the end.** Its global route equals
+    top-r8's byte for byte, but the detailed router took about 1.5 times
+    the processor time of top-r8's on the same passes, which put the end
+    of the build after the end of the working session. The build was
+    stopped in detailed routing, before the ECO stage. Release 1.2 needs
+    one more `make signoff` in a clean clone, about 4 to 6 hours on this
+    machine (section 8 of the same record).
 
 The slice's figures against release 1.1 are listed below.
 
@@ -192,24 +199,37 @@ sign-off verdict.
 
 ## Open items
 
-Release 1.1 has no open miss. The release 1.2 build at commit d79c2ce
-had one, first below; signoff/pending is empty for the second build. The other items are
-limits and conditions of the releases.
+Release 1.1 has no open miss. Release 1.2 is not signed off at the top;
+that item and the release 1.2 build's misses come first below. The
+other items are limits and conditions of the releases. signoff/pending
+is empty: the first build's misses were taken out once run eco-s2 passed
+them, and no release layout of the top has been judged since.
 
-- **Top hold at FF in release 1.2 (top-r8).** -5.6 ps on three paths from
-  the input `flag_ready` to the head's `report_event` registers, in both
-  modes, where the ECO stage read the worst hold as +4.9 ps from an SDC
+- **Release 1.2 at the top.** The second release build (commit 4afaf91)
+  was stopped in the top's detailed routing with the working session, so
+  the top's ECO stage, its sign-off runs, the IR maps, the combined drop
+  and flat timing have not run on a release layout with the ECO fix, and
+  `make views` and the virus replay have not run on it either (handoff-a4
+  ran on slice-r6 and top-r8). The next `make signoff` in a clean clone
+  must be started early in a session: it took 4 h 08 min at d79c2ce, and
+  the second build ran about 1.5 times slower in detailed routing.
+- **Top hold at FF in the first release 1.2 build (top-r8).** -5.6 ps on
+  three paths from the input `flag_ready` to the head's `report_event`
+  registers, in both modes, where the ECO stage read +4.9 ps from an SDC
   whose input delays were fixed to a reference register at the tree stage
   (runs/area_recovery.rst, section 6). The ECO stage now reads the flow's
   SDC from its source on its own layout, and the slices' view offsets
-  come from slice-r6 (commit dc41eba). Run eco-s2, that stage on a copy of
-  top-r8's routed build, read hold +4.8 ps and setup +9.4 ps in sign-off's
-  `slack` and passed flat timing in all four sessions, the slices within
-  -13.8 to +5.3 ps of the top's mean (section 7 of the same record). The
-  pending rows were then taken out, and release 1.2 is being built again
-  by `make signoff` in a clean clone of commit 4afaf91 (started
-  2026-12-27 01:21). Until that run passes, release 1.2 is not signed
-  off at the top.
+  come from slice-r6 (commit dc41eba). Run eco-s2 read hold +4.8 ps and
+  setup +9.4 ps in sign-off's `slack` on top-r8's routed build (section
+  7 of the same record); the release build that confirms it has not run.
+- **Slices 2 and 6 near the balance bound.** In eco-s2 the slices of
+  column 2 lie -13.8 ps from the top's register mean at FF in flat
+  timing, against 15 ps. Their offset against the top is 7.4 ps earlier at
+  FF than at SS, and the smallest step of the ECO's balance (one buffer,
+  22.8 ps at SS and 12.5 ps at FF) would have put them at +16.1 ps at SS,
+  so the balance has no finer option there. A release build whose routes
+  differ from eco-s2's by a few picoseconds can cross the bound; a finer
+  step, such as a resized slice buffer, was neither written nor run.
 
 - **How the slices' clock balance is held.** The balance (design review
   R9, 15 ps) is set after routing, by the two rounds of the top's ECO
@@ -217,10 +237,14 @@ limits and conditions of the releases.
   routes of one placement the slices moved by 10 to 20 ps, and a tree
   balanced on global-route parasitics stalled in detailed routing
   (runs/top_route.rst, section Second attempt at the slices' balance,
-  runs top-c10a to top-r7). The worst figure is +8.6 ps at FF. The ECO's
-  own report reads the slices 3 to 4 ps earlier than flat timing does,
-  because the slice's insertion delay comes from its view and a fixed
-  offset, which do not follow the slew of the new buffers. The taps'
+  runs top-c10a to top-r7). The worst figure of release 1.1 is +8.6 ps
+  at FF. The ECO reads a slice's insertion delay from its view and a
+  fixed offset to the slice's register mean, which does not follow the
+  slew of new buffers. With the offsets of slice-r5 it read slice-r6 3.6
+  to 5.2 ps earlier than flat timing did at SS; with those measured on
+  slice-r6 (commit dc41eba) it read within 1.9 ps at SS and 0.8 ps at FF
+  in eco-s2. The offsets must be measured again when the slice changes.
+  The taps'
   buffers moved the top's register mean 28 ps later at SS (607.5 ps),
   which the chip's clock tree sees as the block's insertion delay
   (integration notes, section 3.2).
