@@ -449,11 +449,13 @@ reported the same violation counts as top-r8's (32,016 and 9,492), but
 each took about 1.5 to 1.6 times the processor time of the same pass in
 top-r8 (0th pass: 2 h 36 min against 1 h 38 min of processor time, 20 min
 54 s against 13 min 36 s of wall time; 1st pass: 2 h 11 min against 1 h
-28 min; 8 threads both). At 04:44 the router was in its third pass,
-which put the end of the build, with the ECO stage and both of the top's
-sign-off runs, after the end of the working session. The build was
-stopped with the session, before the top's ECO stage: top-r9 has no
-final database, and release 1.2 is not signed off at the top.
+28 min; 8 threads both). At 04:45 the router was at 80% of its third
+pass. Scaled by 1.55 from top-r8's stage times, the route would have
+ended near 05:20, the ECO stage near 06:30 and the top's release run
+near 08:00, after the end of the working session. The build was stopped
+at 04:45, before the top's ECO stage, so that the session could land:
+top-r9 has no final database, and release 1.2 is not signed off at the
+top.
 
 9 Not run
 =========

@@ -118,7 +118,8 @@ Notes on the rows:
 
 - slice-r7, top-r9: the second release 1.2 build, ``make signoff`` in a
   clean clone of commit 4afaf91; slice-r7's databases equal slice-r6's,
-  and top-r9 was stopped with the session in detailed routing (record Area
+  and top-r9 was stopped in detailed routing, since it could not end
+  within the session (record Area
   and power recovery, section 8).
 
 - slots-N: the slot-count synthesis runs (record: Slot-count synthesis

@@ -107,7 +107,7 @@ the register nearest the mean clock arrival as in sign-off.
     top-r8's byte for byte, but the detailed router took about 1.5 times
     the processor time of top-r8's on the same passes, which put the end
     of the build after the end of the working session. The build was
-    stopped in detailed routing, before the ECO stage. Release 1.2 needs
+    stopped in detailed routing at 04:45, before the ECO stage. Release 1.2 needs
     one more `make signoff` in a clean clone, about 4 to 6 hours on this
     machine (section 8 of the same record).
 
@@ -206,7 +206,8 @@ is empty: the first build's misses were taken out once run eco-s2 passed
 them, and no release layout of the top has been judged since.
 
 - **Release 1.2 at the top.** The second release build (commit 4afaf91)
-  was stopped in the top's detailed routing with the working session, so
+  was stopped in the top's detailed routing, since it could not end
+  within the working session, so
   the top's ECO stage, its sign-off runs, the IR maps, the combined drop
   and flat timing have not run on a release layout with the ECO fix, and
   `make views` and the virus replay have not run on it either (handoff-a4
