@@ -17,21 +17,20 @@ formats and registers are given in the Caph-FCV interface document, and the
 behaviour and budgets in the Caph-FCV specification.
 
 Every figure below names the run that made it. The layouts of record are
-slice-r5 and top-r7, of release 1.1 (commit b937262), built and judged by
+slice-r8 and top-r10, of release 1.2 (commit bcfc703), built and judged by
 one ``make signoff``: both levels pass sign-off under the release bars,
-and no miss stands (section 11). The main figures of the block are listed
-below.
+and no miss stands (section 11). The main figures of the block are listed below.
 
 =============================== ======================================= ===========
 Figure                          Value                                   Run
 =============================== ======================================= ===========
-Outline                         517.968 um x 150.930 um                 top-r7
-Signal pins                     341, all on the west edge, M4 and M6    top-r7
-Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r7
-Routing inside the block        M1 to M9 (signals to M7)                top-r7
-Placed instances                268,958 (8 x 30,195 + 27,398)           slice-r5, top-r7
+Outline                         517.968 um x 150.930 um                 top-r10
+Signal pins                     341, all on the west edge, M4 and M6    top-r10
+Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r10
+Routing inside the block        M1 to M9 (signals to M7)                top-r10
+Placed instances                243,320 (8 x 27,014 + 27,208)           slice-r8, top-r10
 Core clock, target              1.0 GHz at SS, 0.63 V, 100 C
-Power, power virus, TT          66.06 mW                                top-r7
+Power, power virus, TT          64.24 mW                                top-r10
 =============================== ======================================= ===========
 
 2 Ports and budgets
@@ -142,20 +141,23 @@ reset it waits for CORE_READY.
 -----------------
 
 The mean arrival of ``clk`` at the top's 7,910 ``clk`` registers, measured
-from the ``clk`` pin with extracted parasitics by the sign-off timing
-sessions, is listed below; the port budgets count from the register nearest
+from the ``clk`` pin with extracted parasitics by flat timing of both
+levels, is listed below; the port budgets count from the register nearest
 that mean. The chip's clock tree can treat it as the block's insertion
-delay at the ports. It is 28 ps (SS) later than release 1.0's 579.3 ps,
-since the ECO stage puts one buffer behind each tap of the top's tree to
-balance the slices against the top's registers.
+delay at the ports. The SS and FF figures come from ``make flat-timing``
+in release 1.2's ``make signoff``, the TT figure from a session of the
+same script at TT on the same layouts (run handoff-a5). Release 1.1
+(top-r7) read 607.5, 458.6 and 374.2 ps; the ECO stage's first round of
+release 1.2 puts a BUFx12 behind each of the five taps of the top's tree
+to balance the slices against the top's registers.
 
-========== ============== ======
+========== ============== ========
 Corner     Mean arrival   Run
-========== ============== ======
-SS         607.5 ps       top-r7
-TT         458.6 ps       top-r7
-FF         374.2 ps       top-r7
-========== ============== ======
+========== ============== ========
+SS         631.0 ps       top-r10
+TT         474.6 ps       top-r10
+FF         385.6 ps       top-r10
+========== ============== ========
 
 4 Scan
 ======
@@ -166,9 +168,9 @@ listed below. Every chain inverts at each flip-flop.
 ====== ========== ================================================ =========== ========
 Chain  Clock      Content                                          Flip-flops  Run
 ====== ========== ================================================ =========== ========
-0 to 7 ``clk``    Chain k runs through the four chains of slice k  6,136 each  slice-r5
-8      ``clk``    The top's own ``clk`` flip-flops                 7,906       top-r7
-9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r7
+0 to 7 ``clk``    Chain k runs through the four chains of slice k  6,136 each  slice-r8
+8      ``clk``    The top's own ``clk`` flip-flops                 7,906       top-r10
+9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r10
 ====== ========== ================================================ =========== ========
 
 In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both clocks run at
@@ -215,13 +217,13 @@ supply of the sign-off's typical power corner.
 =========================================== ========== ================= ======================
 Level                                       Share      Measured VDD, VSS Run
 =========================================== ========== ================= ======================
-Slice, from its M6 supply pins              0.5%       0.162%, 0.160%    slice-r5
-Top, from the bumps to the slice pins       1.9%       0.374%, 0.369%    top-r7
-Both levels, added                          2.4%       0.537%, 0.529%    slice-r5, top-r7
+Slice, from its M6 supply pins              0.5%       0.161%, 0.150%    slice-r8
+Top, from the bumps to the slice pins       1.9%       0.363%, 0.358%    top-r10
+Both levels, added                          2.4%       0.524%, 0.508%    slice-r8, top-r10
 =========================================== ========== ================= ======================
 
 The figures come from the release runs of both levels. At 1.25 times the
-virus power the two levels add up to 0.671% on VDD and 0.662% on VSS
+virus power the two levels add up to 0.656% on VDD and 0.635% on VSS
 (``make ir-combined``), against 3%.
 
 5.3 Power
@@ -240,12 +242,12 @@ for comparison.
 ============================================== ============ ======================
 Item                                           Power        Run
 ============================================== ============ ======================
-One slice, virus tile rows                     7.749 mW     slice-r5
+One slice, virus tile rows                     7.513 mW     slice-r8
 One slice, whole virus run                     5.957 mW     slice-r2
-Top's own cells, whole virus run               4.07 mW      top-r7
-Block, virus (8 slices and the top)            66.06 mW     top-r7
-Block at 1.25 times virus power                82.58 mW     top-r7
-Block, virus SAIF replayed flat (section 7)    51.44 mW     handoff-a2
+Top's own cells, whole virus run               4.14 mW      top-r10
+Block, virus (8 slices and the top)            64.24 mW     top-r10
+Block at 1.25 times virus power                80.30 mW     top-r10
+Block, virus SAIF replayed flat (section 7)    50.35 mW     handoff-a5
 Block, virus SAIF replayed flat, on r2         51.61 mW     handoff-a1
 Block, workload run, replayed flat             46.96 mW     handoff-a1
 ============================================== ============ ======================
@@ -305,13 +307,13 @@ warning. A slice LEF without one pin fails this check
 (tests/cases/views_lef_pin_dropped.sed), and a level whose final database
 is missing fails before any session starts (``make views-bad``).
 
-The views of slice-r5 (run handoff-a2) and top-r7 (run handoff-a3) were
-built by ``make views-fcv_slice`` and ``make views-fcv_top`` (two threads,
-about 3 and 5 minutes of corner sessions) and passed the read-back; the slice's three Liberty views and
-its LEF are byte for byte those that the top was built on. Each data
-input pin of the Liberty views carries the 150 ps slew budget of section
-2 (210 slice inputs, 252 top inputs). Those of slice-r2 and top-r2 (run
-handoff-a1) were built in 12 minutes with one thread.
+The views of slice-r8 and top-r10 were built by ``make views`` (two
+threads; run handoff-a5, in a clone holding the release build's final
+databases: the slice's corner sessions took 5 min 48 s with its read-back,
+the top's 161, 156 and 134 s) and passed the read-back at both levels;
+the slice's three Liberty views and its LEF are byte for byte those that
+the top was built on. Each data input pin of the Liberty views carries
+the 150 ps slew budget of section 2 (210 slice inputs, 252 top inputs).
 
 7 Virus activity
 ================
@@ -339,7 +341,10 @@ virus-power`` does this in OpenSTA at TT and reports the share of pins
 annotated and the power. On slice-r2 and top-r2 (run handoff-a1) the
 model took 43 minutes to build on two threads and the virus run 275 s,
 and the SAIF (177 MB) annotated 945,100 of the 962,429 cell pins. The
-other 17,329 take the activity of their clock.
+other 17,329 take the activity of their clock. On slice-r8 and top-r10 (run handoff-a5, four
+threads) the model took 2,212 s to build, the virus run 359 s and the
+replay 466 s, and the SAIF annotated 891,444 of the 908,683 cell pins
+(98.1%); the replay read 50.346 mW at TT.
 
 8 Throughput
 ============
@@ -412,11 +417,14 @@ mask.
 11 Open items at hand-off
 =========================
 
-Both levels were built and judged by one ``make signoff`` (runs slice-r5
-and top-r7), and both pass sign-off under the release bars. No miss
-stands. The one miss of release 1.0, the slices' register means against
-the top's (-19.1 to +8.1 ps at SS and -14.8 to +15.5 ps at FF on top-r4,
-against 15 ps), is closed: flat timing of top-r7 reads +1.2 to +7.7 ps at
-SS and -2.9 to +8.6 ps at FF. The balance is set by the top's ECO stage
-on the extracted layout, which moved the block's clock insertion delay
-(section 3.2).
+Both levels of release 1.2 were built and judged by one ``make signoff``
+in a clean clone of commit bcfc703 (runs slice-r8 and top-r10), and
+both pass sign-off under the release bars with every own check passing.
+No miss stands.
+The slices' register means lie -8.7 to +5.2 ps from the top's at SS and
+-13.8 to +5.3 ps at FF in flat timing, against 15 ps: the slices of
+column 2 are within 1.2 ps of the bound at FF, and the ECO stage's
+smallest balance step (one buffer) cannot move them finer. A new build of
+the top must be judged by flat timing again. Release 1.1's clock arrival
+(section 3.2) no longer holds: the chip's clock tree must take release
+1.2's.

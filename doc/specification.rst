@@ -707,19 +707,19 @@ as the sign-off count does.
 =========================================== ========= ========= ==========
 Item                                        Estimate  Measured  Run
 =========================================== ========= ========= ==========
-Slice, synthesized cells                    26,000    25,445    slice-r5
-Slice, placed cells of the final layout     26,000    30,195    slice-r5
-Top's own logic, synthesized cells          14,000    22,968    top-r7
-Top's own logic, placed cells               14,000    27,398    top-r7
-Block, placed instances                     222,000   268,958   top-r7
+Slice, synthesized cells                    26,000    25,445    slice-r8
+Slice, placed cells of the final layout     26,000    27,014    slice-r8
+Top's own logic, synthesized cells          14,000    22,968    top-r10
+Top's own logic, placed cells               14,000    27,208    top-r10
+Block, placed instances                     222,000   243,320   top-r10
 =========================================== ========= ========= ==========
 
-The release 1.2 build (slice-r6 and top-r8, runs/area_recovery.rst) has
-27,014 placed cells a slice and 27,120 in the top, 243,232 for the block,
-9.6% above the estimate. Its slice signs off; its top does not yet
-(README, open items). The figures of release 1.1 follow.
+These are the layouts of release 1.2, 9.6% above the estimate
+(runs/area_recovery.rst, section 10). Release 1.1 had 30,195 placed
+cells a slice and 27,398 in the top, 268,958 for the block. Its growth
+is described below.
 
-The block is 21% above the estimate. The estimate counted synthesized
+In release 1.1 the block was 21% above the estimate. The estimate counted synthesized
 cells, and the slice's synthesis is 2% below it. The slice grows after
 synthesis, by cells that the estimate left out. The final layout of
 slice-r2 holds 3,850 hold buffers, 1,038 clock tree cells (buffers, delay buffers
@@ -952,6 +952,11 @@ fcv_top   VDD   2.621 mV  4     Current feed points of slices 5, 7, 1 and 3
 fcv_top   VSS   2.583 mV  4     Current feed points of slices 0, 2, 4 and 6
 ========= ===== ========= ===== ==================================================
 
+In release 1.2 (slice-r8 and top-r10, 7.51 mW a slice and 64.24 mW for
+the block) the slice's worst drops are 1.128 mV (VDD) and 1.048 mV (VSS)
+with no spot, and the top's 2.543 mV and 2.507 mV with the same four
+spots a rail at the slices' feed points.
+
 Every hot spot of the slice and every hot spot of the top's head and
 spine is cleared. The feed points of the slices stay above the thresholds:
 they measure the via arrays around the one node at which the top's
@@ -968,6 +973,9 @@ checks this sum. With slice-r2-pw and top-r2, VDD reaches
 which are 0.777% and 0.793% of 0.70 V. With the release runs of slice-r5
 and top-r7, VDD reaches (1.137 + 2.621) x 1.25 = 4.70 mV and VSS
 (1.123 + 2.583) x 1.25 = 4.63 mV, which are 0.671% and 0.662% of 0.70 V.
+With the release runs of release 1.2 (slice-r8 and top-r10), VDD reaches
+(1.128 + 2.543) x 1.25 = 4.59 mV and VSS (1.048 + 2.507) x 1.25 = 4.44 mV,
+which are 0.656% and 0.635% of 0.70 V.
 
 11 Timing budgets
 =================

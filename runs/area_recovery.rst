@@ -457,14 +457,138 @@ at 04:45, before the top's ECO stage, so that the session could land:
 top-r9 has no final database, and release 1.2 is not signed off at the
 top.
 
-9 Not run
-=========
+9 Third release build (commit bcfc703)
+======================================
 
-- The top's ECO stage, finish stage, record run and release run in a
-  release build of commit 4afaf91 or later, its IR maps and the combined
-  drop, and flat timing of the release layouts. Run eco-s2 (section 7)
-  covers the ECO's change on top-r8's routed build only: slack and clocks
-  of sign-off, and flat timing.
-- ``make views``, ``make virus-activity`` and ``make virus-power`` on the
-  release 1.2 layouts. Those of handoff-a4 were run on slice-r6, which
-  equals slice-r7, and top-r8.
+``make signoff`` started in a clean clone of commit bcfc703, with nothing
+copied in and the lock beside it, at 05:09 on 2026-12-27, and it was the
+only build on the machine. Commit bcfc703 differs from 4afaf91 only in
+records. Every stage ran about 1.3 to 1.6 times slower in wall time than
+in the first release build (the slice's tree stage ended 23 min 41 s
+after the start against 16 min 12 s, and the slice's first detailed-route
+pass took 21 min 41 s against 14 min 52 s), with the same results.
+
+The slice, slice-r8, finished at 07:15 (2 h 07 min). Its tree, route and
+final databases and its netlist are equal byte for byte to slice-r6's.
+Its record run and its release run passed at 08:10, and its rows of
+runs/signoff.csv came out unchanged::
+
+    SIGNOFF PASS fcv_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top, top-r10, was built on slice-r8's views. Its global route, the
+router's output (``5_2_route.odb`` and ``5_3_fillcell.odb``) are equal byte
+for byte to top-r8's, the router's passes reporting the same violation
+counts (26,289, 8,710, ..., 0). The ECO stage (8 threads) read the same
+figures as run eco-s2 (7 threads) in each of its three extractions (setup
+-60.8, -36.0 and +9.4 ps; hold -3.0, -12.0 and +4.8 ps; section 7), and
+its ``5_route.odb``, ``6_final.odb`` and ``6_final.v`` are equal byte for
+byte to eco-s2's, its SPEF but for the date line. The top's build ended
+at 10:50 (5 h 41 min from the start).
+
+The top's record run read::
+
+    PASS  slack        39 of 39 items passed, 284 s
+    figures: ... placed_cells=27208 ... cell_area_um2=4868.3 wire_length_um=3.2784e+05 power_mw=64.24 period_ns=1 setup_slack_ns=0.009373 hold_slack_ns=0.004827 ...
+
+The top's release run passed every group, drc on the 167 windows that
+signoff drew of 832, and took 58 minutes beside the own layout checks
+(runs/signoff_fcv_top.txt)::
+
+    PASS  drc          3 of 3 items passed, 3468 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS fcv_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own layout checks passed, each after its bad input: the floorplan and
+scan targets of both levels (SLVT 10.9% in the slice, 6.0% in the top),
+scan shift through all 4 + 10 chains, the four-state reset run and the
+edge-load proof, and flat timing in all four sessions, whose figures equal
+eco-s2's (section 7): setup +21.2 ps at SS, hold +3.4 ps at FF, the
+slices -8.7 to +5.2 ps from the top's register mean at SS and -13.8 to
++5.3 ps at FF, the top's port registers -18.4 / +20.5 ps at SS. The IR
+maps and the combined drop passed (section 10), and ``make signoff``
+ended at 12:06 with::
+
+    make signoff: every step passed
+
+    real    417m30.126s
+
+Release 1.2 is signed off at both levels, from one ``make signoff`` of 6 h
+57 min with nothing copied in. The slices of column 2 stay 1.2 ps inside
+the balance bound at FF (section 7), a listed weakness.
+
+``make views`` in a clone holding copies of the final databases, netlists
+and SPEF of slice-r8 and top-r10 (run handoff-a5, two threads) gave VIEWS
+PASS at both levels, the slice's Liberty views and LEF equal to those the
+top was built on. ``make virus-activity VIRUS_THREADS=4`` (build 2,212 s,
+run 359 s) passed the bench, and ``make virus-power`` (466 s) read::
+
+    POWER annotated 891444 of 908683 pins (98.1%) from the SAIF; origins saif 891444 clock 17239
+    POWER total 50.346 mW
+
+A flat timing session at TT (the same script with ``FLAT_CORNER=TT``,
+func mode, in the same clone) passed, with setup +156.9 ps and hold +13.1
+ps, and put the top's register mean at 474.6 ps (integration notes,
+section 3.2).
+
+10 Release 1.2 against release 1.1
+==================================
+
+The figures of release 1.2 (slice-r8 and top-r10) are compared with
+release 1.1 (slice-r5 and top-r7) below. Placed cells, setup, hold and
+power come from the record runs of sign-off, IR from the release runs'
+``ir`` groups, and hold buffers from flow/scripts/hold_classes.py on
+each ``6_final.odb``.
+
+======================================= ================= =================
+Figure                                  Release 1.1       Release 1.2
+======================================= ================= =================
+**Slice** (slice-r5, slice-r8)
+Placed cells                            30,195            27,014
+Hold buffers, all                       3,924             1,118
+on input port                           207               207
+on scan link                            2,861             138
+on scan link and logic                  608               23
+on register D pin                       3                 10
+on other logic                          245               740
+Clock dummy loads                       374               0
+Setup, SS, func                         +48.4 ps          +45.8 ps
+Hold, FF, func and shift                +12.0 ps          +12.3 ps
+Power, virus tile window, TT            7.75 mW           7.51 mW
+IR drop, VDD / VSS                      1.137 / 1.123 mV  1.128 / 1.048 mV
+**Top** (top-r7, top-r10)
+Placed cells                            27,398            27,208
+Hold buffers, all                       1,784             1,564
+on input port                           927               729
+on scan link                            212               221
+on scan link and logic                  10                7
+on register D pin                       58                52
+on other logic                          577               555
+Setup, SS                               +18.3 ps          +9.4 ps
+Hold, FF                                +4.1 ps           +4.8 ps
+Block power, sign-off, TT               66.06 mW          64.24 mW
+IR drop, VDD / VSS                      2.621 / 2.583 mV  2.543 / 2.507 mV
+**Block**
+Placed instances                        268,958           243,320
+Both levels at 1.25 x virus, VDD / VSS  0.671% / 0.662%   0.656% / 0.635%
+Virus replayed flat, TT                 51.44 mW (r5/r4)  50.35 mW
+======================================= ================= =================
+
+The tool lines behind the release 1.2 column are those of section 9, and::
+
+    slice, hold_classes.py on 6_final.odb:
+    input port 207, scan link 138, scan link and logic 23, register D pin 10, other logic 740, all hold buffers 1,118
+    top, hold_classes.py on 6_final.odb:
+    input port 729, scan link 221, scan link and logic 7, register D pin 52, other logic 555, all hold buffers 1,564
+    VDD: slice 1.128 mV + top 2.543 mV, x 1.25 = 4.589 mV = 0.656% of 0.7 V, limit 3% (21.000 mV): pass
+    VSS: slice 1.048 mV + top 2.507 mV, x 1.25 = 4.444 mV = 0.635% of 0.7 V, limit 3% (21.000 mV): pass
+    POWER total 50.346 mW
+
+Against the targets of the area recovery: the slice's hold buffers
+(1,118, at most 1,500) and placed cells (27,014, at most 28,000) and the
+block's placed instances (243,320, at most 252,000) are met; the top's
+hold buffers (1,564 against 1,784), the slice's virus tile power (7.51
+against 7.75 mW) and the block's sign-off power (64.24 against 66.06 mW)
+are lower. The top's setup margin fell from +18.3 to +9.4 ps and stays
+at or above 0. The top's hold buffers fell mostly in the input-port class
+(-198), with the new slice views and the placement and tree built on
+them; the top's flow has no fix of its own for that class (section 1).

@@ -83,6 +83,9 @@ handoff-a4   both        hand-off   n/a       n/a       n/a       n/a         n/
 eco-s2       fcv_top     ECO        +0.009    0.000     +0.005    n/a         n/a     not read   own SDC on top-r8, flat PASS
 slice-r7     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0       4,383      equal to slice-r6, release PASS
 top-r9       fcv_top     det route  not read  not read  not read  0           n/a     not read   stopped in detailed routing
+slice-r8     fcv_slice   sign-off   +0.046    0.000     +0.012    0           0       4,383      equal to slice-r6, release PASS
+top-r10      fcv_top     sign-off   +0.009    0.000     +0.005    0           0       4,868      27,208 placed, release PASS
+handoff-a5   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r8/r10
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -121,6 +124,17 @@ Notes on the rows:
   and top-r9 was stopped in detailed routing, since it could not end
   within the session (record Area
   and power recovery, section 8).
+
+- slice-r8, top-r10: the third release 1.2 build and release 1.2 itself,
+  ``make signoff`` in a clean clone of commit bcfc703 with nothing copied
+  in (record Area and power recovery, section 9). slice-r8's databases
+  equal slice-r6's, and top-r10's final database equals eco-s2's. Slack
+  from the record runs, hold at FF.
+- handoff-a5: ``make views`` (two threads), ``make virus-activity``
+  (four threads) and ``make virus-power`` in a clone holding the final
+  databases, netlists and SPEF of slice-r8 and top-r10, copied from the
+  release build: VIEWS PASS at both levels, and the virus replay read
+  50.346 mW at TT with 891,444 of 908,683 pins from the SAIF.
 
 - slots-N: the slot-count synthesis runs (record: Slot-count synthesis
   runs). Area is the synthesized cell area.

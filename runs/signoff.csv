@@ -25,16 +25,16 @@ fcv_top,bench_steady_end_ns,2763
 fcv_top,bench_steady_start_ns,395
 fcv_top,bench_virus_rows_end_ns,1875.5
 fcv_top,bench_virus_rows_start_ns,1811.5
-fcv_top,cell_area_um2,4882.49
+fcv_top,cell_area_um2,4868.26
 fcv_top,core_area_um2,75305.9
 fcv_top,die_area_um2,78176.9
 fcv_top,excepted_endpoints,406
 fcv_top,exceptions,29
-fcv_top,hold_slack_ns,0.004102
+fcv_top,hold_slack_ns,0.004827
 fcv_top,max_delays_ns,11
 fcv_top,period_ns,1
-fcv_top,power_mw,66.0644
-fcv_top,setup_slack_ns,0.018271
+fcv_top,power_mw,64.2401
+fcv_top,setup_slack_ns,0.009373
 fcv_top,synth_cells,22968
 fcv_top,timed_endpoints,35686
-fcv_top,wire_length_um,321473
+fcv_top,wire_length_um,327838
