@@ -220,3 +220,8 @@ signoff/pending emptied), from a clean clone with an empty HOME, beside
 the slice route of the second release build and a sign-off run of
 eco-s2 (load average 12 to 16 on 15 cores), passed 11 of 11 in 1,564 s.
 The ECO stage is not part of the landing check.
+
+A fourth rehearsal at commit d25d465 (release 1.2's records and
+documents), from a clean clone with an empty HOME
+(``env -u HOME CI=true bash .ci/run``) on an otherwise idle machine,
+passed 11 of 11 in 1,166 s ("landing checks took 1162 s").

@@ -228,10 +228,9 @@ below are limits and conditions of the release.
   visible at the ports (runs/mutants.rst). The
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 1,564 s (11 passed) in a
-  rehearsal from a clean clone of commit aa4bfe9 with an empty HOME,
-  beside a release build (runs/ci.rst); later commits change records
-  and documents only.
+- The landing checks run in six lanes: 1,166 s (11 passed) in a
+  rehearsal from a clean clone of commit d25d465 with an empty HOME
+  (runs/ci.rst); later commits change records only.
 - The hand-off views were built from the final databases of slice-r8 and
   top-r10 (`make views`, run handoff-a5), each read back: VIEWS PASS, and
   the slice's Liberty views and LEF equal those that the top was built
