@@ -71,31 +71,61 @@ slice's views (specification, sections 11 and 14.2). Any change of the
 slice's tree needs a new top tree.
 
 The slice's minimum input delays form its hold budget, from the
-release 1.2 build on (release 1.1 used 0). They are the
-earliest arrivals that the top guarantees at the slice pins at FF (a spine
-register's clock-to-output and wire, against the slice's mean register
-arrival), less 10 ps for the changes of a new top tree within the balance
-of section 3.2. The arrivals below were measured by flat timing of top-r7
-with extracted parasitics, over all eight slices. ``flag_ready`` arrives
-ahead of the slice's mean, so its budget is negative. ``scan_en`` and
-``test_mode`` are constant in both modes and keep 0. Flat timing of both
-modes checks hold across the boundary on every build; on release 1.3's
-layouts (top-r11) its worst hold from the top into a slice is +64.7 ps at
-FF, and from a slice into the top +11.5 ps. The arrivals were not
-measured again on top-r11.
+release 1.2 build on (release 1.1 used 0). They were set from the
+earliest arrivals that the top brought to the slice pins at FF in
+top-r7 (a spine register's clock-to-output and wire, against the slice's
+mean register arrival), less 10 ps for the changes of a new top tree
+within the balance of section 3.2. ``flag_ready`` arrives about with the
+slice's mean, so its budget is negative. ``scan_en`` and ``test_mode``
+are constant in both modes and keep 0.
 
-================================================ ================= ==========
-Slice inputs                                     Earliest arrival  Budget
-================================================ ================= ==========
-``poly_valid``, ``poly_data``                    +35.7 ps          10 ps
-``shot_valid``, ``shot_data``                    +21.8 ps          10 ps
-``cfg_tolerance``, ``cfg_min_shot``              +24.5 ps          10 ps
-``scan_in[0]``                                   +35.0 ps          10 ps
-``scan_in[3:1]``, from the slice's own chains    +20.8 ps          10 ps
-``rst_n``                                        +191.1 ps         10 ps
-``flag_ready``                                   -2.7 ps           -15 ps
-``scan_en``, ``test_mode``                       constant          0
-================================================ ================= ==========
+The budget is what the slice's own repair and sign-off assume; it is not
+what holds the assembled block. The top's sign-off times every slice
+input against the hold arcs of the slice's Liberty view at FF (for
+``scan_in[0]``, 51.3 ps after the edge at the slice's ``clk`` pin), and
+flat timing of both modes times each path from a top register to a slice
+register; on release 1.3's layouts (top-r11) its worst hold from the top
+into a slice is +64.7 ps at FF, and from a slice into the top +11.5 ps.
+
+The arrivals below were measured again on release 1.3's layouts
+(top-r11, slice-r9) by ``make input-arrivals``
+(flow/handoff/input_arrivals.tcl): flat sessions of both levels at FF
+with extracted parasitics, one in each mode, which gave the same figures.
+A flat session has no timing point at the slice pin itself, so two
+bounds are given, each the earliest over all eight slices and all bits,
+counted from the mean arrival at that slice's registers (362.0 to
+372.4 ps): at the output of the cell in the top that drives the pin,
+ahead of the pin by the top's wire, and at the first cell inside the
+slice, after it by the slice's wire. One bit of ``poly_data`` and one of
+``shot_data`` reach no cell in the slice and are left out.
+
+================================================ ============ ============ ==========
+Slice inputs                                     At driver    At first     Budget
+                                                 output       slice cell
+================================================ ============ ============ ==========
+``poly_valid``, ``poly_data``                    +17.6 ps     +31.1 ps     10 ps
+``shot_valid``, ``shot_data``                    +18.9 ps     +19.5 ps     10 ps
+``cfg_tolerance``, ``cfg_min_shot``              +20.6 ps     +27.6 ps     10 ps
+``scan_in[0]``                                   +2.3 ps      +25.1 ps     10 ps
+``scan_in[3:1]``, from the slice's own chains    +18.7 ps     +26.9 ps     10 ps
+``rst_n``                                        +161.6 ps    +168.2 ps    10 ps
+``flag_ready``                                   +2.9 ps      +3.1 ps      -15 ps
+``scan_en``, ``test_mode``                       constant     constant     0
+================================================ ============ ============ ==========
+
+Every group's arrival at the first slice cell lies above its budget, by
+9.5 ps or more (``shot_data`` of slice 0). At the driver output, the
+lower bound, the record and ``scan_in[3:1]`` groups keep 7.6 to 8.9 ps
+over their budget, less than the 10 ps set aside for a new top tree, the
+configuration group 10.6 ps, and ``scan_in[0]`` lies 7.7 ps under its
+budget: its driver, a
+BUFx10 at the west edge (x 3.1 um), reaches slice 4's pin (x 86.8 um)
+over 84 um of the top's wire, whose delay the bound leaves out. The
+top-r7 figures (``scan_in[0]`` +35.0 ps, ``flag_ready`` -2.7 ps) were
+taken by a session that was not kept, so the two sets are not compared
+bit for bit. A top that moves the spine registers or their wires closer
+to the slice pins needs this table measured again and the budgets
+checked against it.
 
 Every data input of both levels has a slew budget of 150 ps at SS. The
 Liberty views of each level are written with that slew on their data inputs
@@ -605,6 +635,7 @@ A metal-only change takes its spares as section 11 describes. The spares
 check then counts each taken spare as a fault, so the change names its
 spares in its own sign-off configuration; the rule by which a spare
 flip-flop is taken (design review R23) runs for the first time with that
-change. In the top's global route part of the clock trunk's root net lies
-on M2 and M3, below the clock layers; its cause is not found, and the ECO
-stage balances what it costs.
+change. In the top's global route part of the clock trunk lies on M2 and M3,
+below the clock layers, in the spine's top gcell row where the slices'
+obstruction leaves the clock layers almost no room; the cause is not
+confirmed, and the ECO stage balances what it costs.

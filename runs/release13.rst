@@ -593,14 +593,38 @@ virus in 222 s (BENCH PASS), and ``make virus-power`` (216 s) read::
 and put the top's register mean at 452.0 ps (release 1.2: 474.6 ps).
 These are run handoff-a6.
 
+Slice input arrivals
+--------------------
+
+Run handoff-a7 measured the arrivals behind the slice's hold budget on
+release 1.3's layouts (integration notes, section 2). The func session's
+table (the shift session's is the same):
+
+::
+
+  slice input arrivals  mode func  corner FF
+  slice register means      362.0 ..    372.4 ps
+  group            bits  unloaded  timed     driver       load  earliest load at
+  poly              776         8    768       17.6       31.1  u_slice_7/poly_data[7]
+  shot              776         8    768       18.9       19.5  u_slice_0/shot_data[72]
+  configuration      64         0     64       20.6       27.6  u_slice_0/cfg_min_shot[3]
+  scan_in_0           8         0      8        2.3       25.1  u_slice_4/scan_in[0]
+  scan_in_3_1        24         0     24       18.7       26.9  u_slice_5/scan_in[1]
+  rst_n               8         0      8      161.6      168.2  u_slice_4/rst_n
+  flag_ready          8         0      8        2.9        3.1  u_slice_7/flag_ready
+  constant           16         0      0          -          -  held constant
+  RESULT  DONE
+
 Clock trunk below the clock layers
 ----------------------------------
 
 The routed top-r11 has 54.4 um of M2 and 30.4 um of M3 on the clock
 trunk's root net, which drives only the two branch buffers (west at
 95.6 um, east at 338.7 um, root at 217.1 um). Its global route guides in
-``5_1_grt.odb`` hold M2 runs at y = 87.2 um from 95 to 217 um and from
-285 to 339 um. The tree database ``4_cts.odb`` holds the clock layer
+``5_1_grt.odb`` hold one long M2 run, at y 87.21 to 87.78 um from 285 to
+339 um on the east leg; the west leg runs on M4 and M6. (This record
+first gave M2 runs on both legs here; those came from the plain routes
+below, not from the flow's database.) The tree database ``4_cts.odb`` holds the clock layer
 range M4 to M7 (``getMinLayerForClock`` 4, ``getMaxLayerForClock`` 7).
 Three global routes of that database alone (four and two threads, no
 repair, no incremental route) gave:
@@ -613,7 +637,50 @@ As stored in the database                             yes, both legs
 ``set_routing_layers -signal M4-M7 -clock M4-M7``     no
 ===================================================== ===========================
 
-So the flow's later steps do not cause the detour, and the router keeps
-the net in M4 to M7 when every net is held there, but does not apply the
-clock range to it. The cause inside the router was not found. The ECO
-stage's balance absorbs the delay, as the balance figures above show.
+These three sessions read the database alone, with no Liberty and no SDC.
+The router then logged GRT-0300 (timing is not available), so it had no
+clock to classify nets by, and the clock range was not exercised: they do
+not show that the router ignores the range for this net, as this record
+first concluded. Two further global routes of the same ``4_cts.odb`` read
+the SS Liberty views of the cells and the slice's abstract with
+``4_cts.sdc`` first; the router then found 1,191 clock nets (GRT-0019, as
+in the flow's ``5_1_grt.log``):
+
+========================== ============================ ============================
+Net                        Flow, ``5_1_grt.odb``        Plain route with the SDC
+========================== ============================ ============================
+``clock_trunk_root_net``   M2 60.6 um, M3 36.7 um       M2 1.8 um, M3 1.8 um (pin
+                                                        access); M5 30.3, M6 244.6 um
+``clock_trunk_3_net``      M2 6.4 um, M3 13.7 um        M2 57.1 um (54.7 um of it at
+(feed of the root buffer)                               y 87.21 to 87.78 um),
+                                                        M3 13.7 um
+``clock_trunk_west_net``   M2 18.0 um, M3 7.7 um        M2 13.4 um, M3 5.9 um
+========================== ============================ ============================
+
+The figures are the summed guide lengths on each layer. The plain route
+set ``-signal M2-M7 -clock M4-M7`` as stored.
+
+So the router does apply the clock range to most of the trunk when it
+can see the clocks, and still puts some trunk wire on M2. The long runs
+of the flow's root net (x 285 to 339 um) and of the plain route's
+``clock_trunk_3_net`` (x 163 to 218 um) both lie in the gcell row at
+y 87.21 to 87.78 um, the spine's top row. Slices 4 to 7 begin at
+y 87.75 um and their abstract obstructs M1 to M6 over its whole area, so
+the row overlaps them by 0.03 um. Counting the guides of all nets that
+cross x = 290, 310 and 330 um in the flow's ``5_1_grt.odb``, that row
+holds 0 or 1 guides on M4 and on M6 at each cut, while M2 still carries
+1 to 5: the clock layers appear to have little or no room in it. A
+region adjustment that removed M2 and M3 from that row and from the
+south edge row (``set_global_routing_region_adjustment``,
+1.0) gave the same long M2 and M3 clock guides (5,368.3 um in all, in both
+sessions), so the mechanism is not confirmed.
+The leaf nets of the register trees carry M2 and M3 runs as well; the
+router's clock range is meant for clock nets that reach no register
+(OpenROAD pull request "grt: layer restrictions"), so those are expected.
+
+The cause is narrowed to the spine's top gcell row and is not fixed. The
+ECO stage's balance absorbs the delay, as the balance figures above show.
+A release that rebuilds the floorplan can set the slices' edges on the
+global route grid (gcells of 0.57 um) and be judged at its global
+route. The scripts of these sessions were not committed: they read the
+release build's databases, which are not in the repository.

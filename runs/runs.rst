@@ -93,6 +93,7 @@ t13b         fcv_top     final      +0.014    0.000     +0.005    0           0 
 slice-r9     fcv_slice   sign-off   +0.041    0.000     +0.010    0           0       4,418      27,304 placed, 360 spares, release PASS
 top-r11      fcv_top     sign-off   +0.014    0.000     +0.005    0           0       4,946      27,949 placed, 620 spares, release PASS
 handoff-a6   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r9/r11
+handoff-a7   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        slice input arrivals, r9/r11
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -162,6 +163,15 @@ Notes on the rows:
   Slack from the record runs, hold at FF; setup and hold of top-r11 are
   after the two rounds of its ECO stage (first extraction -1.4 ps and
   -2.7 ps).
+- handoff-a7: ``make input-arrivals`` (two sessions of two threads) in
+  the clone of release 1.3's build, with flow/handoff/input_arrivals.tcl
+  and its makefile copied in from main, on the final netlists and SPEF of
+  slice-r9 and top-r11. Both modes gave the same arrivals at FF, from
+  +2.3 ps (``scan_in[0]``, at its driver) to +168.2 ps (``rst_n``, at the
+  first slice cell) against the slices' register means (integration
+  notes, section 2). ``make input-arrivals-bad`` fails on a missing slice
+  SPEF.
+
 - handoff-a6: ``make views`` (two threads), ``make virus-activity``
   (four threads) and ``make virus-power`` in the clone of release 1.3's
   build, on the final databases, netlists and SPEF of slice-r9 and

@@ -152,6 +152,7 @@ sign-off verdict.
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
 | `make top-eco`, `make top-eco-dry` | ECO round on the routed top (electrical, setup and hold repair, routed incrementally), which `make top-final` and `make signoff` run, or a look at its edits without routing |
 | `make views` | Hand-off views of both levels from their final databases into build/views/ (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back; `make views-bad` shows the read-back failing |
+| `make input-arrivals` | The earliest arrivals that the top brings to each group of slice inputs at FF, against the slice's register mean, from flat sessions of both final netlists in each mode, into build/input_arrivals/ (integration notes, section 2) |
 | `make virus-activity` | The power virus on both final netlists, written as SAIF to build/virus_activity/; `make virus-power` reads it back and reports the block's power at TT |
 | `python3 tests/make_cases.py` | Regenerates the testbench's cases from the reference model |
 
@@ -181,13 +182,18 @@ yet fixed.
   root net's east leg (x 285 to 339 um), and in trial t13a its west leg
   lay on M2 and M3 and put the head's registers 16.4 ps late. The root
   net drives only the two branch buffers and no register, and the
-  database holds the clock layer range M4 to M7. A plain `global_route`
-  on top-r11's tree database, with no repair and no incremental route,
-  gives M2 runs too, on both legs (95 to 217 um and 285 to 339 um), also
-  with the range set again in the session, so the flow's later steps do
-  not cause it. With every net held to M4 to M7 the trunk stays
-  there, so the router does not apply the clock range to this net; why
-  is not found, and the ECO stage balances what the detour costs.
+  database holds the clock layer range M4 to M7. Global routes of
+  top-r11's tree database alone, with the cell views and the SDC read so
+  that the router finds the clocks, keep the root net on M5 and M6 but
+  put 54.7 um of the root buffer's feed (`clock_trunk_3_net`) on M2.
+  Both long runs lie in the spine's top gcell row (y 87.21 to 87.78 um),
+  which overlaps slices 4 to 7 and their M1 to M6 obstruction by
+  0.03 um and holds almost no M4 or M6 guide of any net. The cause is
+  narrowed to that row, not confirmed (a region adjustment on M2 and M3
+  there changed nothing), and not fixed; the ECO stage balances what
+  the detour costs (runs/release13.rst, section 10). An earlier reading,
+  that the router ignores the clock range for this net, came from routes
+  that read no SDC and found no clock nets, and is withdrawn.
   The slice's repair session after its tree (`flow/fcv_slice/cts_post.tcl`)
   reads its SDC before the placement estimate, as the top's did
   (runs/release13.rst, section 7); releases 1.2 and 1.3 passed with it
