@@ -247,3 +247,9 @@ top of release 1.3's build commit e0c80c0), from a clean clone with an
 empty HOME (``env -u HOME CI=true bash .ci/run``), beside ``make
 virus-activity`` (four threads) and a two-thread global route experiment,
 passed 11 of 11 in 743 s ("landing checks took 741 s").
+
+A rehearsal at commit b5d81d5 (the slice input arrivals and the clock
+trunk record, on top of release 1.3), from a clean clone with an empty
+HOME, alone on the machine, passed 11 of 11 in 667 s ("landing checks
+took 665 s"). The landing check does not run ``make input-arrivals``,
+which needs the final netlists and SPEF of a full build.
