@@ -636,6 +636,5 @@ check then counts each taken spare as a fault, so the change names its
 spares in its own sign-off configuration; the rule by which a spare
 flip-flop is taken (design review R23) runs for the first time with that
 change. In the top's global route part of the clock trunk lies on M2 and M3,
-below the clock layers, in the spine's top gcell row where the slices'
-obstruction leaves the clock layers almost no room; the cause is not
-confirmed, and the ECO stage balances what it costs.
+below the clock layers; its cause is not found, and the ECO stage
+balances what it costs.

@@ -664,23 +664,32 @@ So the router does apply the clock range to most of the trunk when it
 can see the clocks, and still puts some trunk wire on M2. The long runs
 of the flow's root net (x 285 to 339 um) and of the plain route's
 ``clock_trunk_3_net`` (x 163 to 218 um) both lie in the gcell row at
-y 87.21 to 87.78 um, the spine's top row. Slices 4 to 7 begin at
-y 87.75 um and their abstract obstructs M1 to M6 over its whole area, so
-the row overlaps them by 0.03 um. Counting the guides of all nets that
-cross x = 290, 310 and 330 um in the flow's ``5_1_grt.odb``, that row
-holds 0 or 1 guides on M4 and on M6 at each cut, while M2 still carries
-1 to 5: the clock layers appear to have little or no room in it. A
-region adjustment that removed M2 and M3 from that row and from the
-south edge row (``set_global_routing_region_adjustment``,
-1.0) gave the same long M2 and M3 clock guides (5,368.3 um in all, in both
-sessions), so the mechanism is not confirmed.
-The leaf nets of the register trees carry M2 and M3 runs as well; the
-router's clock range is meant for clock nets that reach no register
-(OpenROAD pull request "grt: layer restrictions"), so those are expected.
+y 87.21 to 87.78 um, the spine's top row, which overlaps slices 4 to 7
+(from y 87.75 um, their abstract obstructing M1 to M6) by 0.03 um.
+Counting the guides of all nets that cross x = 290, 310 and 330 um in the
+flow's ``5_1_grt.odb``, that row holds 0 or 1 guides on M4 and on M6 at
+each cut, while M2 still carries 1 to 5. Two more plain routes with the
+SDC tested that row:
 
-The cause is narrowed to the spine's top gcell row and is not fixed. The
-ECO stage's balance absorbs the delay, as the balance figures above show.
-A release that rebuilds the floorplan can set the slices' edges on the
-global route grid (gcells of 0.57 um) and be judged at its global
-route. The scripts of these sessions were not committed: they read the
+- A region adjustment that removed M2 and M3 from that row and from the
+  south edge row (``set_global_routing_region_adjustment``, 1.0) gave the
+  same long M2 and M3 clock guides (5,368.3 um in all, in both sessions):
+  it changed none of them.
+- An obstruction on M2 and M3 over that row (x 0 to 517.9 um) moved the
+  runs instead of removing them: ``clock_trunk_3_net`` lost its M2 run,
+  and the root net's east leg ran on M2 from 285 to 339 um in the row
+  below (y 86.64 to 87.21 um), where the flow's route had put it one row
+  higher. The top's grid via stacks (pads on M3, M5 and M6) repeat
+  along the whole spine in every row, so they do not single out these
+  spans either. A plain route with the SDC that printed its congestion
+  had no overflow, with M4 at 30.6% and M6 at 34.3% of their capacity.
+
+So the spine's top row is where the runs lie but not what causes them;
+the cause is not found. The leaf nets of the register trees carry M2
+and M3 runs as well; the router's clock range is meant for clock nets
+that reach no register (OpenROAD pull request "grt: layer
+restrictions"), so those are expected.
+
+The ECO stage's balance absorbs the delay, as the balance figures above
+show. The scripts of these sessions were not committed: they read the
 release build's databases, which are not in the repository.

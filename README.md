@@ -186,12 +186,11 @@ yet fixed.
   top-r11's tree database alone, with the cell views and the SDC read so
   that the router finds the clocks, keep the root net on M5 and M6 but
   put 54.7 um of the root buffer's feed (`clock_trunk_3_net`) on M2.
-  Both long runs lie in the spine's top gcell row (y 87.21 to 87.78 um),
-  which overlaps slices 4 to 7 and their M1 to M6 obstruction by
-  0.03 um and holds almost no M4 or M6 guide of any net. The cause is
-  narrowed to that row, not confirmed (a region adjustment on M2 and M3
-  there changed nothing), and not fixed; the ECO stage balances what
-  the detour costs (runs/release13.rst, section 10). An earlier reading,
+  Both long runs lie in the spine's top gcell row (y 87.21 to
+  87.78 um), but an obstruction on M2 and M3 over that row only moved
+  the root net's run to the row below, so the row is not the cause. The
+  cause is not found and not fixed; the ECO stage balances what the
+  detour costs (runs/release13.rst, section 10). An earlier reading,
   that the router ignores the clock range for this net, came from routes
   that read no SDC and found no clock nets, and is withdrawn.
   The slice's repair session after its tree (`flow/fcv_slice/cts_post.tcl`)
