@@ -88,44 +88,48 @@ register; on release 1.3's layouts (top-r11) its worst hold from the top
 into a slice is +64.7 ps at FF, and from a slice into the top +11.5 ps.
 
 The arrivals below were measured again on release 1.3's layouts
-(top-r11, slice-r9) by ``make input-arrivals``
-(flow/handoff/input_arrivals.tcl): flat sessions of both levels at FF
-with extracted parasitics, one in each mode, which gave the same figures.
-A flat session has no timing point at the slice pin itself, so two
-bounds are given, each the earliest over all eight slices and all bits,
-counted from the mean arrival at that slice's registers (362.0 to
-372.4 ps): at the output of the cell in the top that drives the pin,
-ahead of the pin by the top's wire, and at the first cell inside the
-slice, after it by the slice's wire. One bit of ``poly_data`` and one of
-``shot_data`` reach no cell in the slice and are left out.
+(top-r11, slice-r9) by ``make input-arrivals`` (flow/handoff), at FF in
+both modes, each figure the earliest over all eight slices, all bits and
+both modes, counted from the mean clock arrival at that slice's
+registers (362.0 to 372.4 ps in flat timing). Two sessions give it:
+
+- *At the pin*: the top with the slice's fast Liberty view, as the top's
+  sign-off reads it, times each slice pin itself; the flat session's
+  register mean is subtracted. A path launched inside a slice
+  (``scan_in[3:1]``) starts there from the view's clock-to-output arc.
+- *At the first slice cell*: flat timing of both levels, at the first
+  cell inside the slice that the pin's net reaches, later than the pin
+  by the slice's wire.
+
+The two differ by up to 3.2 ps (``scan_in[3:1]``, launched through the
+slice's view in the first session), so the budget is judged on the
+smaller. One bit of ``poly_data`` and one of ``shot_data`` reach no cell
+in the slice.
 
 ================================================ ============ ============ ==========
-Slice inputs                                     At driver    At first     Budget
-                                                 output       slice cell
+Slice inputs                                     At the pin   At first     Budget
+                                                              slice cell
 ================================================ ============ ============ ==========
-``poly_valid``, ``poly_data``                    +17.6 ps     +31.1 ps     10 ps
-``shot_valid``, ``shot_data``                    +18.9 ps     +19.5 ps     10 ps
-``cfg_tolerance``, ``cfg_min_shot``              +20.6 ps     +27.6 ps     10 ps
-``scan_in[0]``                                   +2.3 ps      +25.1 ps     10 ps
-``scan_in[3:1]``, from the slice's own chains    +18.7 ps     +26.9 ps     10 ps
-``rst_n``                                        +161.6 ps    +168.2 ps    10 ps
-``flag_ready``                                   +2.9 ps      +3.1 ps      -15 ps
+``poly_valid``, ``poly_data``                    +31.7 ps     +31.1 ps     10 ps
+``shot_valid``, ``shot_data``                    +19.8 ps     +19.5 ps     10 ps
+``cfg_tolerance``, ``cfg_min_shot``              +28.0 ps     +27.6 ps     10 ps
+``scan_in[0]``                                   +24.6 ps     +25.1 ps     10 ps
+``scan_in[3:1]``, from the slice's own chains    +30.1 ps     +26.9 ps     10 ps
+``rst_n``                                        +168.6 ps    +168.2 ps    10 ps
+``flag_ready``                                   +4.2 ps      +3.1 ps      -15 ps
 ``scan_en``, ``test_mode``                       constant     constant     0
 ================================================ ============ ============ ==========
 
-Every group's arrival at the first slice cell lies above its budget, by
-9.5 ps or more (``shot_data`` of slice 0). At the driver output, the
-lower bound, the record and ``scan_in[3:1]`` groups keep 7.6 to 8.9 ps
-over their budget, less than the 10 ps set aside for a new top tree, the
-configuration group 10.6 ps, and ``scan_in[0]`` lies 7.7 ps under its
-budget: its driver, a
-BUFx10 at the west edge (x 3.1 um), reaches slice 4's pin (x 86.8 um)
-over 84 um of the top's wire, whose delay the bound leaves out. The
-top-r7 figures (``scan_in[0]`` +35.0 ps, ``flag_ready`` -2.7 ps) were
-taken by a session that was not kept, so the two sets are not compared
-bit for bit. A top that moves the spine registers or their wires closer
-to the slice pins needs this table measured again and the budgets
-checked against it.
+Every group arrives above its budget. ``shot_data`` keeps 9.5 ps, 0.5 ps
+less than the 10 ps set aside for a new top tree; every other group
+keeps 14.6 ps or more. ``scan_in[0]`` is driven by a BUFx10 at the west
+edge (x 3.1 um) over 84 um of the top's wire to slice 4's pin
+(x 86.8 um). The top-r7 figures
+(``scan_in[0]`` +35.0 ps, ``flag_ready`` -2.7 ps) were taken by a
+session that was not kept, so the two sets are not compared bit for
+bit. A top that moves the spine registers or their wires closer to the
+slice pins needs this table measured again and the budgets checked
+against it.
 
 Every data input of both levels has a slew budget of 150 ps at SS. The
 Liberty views of each level are written with that slew on their data inputs

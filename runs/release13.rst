@@ -597,8 +597,9 @@ Slice input arrivals
 --------------------
 
 Run handoff-a7 measured the arrivals behind the slice's hold budget on
-release 1.3's layouts (integration notes, section 2). The func session's
-table (the shift session's is the same):
+release 1.3's layouts (integration notes, section 2). The flat session
+in func (the shift session gave the same figures), with the arrival at
+the driving cell's output and at the first slice cell:
 
 ::
 
@@ -614,6 +615,37 @@ table (the shift session's is the same):
   flag_ready          8         0      8        2.9        3.1  u_slice_7/flag_ready
   constant           16         0      0          -          -  held constant
   RESULT  DONE
+
+The session of the top with the slice's fast view, in func, at the pins
+(in shift, 768 of the 776 bits of each record group carry no arrival in
+this session, and the other groups read the same but ``scan_in[0]``,
++27.9 ps):
+
+::
+
+  slice pin arrivals  mode func  corner FF
+  slice clk pin (ps)     early rise       mean   mean - pin
+  u_slice_0                   229.3      366.6        137.4
+  u_slice_4                   229.2      366.6        137.3
+  u_slice_7                   232.2      369.8        137.6
+  group            bits  timed   pin - mean  earliest at
+  poly              776    776         31.7  u_slice_7/poly_data[7]
+  shot              776    776         19.8  u_slice_3/shot_data[0]
+  configuration      64     64         28.0  u_slice_0/cfg_min_shot[3]
+  scan_in_0           8      8         24.6  u_slice_4/scan_in[0]
+  scan_in_3_1        24     24         30.1  u_slice_3/scan_in[1]
+  rst_n               8      8        168.6  u_slice_4/rst_n
+  flag_ready          8      8          4.2  u_slice_7/flag_ready
+  constant           16      0            -  held constant
+  RESULT  DONE
+
+(three of the eight clk pin lines shown). The clock at the slice's clk
+pin in this session lies 137.0 to 137.6 ps ahead of the flat session's
+register mean; flat timing's first clock cell inside the slice reads
+240.0 to 250.0 ps, 15.0 to 15.4 ps after this session's pin. That gap
+is the slice's wire from its clk pin to its first clock cell and the two
+sessions' different loads on the top's last clock stage; it is not
+split further here.
 
 Clock trunk below the clock layers
 ----------------------------------

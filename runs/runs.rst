@@ -163,14 +163,16 @@ Notes on the rows:
   Slack from the record runs, hold at FF; setup and hold of top-r11 are
   after the two rounds of its ECO stage (first extraction -1.4 ps and
   -2.7 ps).
-- handoff-a7: ``make input-arrivals`` (two sessions of two threads) in
-  the clone of release 1.3's build, with flow/handoff/input_arrivals.tcl
-  and its makefile copied in from main, on the final netlists and SPEF of
-  slice-r9 and top-r11. Both modes gave the same arrivals at FF, from
-  +2.3 ps (``scan_in[0]``, at its driver) to +168.2 ps (``rst_n``, at the
-  first slice cell) against the slices' register means (integration
-  notes, section 2). ``make input-arrivals-bad`` fails on a missing slice
-  SPEF.
+- handoff-a7: ``make input-arrivals`` (four sessions of two threads) in
+  the clone of release 1.3's build, with flow/handoff/input_arrivals.tcl,
+  input_pin_arrivals.tcl and their makefile copied in from main, on the
+  final netlists and SPEF of slice-r9 and top-r11 and the slice's fast
+  view that top-r11 was built on. Against the slices' register means at
+  FF, the earliest arrival at a slice pin runs from +4.2 ps
+  (``flag_ready``, budget -15 ps) and +19.8 ps (``shot_data``, budget
+  10 ps) to +168.6 ps (``rst_n``) (integration notes, section 2).
+  ``make input-arrivals-bad`` fails both kinds of session on a missing
+  input.
 
 - handoff-a6: ``make views`` (two threads), ``make virus-activity``
   (four threads) and ``make virus-power`` in the clone of release 1.3's

@@ -192,6 +192,11 @@ if {[llength $unmatched]} {
   lappend failures "[llength $unmatched] slice inputs in no group, first [lindex $unmatched 0]"
 }
 
+# The means, for the session that times the slice pins themselves
+set channel [open [file join $work_dir slice_means.txt] w]
+dict for {n mean} $slice_mean { puts $channel "$n $mean" }
+close $channel
+
 note ""
 note "%-22s %8.1f .. %8.1f ps" "slice register means" \
   [tcl::mathfunc::min {*}[dict values $slice_mean]] [tcl::mathfunc::max {*}[dict values $slice_mean]]

@@ -152,7 +152,7 @@ sign-off verdict.
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
 | `make top-eco`, `make top-eco-dry` | ECO round on the routed top (electrical, setup and hold repair, routed incrementally), which `make top-final` and `make signoff` run, or a look at its edits without routing |
 | `make views` | Hand-off views of both levels from their final databases into build/views/ (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back; `make views-bad` shows the read-back failing |
-| `make input-arrivals` | The earliest arrivals that the top brings to each group of slice inputs at FF, against the slice's register mean, from flat sessions of both final netlists in each mode, into build/input_arrivals/ (integration notes, section 2) |
+| `make input-arrivals` | The earliest arrivals that the top brings to each group of slice inputs at FF, against the slice's register mean, in each mode: at the pins from the top with the slice's fast view, and at the first slice cells from flat sessions of both final netlists, into build/input_arrivals/ (integration notes, section 2); `make input-arrivals-bad` shows both sessions failing on a missing input |
 | `make virus-activity` | The power virus on both final netlists, written as SAIF to build/virus_activity/; `make virus-power` reads it back and reports the block's power at TT |
 | `python3 tests/make_cases.py` | Regenerates the testbench's cases from the reference model |
 
