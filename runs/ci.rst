@@ -253,3 +253,7 @@ trunk record, on top of release 1.3), from a clean clone with an empty
 HOME, alone on the machine, passed 11 of 11 in 667 s ("landing checks
 took 665 s"). The landing check does not run ``make input-arrivals``,
 which needs the final netlists and SPEF of a full build.
+
+A rehearsal at commit df07dd2 (the slice pin arrival session added to
+``make input-arrivals``), from a clean clone with an empty HOME, alone on
+the machine, passed 11 of 11 in 650 s ("landing checks took 649 s").
