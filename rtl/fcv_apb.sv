@@ -2,7 +2,9 @@
 // fcv_apb.sv    APB slave with CONFIG, STATUS and counter reads
 // ============================================================================
 
-module fcv_apb (
+module fcv_apb #(
+    parameter bit ACCESS_ERROR = 1'b1
+) (
     input  logic        pclk,
     input  logic        reset_n,
 
@@ -103,7 +105,31 @@ module fcv_apb (
     assign config_busy = config_pending | config_request | config_acknowledge_sync;
     assign core_ready = core_running_sync & !config_busy;
     assign config_value = {18'd0, min_shot, 6'd0, tolerance};
-    assign status_value = {30'd0, config_busy, core_ready};
+
+    // Release 1.3's layout has no ACCESS_ERROR register. Its base build sets
+    // the parameter to 0, which elaborates exactly release 1.3's block, and
+    // the register is then added in metal on a spare flip-flop. Its reset
+    // goes through the data input because a spare flip-flop has no reset pin.
+    if (ACCESS_ERROR) begin : g_access_error
+        logic status_read;
+        logic access_error;
+
+        assign status_read = start & !pwrite & select_status;
+
+        always_ff @(posedge pclk) begin
+            if (!reset_n) begin
+                access_error <= 1'b0;
+            end else if (complete && pslverr_q) begin
+                access_error <= 1'b1;
+            end else if (status_read) begin
+                access_error <= 1'b0;
+            end
+        end
+
+        assign status_value = {29'd0, access_error, config_busy, core_ready};
+    end else begin : g_release_1_3
+        assign status_value = {30'd0, config_busy, core_ready};
+    end
 
     // ---------------------------------------------------------------- access
     // Outputs are registered, so an access is decided in its setup phase and

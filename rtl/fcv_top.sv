@@ -2,7 +2,9 @@
 // fcv_top.sv    Caph-FCV top: dealer, spine, report merge, APB
 // ============================================================================
 
-module fcv_top (
+module fcv_top #(
+    parameter bit ACCESS_ERROR = 1'b1
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        pclk,
@@ -159,7 +161,9 @@ module fcv_top (
         .tile_error            (slice_tile_error)
     );
 
-    fcv_apb u_apb (
+    fcv_apb #(
+        .ACCESS_ERROR          (ACCESS_ERROR)
+    ) u_apb (
         .pclk                  (pclk),
         .reset_n               (apb_reset_n),
         .psel                  (psel),

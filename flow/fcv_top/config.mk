@@ -39,6 +39,10 @@ export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(FCV_SLICE_VIEWS)/fcv_slice_slow.lib
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(FCV_SLICE_VIEWS)/fcv_slice_fast.lib
 
+# The base layout is release 1.3's, whose APB block has no ACCESS_ERROR
+# register. The bit is added on that layout by the metal-only change.
+export VERILOG_TOP_PARAMS = ACCESS_ERROR 0
+
 # ---------------------------------------------------------------- floorplan
 export FCV_TOP_FLOORPLAN_TCL = $(FCV_TOP_BUILD)/floorplan/floorplan.tcl
 # The plan is generated after synthesis, from the synthesized area.
