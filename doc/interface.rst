@@ -152,7 +152,7 @@ ignore writes. The register map is given below.
 Offset  Name             Type  Content
 ======= ================ ===== ============================================================
 0x00    CONFIG           RW    [1:0] TOLERANCE, 0 to 2; [13:8] MIN_SHOT, pixels
-0x04    STATUS           RO    [0] CORE_READY, [1] CONFIG_BUSY
+0x04    STATUS           RO    [0] CORE_READY, [1] CONFIG_BUSY, [2] ACCESS_ERROR
 0x10    REPORTS          RO    Reports accepted at the report port
 0x14    GAP_REPORTS      RO    Reports with ``gap`` set
 0x18    EXCESS_REPORTS   RO    Reports with ``excess`` set
@@ -173,13 +173,24 @@ is set by a CONFIG write, by the end of an APB reset and by a core reset,
 and cleared when the core has acknowledged a copy of the current value.
 While the core is out of reset a copy takes at most 8 ``pclk`` periods.
 
+ACCESS_ERROR is set by every access that completes with PSLVERR, whatever
+its kind, and a STATUS read returns it and clears it. It is set at the
+``pclk`` edge at which the erroring access completes. A STATUS read
+captures its value at the edge that ends the read's setup cycle and clears
+the bit at that same edge, so the read returns the errors of every access
+that completed before it, and the next STATUS read returns 0 unless another
+access has completed with PSLVERR in between. The bit records that at least
+one error occurred, not how many. Writes to STATUS complete with PSLVERR and
+set it. The APB reset clears it, and the core reset leaves it unchanged.
+
 The counters (0x10 to 0x30) are 32 bits, count up and saturate at
 0xFFFFFFFF, live in the core domain and are cleared only by the core reset.
 A counter read is served by a copy from the core domain, so it takes wait
 states. A read of a counter while the core is in reset completes with
 PSLVERR and reads 0. An access to an offset not in the table, or a write to
 a read-only register, completes with PSLVERR and changes nothing. CONFIG and
-STATUS are served without wait states.
+STATUS are served without wait states. Every access that completes with
+PSLVERR sets ACCESS_ERROR in STATUS.
 
 5.2 Access timing
 -----------------
@@ -191,16 +202,17 @@ of an access cycle at which ``pready`` is high. ``pslverr`` and, for a
 read, ``prdata`` are valid only in that cycle. Each access cycle with ``pready`` low is a wait state. The accesses are
 listed below.
 
-========================================== ============ ========== ===============
-Access                                     Wait states  pslverr    prdata
-========================================== ============ ========== ===============
-CONFIG read, STATUS read                   0            0          register value
-CONFIG write, TOLERANCE 0 to 2             0            0          not used
-CONFIG write, TOLERANCE 3                  0            1          not used
-Counter read, core out of reset            1 to 8       0          copied value
-Counter read, core in reset                0 to 8       1          0
-Offset not in the map, write to RO         0            1          0 on a read
-========================================== ============ ========== ===============
+========================================== ============ ========== =============== ======================
+Access                                     Wait states  pslverr    prdata          ACCESS_ERROR
+========================================== ============ ========== =============== ======================
+CONFIG read                                0            0          register value  unchanged
+STATUS read                                0            0          register value  returned, then cleared
+CONFIG write, TOLERANCE 0 to 2             0            0          not used        unchanged
+CONFIG write, TOLERANCE 3                  0            1          not used        set
+Counter read, core out of reset            1 to 8       0          copied value    unchanged
+Counter read, core in reset                0 to 8       1          0               set
+Offset not in the map, write to RO         0            1          0 on a read     set
+========================================== ============ ========== =============== ======================
 
 A counter read returns the value that the counter held in one core cycle
 between the start of its setup cycle and its completion. The copy includes
@@ -220,6 +232,9 @@ that is accepted at the ``poly_`` port. TILE_ERRORS adds one for every
 ``tile_error`` pulse of every slice, which each slice sends when it starts a
 tile whose tile numbers differ.
 
+ACCESS_ERROR is a flag and not a count. Two erroring accesses before a
+STATUS read set it once, and that read returns 1.
+
 6 Resets
 ========
 
@@ -237,8 +252,9 @@ the reset is dealt to slice 0, so the fracture engine restarts its streams
 at a tile boundary.
 
 ``presetn`` must be held low for at least four ``pclk`` periods. During an APB
-reset ``pready`` is low, so no access completes. CONFIG returns to 0, and the
-APB block copies it to the core after the reset. Core traffic continues, and
+reset ``pready`` is low, so no access completes. CONFIG and ACCESS_ERROR
+return to 0, and the APB block copies CONFIG to the core after the reset.
+The core reset does not change ACCESS_ERROR. Core traffic continues, and
 tiles that start after the copy arrives use the new value.
 
 The ports during and after each reset behave as listed below. Because both
@@ -253,6 +269,7 @@ Counter reads                                   PSLVERR from at most 3 ``pclk`` 
                                                 edges after ``rst_n`` falls
 ``pready``                                      0 while ``presetn`` is low       0 for at most 3 ``pclk`` edges, then as in section 5.2
 CONFIG                                          0 while ``presetn`` is low       0 until written
+STATUS ACCESS_ERROR                             0 while ``presetn`` is low       0 until an access completes with PSLVERR
 =============================================== ================================ ==================================================
 
 A record offered in the first cycle after ``rst_n`` rises waits until the
@@ -261,7 +278,8 @@ cycle is the first cycle after ``presetn`` rises is extended by wait states
 until the APB block leaves reset, and then completes normally. A counter
 read in the first cycles after ``rst_n`` rises can complete either with
 PSLVERR or normally, and reads 0 in both cases because no report or tile can
-be counted before the core has received CONFIG.
+be counted before the core has received CONFIG. A STATUS read whose setup
+cycle is the first cycle after ``presetn`` rises returns ACCESS_ERROR = 0.
 
 7 Scan
 ======
@@ -353,11 +371,14 @@ CONFIG write while a copy is under way          The current copy completes, and 
 CONFIG write while the core is in reset         CONFIG takes the value, and it is copied when the core leaves reset.
 CONFIG write while tiles are running            A tile that starts after CONFIG_BUSY falls uses the new value, a tile that started before the write uses the old one, and a tile that starts in between can use either.
 Counter read in the same core cycle as an event The copy includes events of the cycles before that cycle, and the event is counted in the next read.
-Core reset during a counter read                The read completes with PSLVERR and ``prdata`` 0, unless the copy reached the APB block first, in which case it completes with the copied value. It never hangs.
+Core reset during a counter read                The read completes with PSLVERR and ``prdata`` 0, unless the copy reached the APB block first, in which case it completes with the copied value. It never hangs. ACCESS_ERROR is set exactly when the read completes with PSLVERR, and is unchanged when the copy came first.
 APB reset during a counter read or a copy       The access is abandoned. The core side of the handshake recovers, and a copy of CONFIG = 0 follows the reset.
 ``tile_error`` pulses of several slices at once Every pulse counts, so TILE_ERRORS rises by the number of pulses, saturating at 0xFFFFFFFF.
 Report and credit in the same cycle at a slice  Both take effect, and the count of free credits is unchanged.
 Reports of several slices ready at once         The order at the report port is free, but reports of one slice keep their row and tile order.
 ``last`` records on both streams at once        Each stream advances its own tile pointer, and TILES counts the polygon record.
+Erroring access and STATUS read                 APB accesses do not overlap, so the two never meet at one edge. A STATUS read returns 1 when an access has completed with PSLVERR since the previous STATUS read or the APB reset, and no error is returned twice.
+APB reset in any cycle of an erroring access    The access does not complete while ``presetn`` is low, and ACCESS_ERROR is 0 at every edge at which ``presetn`` is low. An access that the master still holds when the APB block leaves reset is served as a new access (section 6), so it then completes with PSLVERR and sets the bit.
+APB reset just after an erroring access         The bit was set at the completing edge and is 0 from the first edge at which ``presetn`` is low, so a STATUS read after the reset returns 0.
 =============================================== ===============================================================
 
