@@ -1349,3 +1349,136 @@ top's 31 clusters was added for a single cell beyond the reach of the
 tiles' clusters. The top's share is the higher because its logic is
 spread thinly along a spine of about 515 um, where the reach and not the
 cell count sets the number of clusters.
+
+16 Release 1.4: access error flag in metal
+==========================================
+
+Release 1.4 adds one bit to STATUS and changes nothing else. The bit is
+made on release 1.3's routed top with spare cells and wiring alone, so the
+base layers of release 1.3 (every cell, every place and the fill) are kept
+and only metal and via masks change. The slice does not change.
+
+16.1 Function
+-------------
+
+An APB access that completes with PSLVERR used to change no state, so
+software saw a refused access only if its bus passed PSLVERR back. Many
+bridges drop it, and a driver could not tell that a CONFIG write with
+TOLERANCE = 3 was refused, that a write hit a read-only register or an
+unmapped offset, or that a counter read returned 0 because the core was in
+reset. STATUS bit 2, ACCESS_ERROR, is set by every access that completes
+with PSLVERR and is returned and cleared by a STATUS read. Its behaviour,
+its resets and the outcomes where requests meet are given in the Caph-FCV
+interface document, sections 5, 6 and 9.
+
+The register is a spare scan flip-flop, which has no reset pin. It is
+therefore cleared through its data input by the APB block's synchronized
+reset, as its neighbours are, and the RTL is written the same way so that
+the equivalence check compares like with like. Its next state is
+
+``access_error_next = reset_n & (error_done | access_error & !status_read)``
+
+where ``error_done`` is an access completing with PSLVERR
+(``psel & penable & pready_q & pslverr_q``) and ``status_read`` is the
+start of a STATUS read (``psel & !active & !pwrite`` at word 1). Read data
+bit 2 takes ``access_error`` at the start of a STATUS read. At the start of
+any other read that bit is 0, so the old next state of the bit is 0
+whenever ``status_read`` is 1, and an OR of the two is enough.
+
+16.2 One design, two builds
+---------------------------
+
+``rtl/`` holds one design, the changed one. The parameter ``ACCESS_ERROR``
+of ``fcv_top`` and ``fcv_apb`` is 1 by default. With 0 the APB block
+elaborates exactly release 1.3's statements: the new register and its
+logic sit in a generate branch whose other branch is release 1.3's STATUS
+assignment. The top's flow sets it to 0 (``VERILOG_TOP_PARAMS`` in
+``flow/fcv_top/config.mk``), so ``make signoff`` first builds release
+1.3's layout, the base, with release 1.3's flow unchanged, and then makes
+the change in metal on it. Sign-off, the testbench and every check that
+reads the RTL see the default, the changed design.
+
+The base netlist is release 1.3's. Yosys run by the top's flow with the
+parameter at 0 wrote a netlist and an elaborated design that equal release
+1.3's line for line once the source attributes, which carry the file paths
+and line numbers, are removed (runs/release14.rst, section 2). Every
+later stage reads that netlist, so the base layouts equal release 1.3's:
+the final DEF and GDS of each level are compared by digest with release
+1.3's (section 16.5).
+
+16.3 The change in spare cells
+------------------------------
+
+The ECO stage (``flow/fcv_top/metal_eco.tcl``) runs on the base's final
+top database. It finds the nets that it taps by function and the spares by
+place, and edits connections only.
+
+``flow/fcv_top/metal_query.py`` reads the base netlist and the Liberty
+function of every cell. Each tapped signal is a function of named registers
+and ports. Every net whose cone reaches only those leaves is evaluated over
+all values of the leaves, so a net that matches is proved to carry the
+signal or its inverse. The nets and their uses are listed below.
+
+================ ================================================ ==========
+Signal           Function                                         Polarity
+================ ================================================ ==========
+``read_start``   ``psel & !active & !pwrite``                     true
+``paddr2``       ``paddr[2]``, after the input buffer             true
+``upper_word``   ``paddr[3] | paddr[4] | ... | paddr[7]``         true
+``complete``     ``psel & penable & pready_q``                    inverted
+``pslverr_q``    the PSLVERR register                             inverted
+``reset_n``      the APB block's synchronized reset               true
+================ ================================================ ==========
+
+The new logic takes eight spares, which are listed below.
+
+===== ============================================================ =======================
+Type  Function                                                     Output net
+===== ============================================================ =======================
+flop  the register, with ``access_error_next`` on D                ``access_error_n`` (QN)
+nand2 ``!(read_start & paddr2)``                                   ``status_address_n``
+nor2  ``!(status_address_n | upper_word)``                         ``status_read``
+nor2  ``!(access_error_n | status_read)``                          ``access_error_hold``
+nor2  ``!(!complete | !pslverr_q)``                                ``access_error_set``
+ao22  ``reset_n & access_error_set | reset_n & access_error_hold`` ``access_error_next``
+inv   ``!access_error_n``                                          ``access_error``
+ao22  ``status_read & access_error | old_next & 1``                ``prdata_2_next``
+===== ============================================================ =======================
+
+Each spare is the free spare of its type nearest the midpoint of the
+PSLVERR register and read data register 2, by the rule of the Caph-FCV
+integration notes, section 11.3. The constant 1 of the last AO22 is its
+cluster's tie-high net. The D pin of read data register 2 moves from its
+old next-state net to ``prdata_2_next``.
+
+The flip-flop is clocked from a ``pclk`` leaf and joins chain 9. The
+chain's flip-flop nearest the spare becomes its neighbour: the spare takes
+the neighbour's leaf net on CLK, the neighbour's scan enable net on SE and
+the neighbour's QN on SI, and the SI of the next flip-flop of the chain
+moves to the spare's QN. Both new scan links are timed for hold at FF.
+
+The changed nets lose their wires, and the router routes them again
+incrementally. No cell is added, removed, moved or resized, no antenna
+diode is inserted and the fill stays. What the spares could not carry is
+stated in the run record.
+
+16.4 Sign-off of the change
+---------------------------
+
+``signoff/fcv_top.toml`` judges the changed top. Its ``[frozen]`` table
+starts from the base's final top database and keeps the base layers, so
+the frozen check fails on any cell that is added, removed, moved or
+resized, fill included. ``files.synth`` is the changed RTL synthesized by
+the top's flow with the parameter at its default, for ``equiv``, and
+``rtl`` compares the final netlist with ``rtl/``. The slice's
+configuration and results are release 1.3's.
+
+16.5 Masks
+----------
+
+``flow/scripts/gds_layers_diff.py`` compares release 1.3's top GDS with
+release 1.4's, cell by cell and layer by layer, and lists the GDS layers
+whose shapes differ: the masks that the change needs. The base is checked
+against release 1.3 by ``flow/scripts/gds_digest.py``, which hashes a GDS
+with the date fields of its library and structure records set to zero, and
+by the SHA-256 of each DEF.
