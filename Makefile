@@ -14,6 +14,7 @@ TOP_THREADS := 8
 
 include flow/fcv_slice/slice.mk
 include flow/fcv_top/top.mk
+include flow/fcv_top/metal.mk
 include $(wildcard checks/*/*.mk)
 include $(wildcard flow/handoff/*.mk)
 
@@ -82,7 +83,7 @@ signoff-top:
 # The final slice above the final top, for the README
 layout-picture:
 	$(MAKE) --no-print-directory slice-picture SLICE_PICTURE_DB=$(SLICE_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory top-image TOP_IMAGE_DB=$(TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory top-image TOP_IMAGE_DB=$(TOP_METAL)/6_final.odb
 	$(PYTHON_EXE) flow/scripts/layout_picture.py build/fcv_slice/fcv_slice_placed.png \
 	  $(TOP_BUILD)/fcv_top_floorplan.png runs/layout.png
 
@@ -94,7 +95,7 @@ layout-picture:
 OWN_CHECKS_LAYOUT = slice-final-checks top-sources-bad top-final-checks spares-bad spares-check spare-take-bad \
                     scan-shift-bad scan-shift-slice scan-shift-top \
                     reset-x-bad reset-x reset-x-edge-load-bad reset-x-netlist \
-                    flat-timing-bad flat-timing
+                    flat-timing-bad flat-timing base-check-bad base-check masks-bad masks metal-query-bad
 OWN_CHECKS_IR     = ir-maps-bad ir-maps ir-combined
 OWN_CHECKS        = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_IR)
 

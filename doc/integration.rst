@@ -224,7 +224,7 @@ which the cell library has no scan cell, and are on no chain. Outside
 The connection of the slice chains is given in the Caph-FCV interface
 document, section 7.
 
-The spare flip-flops (36 in each slice, 58 in the top) are on no chain,
+The free spare flip-flops (36 in each slice, and 61 of the 62 in the top) are on no chain,
 because their clocks are tied and they cannot shift. The project's scan
 checks count a flip-flop as a spare only when its name starts with
 spare\_, every input is on a tie cell's net and its output is open, and
@@ -542,16 +542,16 @@ Procedure                                Action
 
 A spare is free while every input is on its cluster's tie net (spare_NN_high
 for a flip-flop, spare_NN_low for logic) and its output is on no net.
-``spare_nearest`` measures from centr   to centre (Manhattan), so a path
+``spare_nearest`` measures from centre to centre (Manhattan), so a path
 with little slack can ask for a point between its driver and its load
 instead of an instance.
 
-``spare_take`` moves only the inputs    at it is given, and the others stay
+``spare_take`` moves only the inputs that it is given, and the others stay
 tied. A constant that the change needs is taken from spare_NN_low or
 spare_NN_high by naming that net. The output net is created when it does
 not exist. An existing net must first lose its old driver, which the
 script does with ``spare_connect`` and an empty net, because
-``spare_take`` stops on a net that is   till driven. Loads are moved onto
+``spare_take`` stops on a net that is still driven. Loads are moved onto
 the new net with ``spare_connect``.
 
 OpenDB refuses to move a pin of a dont_touch cell (ODB-0370) or on a
@@ -563,7 +563,7 @@ log with the pin, its old net and its new net.
 The procedures check their arguments before any edit and stop with an
 error (FLW-0991 to FLW-0999) on a spare that is taken, a type that no
 cluster holds, a pin that is not an input, a clock pin given to
-``spare_take``, an output net that is   till driven, or a clock net that is
+``spare_take``, an output net that is still driven, or a clock net that is
 not part of the tree.
 
 A short change reads as follows.
@@ -580,7 +580,7 @@ A short change reads as follows.
    spare_route -output_drc eco_route_drc.rpt
    write_db 6_eco.odb
 
-``spare_route`` destroys the wires of   very net that lost or gained a pin,
+``spare_route`` destroys the wires of every net that lost or gained a pin,
 ends the incremental global route and runs ``detailed_route`` with the
 arguments given. No cell is placed, moved or resized, which is what the
 frozen check compares when only the base layers are kept. When detailed routing

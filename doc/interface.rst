@@ -275,7 +275,8 @@ STATUS ACCESS_ERROR                             0 while ``presetn`` is low      
 A record offered in the first cycle after ``rst_n`` rises waits until the
 core has received CONFIG and is then accepted. An APB access whose setup
 cycle is the first cycle after ``presetn`` rises is extended by wait states
-until the APB block leaves reset, and then completes normally. A counter
+until the APB block leaves reset, and then completes as section 5.2 gives
+for its kind at that time. A counter
 read in the first cycles after ``rst_n`` rises can complete either with
 PSLVERR or normally, and reads 0 in both cases because no report or tile can
 be counted before the core has received CONFIG. A STATUS read whose setup

@@ -1137,6 +1137,11 @@ freeze on, coverage is part of the landing checks, and any RTL change needs
 a reason from a report, a review or a failing test, recorded in the run
 records.
 
+Release 1.4 is the first functional change after the freeze. It changes
+``rtl/fcv_apb.sv`` and ``rtl/fcv_top.sv`` to add STATUS.ACCESS_ERROR
+behind the parameter of section 16.2, for the reason given in section 16.1,
+and its record is runs/release14.rst.
+
 14 Build
 ========
 
@@ -1427,10 +1432,13 @@ Signal           Function                                         Polarity
 ``upper_word``   ``paddr[3] | paddr[4] | ... | paddr[7]``         true
 ``complete``     ``psel & penable & pready_q``                    inverted
 ``pslverr_q``    the PSLVERR register                             inverted
-``reset_n``      the APB block's synchronized reset               true
+``reset_n``      ``test_mode ? presetn : reset_stage_2``          true
 ================ ================================================ ==========
 
-The new logic takes eight spares, which are listed below.
+``reset_stage_2`` is the second register of the APB reset synchronizer,
+so ``reset_n`` is the reset that the APB block's own registers take, test
+mode bypass included. The new logic takes eight spares, which are listed
+below.
 
 ===== ============================================================ =======================
 Type  Function                                                     Output net
@@ -1447,15 +1455,28 @@ ao22  ``status_read & access_error | old_next & 1``                ``prdata_2_ne
 
 Each spare is the free spare of its type nearest the midpoint of the
 PSLVERR register and read data register 2, by the rule of the Caph-FCV
-integration notes, section 11.3. The constant 1 of the last AO22 is its
-cluster's tie-high net. The D pin of read data register 2 moves from its
-old next-state net to ``prdata_2_next``.
+integration notes, section 11.3. A cluster holds two NOR2 cells, and an
+OAI21 whose B input is on the cluster's tie-high net is a third, so each
+NOR takes the nearer of a free NOR2 and a free OAI21. The constant 1 of the
+last AO22 is its cluster's tie-high net too. The D pin of read data
+register 2 moves from its old next-state net to ``prdata_2_next``.
 
-The flip-flop is clocked from a ``pclk`` leaf and joins chain 9. The
-chain's flip-flop nearest the spare becomes its neighbour: the spare takes
-the neighbour's leaf net on CLK, the neighbour's scan enable net on SE and
-the neighbour's QN on SI, and the SI of the next flip-flop of the chain
-moves to the spare's QN. Both new scan links are timed for hold at FF.
+The flip-flop is clocked from a ``pclk`` leaf and joins chain 9. Its
+neighbour is the flip-flop of the nearest pair of chain 9 whose link is a
+plain wire and whose two flip-flops share one leaf, so both new links lie
+in one leaf and no hold buffer is left behind. The spare takes the
+neighbour's leaf net on CLK, the neighbour's scan enable net on SE and the
+neighbour's QN on SI, and the SI of the next flip-flop moves to the spare's
+QN. Both new scan links must hold at FF with the 11 ps margin of a link in
+one leaf (Caph-FCV integration notes, section 11.3). Chain 9 grows from 65
+to 66 flip-flops and gains one inversion. The stage writes the new chain
+report, which the scan shift simulation reads.
+
+The changed paths are timed at both corners in both modes, each at its
+endpoint (the spare's D and SI, the D of read data register 2 and the SI
+of the next flip-flop). The D of read data register 2 is also the end of
+the counter copy from the core domain, whose bound is 1 ns (section 11),
+and the AO22 and its routes lie on that path too.
 
 The changed nets lose their wires, and the router routes them again
 incrementally. No cell is added, removed, moved or resized, no antenna
@@ -1465,20 +1486,35 @@ stated in the run record.
 16.4 Sign-off of the change
 ---------------------------
 
-``signoff/fcv_top.toml`` judges the changed top. Its ``[frozen]`` table
-starts from the base's final top database and keeps the base layers, so
-the frozen check fails on any cell that is added, removed, moved or
-resized, fill included. ``files.synth`` is the changed RTL synthesized by
-the top's flow with the parameter at its default, for ``equiv``, and
-``rtl`` compares the final netlist with ``rtl/``. The slice's
-configuration and results are release 1.3's.
+``signoff/fcv_top.toml`` judges the changed top, under the top's locked
+limits. Release 1.4 replaces the top, so the top's own configuration is
+the change's: a second configuration would judge a layout that is no
+longer handed over. Its ``[frozen]`` table starts from the base's final
+top database and keeps the base layers, so the frozen check fails on any
+cell that is added, removed, moved or resized, fill included.
+``files.synth`` is the changed RTL synthesized by the top's flow with the
+parameter at its default, for ``equiv``, and ``rtl`` compares the final
+netlist with ``rtl/``. The slice's configuration and results are release
+1.3's.
+
+The project's own checks of the top read the changed layout: the spares
+check, which is given the spares that the change took (the stage's
+6_metal_spares.txt), the scan shift simulation on the new chain report, the
+four-state reset run, flat timing, the IR maps and the hand-off views. The
+base check and the mask list of section 16.5 run in the same build.
 
 16.5 Masks
 ----------
 
 ``flow/scripts/gds_layers_diff.py`` compares release 1.3's top GDS with
 release 1.4's, cell by cell and layer by layer, and lists the GDS layers
-whose shapes differ: the masks that the change needs. The base is checked
-against release 1.3 by ``flow/scripts/gds_digest.py``, which hashes a GDS
-with the date fields of its library and structure records set to zero, and
-by the SHA-256 of each DEF.
+whose shapes differ: the masks that the change needs. ``make masks`` fails
+when a layer other than M1 to M9 and V1 to V9 differs.
+
+``make base-check`` holds the base to release 1.3. It compares the SHA-256
+of each level's final DEF, and a digest of each level's GDS with the date
+fields of its library and structure records set to zero
+(``flow/scripts/gds_digest.py``), with the list that release 1.3's build
+gave (runs/release13_digests.txt), and fails on any difference. The DEF
+holds every cell, place, net and wire, so equal DEFs also show that the
+base netlist is release 1.3's.

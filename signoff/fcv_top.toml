@@ -35,10 +35,19 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # ---------------------------------------------------------------- flow results
+# Release 1.4 is release 1.3's top with the access error flag added in
+# metal (specification, section 16). The layout is the change's, and equiv
+# compares it with the changed RTL as the top's flow synthesizes it.
 [files]
-synth = "build/top_flow/results/asap7/fcv_top/base/1_2_yosys.v"
-odb   = "build/top_flow/results/asap7/fcv_top/base/6_final.odb"
-gds   = "build/top_flow/results/asap7/fcv_top/base/6_final.gds"
+synth = "build/top_flow/results/asap7/fcv_top/change/1_2_yosys.v"
+odb   = "build/top_flow/results/asap7/fcv_top/metal/6_final.odb"
+gds   = "build/top_flow/results/asap7/fcv_top/metal/6_final.gds"
+
+# ---------------------------------------------------------------- metal-only change
+[frozen]
+start  = "build/top_flow/results/asap7/fcv_top/base/6_final.odb"
+keep   = ["base_layers"]
+reason = "release 1.4 adds STATUS.ACCESS_ERROR in spare cells and metal only; every cell, place and fill cell of release 1.3's top, which the base build remakes, must stay"
 
 # ---------------------------------------------------------------- unread inputs
 # Interface document, sections 2 and 5: the APB address is word aligned and

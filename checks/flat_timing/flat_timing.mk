@@ -3,9 +3,9 @@
 # ============================================================================
 
 FLAT_WORK          ?= build/flat_timing
-FLAT_TOP_NETLIST   ?= build/top_flow/results/asap7/fcv_top/base/6_final.v
+FLAT_TOP_NETLIST   ?= build/top_flow/results/asap7/fcv_top/metal/6_final.v
 FLAT_SLICE_NETLIST ?= build/fcv_slice/results/asap7/fcv_slice/base/6_final.v
-FLAT_TOP_SPEF      ?= build/top_flow/results/asap7/fcv_top/base/6_final.spef
+FLAT_TOP_SPEF      ?= build/top_flow/results/asap7/fcv_top/metal/6_final.spef
 FLAT_SLICE_SPEF    ?= build/fcv_slice/results/asap7/fcv_slice/base/6_final.spef
 
 # FLAT_SPEF = 0 times the netlists without parasitics. It serves development

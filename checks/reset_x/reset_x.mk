@@ -9,7 +9,7 @@ RESET_X_ICG    := checks/reset_x/icg_cell_model.v
 RESET_X_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fcv_top.json'))['files']))")
 
 RESET_X_SLICE_NETLIST ?= build/fcv_slice/results/asap7/fcv_slice/base/6_final.v
-RESET_X_TOP_NETLIST   ?= build/top_flow/results/asap7/fcv_top/base/6_final.v
+RESET_X_TOP_NETLIST   ?= build/top_flow/results/asap7/fcv_top/metal/6_final.v
 RESET_X_LIB_DIR       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RESET_X_LIBERTY       := $(foreach vt,LVT RVT SLVT,\
                            $(RESET_X_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \

@@ -5,8 +5,8 @@
 SCAN_WORK          ?= build/scan_shift
 SCAN_SLICE_NETLIST ?= build/fcv_slice/results/asap7/fcv_slice/base/6_final.v
 SCAN_SLICE_CHAINS  ?= build/fcv_slice/reports/asap7/fcv_slice/base/scan_chains.txt
-SCAN_TOP_NETLIST   ?= build/top_flow/results/asap7/fcv_top/base/6_final.v
-SCAN_TOP_CHAINS    ?= build/top_flow/reports/asap7/fcv_top/base/scan_chains.txt
+SCAN_TOP_NETLIST   ?= build/top_flow/results/asap7/fcv_top/metal/6_final.v
+SCAN_TOP_CHAINS    ?= build/top_flow/reports/asap7/fcv_top/metal/scan_chains.txt
 
 # Cell models come from the slow Liberty of every flavor the flow uses
 SCAN_LIBS  = $(foreach flavor,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \

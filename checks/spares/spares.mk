@@ -3,7 +3,8 @@
 # ============================================================================
 
 SPARES_SLICE_DB ?= build/fcv_slice/results/asap7/fcv_slice/base/6_final.odb
-SPARES_TOP_DB   ?= build/top_flow/results/asap7/fcv_top/base/6_final.odb
+SPARES_TOP_DB   ?= build/top_flow/results/asap7/fcv_top/metal/6_final.odb
+SPARES_TAKEN    ?= build/top_flow/reports/asap7/fcv_top/metal/6_metal_spares.txt
 SPARES_WORK     ?= build/spares
 SPARES_CHECK     = openroad -no_init -exit -threads 1 -python checks/spares/spares.py
 
@@ -16,11 +17,12 @@ spares-check-slice:
 	$(SPARES_CHECK) --level slice --db $(SPARES_SLICE_DB)
 
 spares-check-top:
-	$(SPARES_CHECK) --level top --db $(SPARES_TOP_DB) --slice-db $(SPARES_SLICE_DB)
+	$(SPARES_CHECK) --level top --db $(SPARES_TOP_DB) --slice-db $(SPARES_SLICE_DB) --taken $(SPARES_TAKEN)
 
 # ---------------------------------------------------------------- bad inputs
 # XOR spares left in one cluster must fail their reach, a loose spare must
-# fail the fixed placement and the ties, and a missing layout must fail
+# fail the fixed placement and the ties, a missing layout must fail, and a
+# spare in use that the taken list omits must fail with the list
 spares-bad:
 	mkdir -p $(SPARES_WORK)
 	! $(SPARES_CHECK) --level slice --db $(SPARES_SLICE_DB) \
@@ -33,6 +35,10 @@ spares-bad:
 	! $(SPARES_CHECK) --level top --db $(SPARES_TOP_DB) \
 	  --slice-db $(SPARES_WORK)/absent.odb > $(SPARES_WORK)/missing.log 2>&1
 	grep -q "^FAIL database" $(SPARES_WORK)/missing.log
+	! $(SPARES_CHECK) --level slice --db $(SPARES_SLICE_DB) --taken tests/cases/spares_taken_wrong.txt \
+	  --damage tests/cases/spares_taken_wrong.py > $(SPARES_WORK)/taken_wrong.log 2>&1
+	grep -q "^FAIL taken spares exist and drive a load" $(SPARES_WORK)/taken_wrong.log
+	grep -q "^FAIL inputs tied in the cluster" $(SPARES_WORK)/taken_wrong.log
 	@echo "spares-bad: every bad input failed as expected"
 
 # ---------------------------------------------------------------- taking a spare

@@ -71,6 +71,29 @@ def tie_problems(spares):
     return problems
 
 
+# ---------------------------------------------------------------- taken spares
+def read_taken(path):
+    """Spare names from the first column of a change's spare report."""
+    names = []
+    for line in open(path):
+        fields = line.split()
+        if not fields or fields[0] == "spare":
+            continue
+        if not SPARE_NAME.match(fields[0]):
+            raise SystemExit(f"spares: {path}: '{line.strip()}' names no spare")
+        names.append(fields[0])
+    return names
+
+
+def unused(inst):
+    """A taken spare whose output drives nothing."""
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            net = iterm.getNet()
+            return net is None or (len(net.getITerms()) < 2 and not net.getBTerms())
+    return True
+
+
 # ---------------------------------------------------------------- overlaps
 def overlaps(block, spares, row_height):
     """Pairs of a spare and any other placed instance whose boxes overlap."""
@@ -117,6 +140,7 @@ def main():
     parser.add_argument("--level", choices=("slice", "top"), required=True)
     parser.add_argument("--slice-db", help="the slice's layout, for the block's cell count")
     parser.add_argument("--damage", help="Python run on the block first, for the bad inputs")
+    parser.add_argument("--taken", help="spare report of a metal-only change: the spares that it took")
     args = parser.parse_args()
 
     for path in [args.db] + ([args.slice_db] if args.level == "top" else []):
@@ -157,7 +181,20 @@ def main():
     check("spares placed and fixed", not loose, f"{len(loose)} not FIRM or LOCKED, first {loose[:1]}")
     touchable = [inst.getName() for inst in spares if not inst.isDoNotTouch()]
     check("spares dont_touch", not touchable, f"{len(touchable)} without, first {touchable[:1]}")
-    problems = tie_problems(spares)
+    # A change names the spares that it took. They must be in use, and every
+    # other spare must still be free.
+    taken = set()
+    if args.taken:
+        check("taken spare list", os.path.isfile(args.taken), args.taken)
+        if not os.path.isfile(args.taken):
+            return
+        taken = set(read_taken(args.taken))
+        by_name = {inst.getName(): inst for inst in spares}
+        missing = sorted(name for name in taken if name not in by_name)
+        idle = sorted(name for name in taken if name in by_name and unused(by_name[name]))
+        check("taken spares exist and drive a load", bool(taken) and not missing and not idle,
+              f"{len(taken)} taken, {len(missing)} missing, {len(idle)} unused, first {(missing + idle)[:1]}")
+    problems = tie_problems([inst for inst in spares if inst.getName() not in taken])
     check("inputs tied in the cluster, outputs open", not problems,
           f"{len(problems)} problems, first {problems[:1]}")
     clashes = overlaps(block, spares, row_height)
@@ -170,6 +207,14 @@ def main():
         print(f"{kind:<8}{master:<24}{len(spares_by_type[kind]):>6}{worst:>18.1f}")
         place = "" if where is None else f" at ({where[0] / micron:.1f}, {where[1] / micron:.1f}) um"
         check(f"reach {kind}", worst <= REACH_UM, f"{worst:.1f} um, limit {REACH_UM} um{place}")
+
+    if taken:
+        free_by_type = defaultdict(list)
+        for inst in spares:
+            if inst.getName() not in taken:
+                free_by_type[SPARE_NAME.match(inst.getName()).group(2)].append(inst)
+        for kind, (worst, where) in reach(functional, free_by_type, micron).items():
+            print(f"free {kind:<8}{len(free_by_type[kind]):>6} farthest cell {worst:.1f} um")
 
     # ---------------------------------------------------------------- count
     share = 100.0 * len(spares) / len(cells)

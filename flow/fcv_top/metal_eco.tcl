@@ -84,9 +84,9 @@ set pslverr_q_n [tap pslverr_q 0]
 set reset_n     [tap reset_n 1]
 
 # ---------------------------------------------------------------- chain neighbour
-# The new register joins chain 9 behind the chain's flip-flop that lies
-# nearest the spare, on that flip-flop's pclk leaf, and takes over its
-# place in front of the next flip-flop of the chain.
+# The new register joins chain 9 between two flip-flops of one pclk leaf
+# whose link is a plain wire, the pair nearest the spare, and takes that
+# leaf. Both new links then lie in one leaf with no hold buffer to undo.
 set flop [spare_nearest flop $middle]
 set chain_file $::env(FCV_METAL_CHAINS)
 set channel [open $chain_file]
@@ -99,21 +99,23 @@ if { [llength $chain] < 2 } { utl::error FLW 936 "Chain 9 is not in $chain_file.
 
 lassign [centre [$block findInst $flop]] spare_x spare_y
 set best ""
+foreach name $chain {
+  if { [$block findInst $name] eq "NULL" } { utl::error FLW 936 "$name of chain 9 is not in the database." }
+}
 for { set index 0 } { $index < [llength $chain] - 1 } { incr index } {
   set inst [$block findInst [lindex $chain $index]]
-  if { $inst eq "NULL" } { utl::error FLW 936 "[lindex $chain $index] of chain 9 is not in the database." }
+  set next [$block findInst [lindex $chain [expr { $index + 1 }]]]
+  if { [pin_net $next SI] ne [pin_net $inst QN] || [pin_net $next CLK] ne [pin_net $inst CLK] } { continue }
   lassign [centre $inst] x y
   set distance [expr { abs($x - $spare_x) + abs($y - $spare_y) }]
   if { $best eq "" || $distance < [lindex $best 0] } { set best [list $distance $index] }
 }
+if { $best eq "" } { utl::error FLW 937 "Chain 9 has no plain link within one leaf." }
 set position [lindex $best 1]
 set neighbour [$block findInst [lindex $chain $position]]
 set follower  [$block findInst [lindex $chain [expr { $position + 1 }]]]
 set leaf [pin_net $neighbour CLK]
 set neighbour_out [pin_net $neighbour QN]
-if { [pin_net $follower SI] ne $neighbour_out } {
-  utl::error FLW 937 "[$follower getName]/SI is not on [$neighbour getName]/QN."
-}
 utl::info FLW 938 [format "%s joins chain 9 after %s (%.1f um), on %s." $flop [$neighbour getName] \
   [expr { [lindex $best 0] / double($micron) }] $leaf]
 
@@ -130,10 +132,30 @@ spare_connect $flop SE [pin_net $neighbour SE]
 spare_connect $flop SI $neighbour_out
 spare_connect [$follower getName] SI access_error_n
 
+# A cluster holds two NOR2 cells, and an OAI21 with B on its cluster's
+# tie-high net is a third, so the nearer of the two types is taken
+proc take_nor { output a b } {
+  set best ""
+  foreach type {nor2 oai21} {
+    if { [catch { spare_nearest $type $::middle } spare] } { continue }
+    lassign [centre [$::block findInst $spare]] x y
+    set distance [expr { abs($x - $::middle_x) + abs($y - $::middle_y) }]
+    if { $best eq "" || $distance < [lindex $best 0] } { set best [list $distance $spare $type] }
+  }
+  if { $best eq "" } { utl::error FLW 946 "No free NOR2 or OAI21 for $output." }
+  lassign $best distance spare type
+  if { $type eq "nor2" } {
+    spare_take $spare $output [list A $a B $b]
+  } else {
+    regexp {^spare_(\d+)_} $spare -> cluster
+    spare_take $spare $output [list A1 $a A2 $b B spare_${cluster}_high]
+  }
+}
+
 spare_take [spare_nearest nand2 $middle] status_address_n [list A $read_start B $paddr_2]
-spare_take [spare_nearest nor2 $middle] status_read [list A status_address_n B $upper_word]
-spare_take [spare_nearest nor2 $middle] access_error_hold [list A access_error_n B status_read]
-spare_take [spare_nearest nor2 $middle] access_error_set [list A $complete_n B $pslverr_q_n]
+take_nor status_read status_address_n $upper_word
+take_nor access_error_hold access_error_n status_read
+take_nor access_error_set $complete_n $pslverr_q_n
 spare_take [spare_nearest ao22 $middle] access_error_next \
   [list A1 $reset_n A2 access_error_set B1 $reset_n B2 access_error_hold]
 spare_connect $flop D access_error_next
@@ -144,6 +166,46 @@ set merge [spare_nearest ao22 $middle]
 regexp {^spare_(\d+)_} $merge -> cluster
 spare_take $merge prdata_2_next [list A1 status_read A2 access_error B1 $old_next B2 spare_${cluster}_high]
 spare_connect [$prdata_2 getName] D prdata_2_next
+
+# ---------------------------------------------------------------- records
+# The chain report of the base with the new register behind its neighbour,
+# for the scan checks, and the spares taken with the farthest pin that each
+# one serves on its signal nets
+set channel [open $chain_file]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set channel [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach line $lines {
+  puts $channel $line
+  if { [regexp {^9\s+(\S+)} $line -> name] && $name eq [$neighbour getName] } {
+    puts $channel "9 $flop"
+  }
+}
+close $channel
+
+set channel [open $::env(REPORTS_DIR)/6_metal_spares.txt w]
+puts $channel [format "%-18s %-22s %-20s %10s" spare cell output farthest_um]
+foreach inst [$block getInsts] {
+  if { ![regexp {^spare_\d+_} [$inst getName]] || [spare_free $inst] } { continue }
+  if { [string match TIE* [[$inst getMaster] getName]] } { continue }
+  lassign [centre $inst] x y
+  set farthest 0
+  set output ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} } { continue }
+    if { [regexp {^spare_\d+_(low|high)$} [$net getName]] } { continue }
+    if { [$iterm isOutputSignal] } { set output [$net getName] }
+    foreach other [$net getITerms] {
+      if { [$other getInst] eq $inst } { continue }
+      lassign [centre [$other getInst]] other_x other_y
+      set farthest [expr { max($farthest, abs($other_x - $x) + abs($other_y - $y)) }]
+    }
+  }
+  puts $channel [format "%-18s %-22s %-20s %10.1f" [$inst getName] [[$inst getMaster] getName] $output \
+    [expr { $farthest / double($micron) }]]
+}
+close $channel
 
 # ---------------------------------------------------------------- route
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -verbose 1]

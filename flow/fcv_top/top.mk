@@ -163,7 +163,7 @@ top-late: top-abstract
 # The same floorplan, scan and threshold targets on the final layout, and
 # the committed bump feed points against the ones this layout gives
 top-final-checks: top-sources-check
-	$(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py --odb $(TOP_RESULTS)/6_final.odb \
+	$(TOP_OPENROAD) -python $(TOP_FLOW)/check_top_floorplan.py --odb $(TOP_METAL)/6_final.odb \
 	  --config $(TOP_FLOW)/config.mk --floorplan $(TOP_PLAN)/floorplan.json
 
 # ---------------------------------------------------------------- landing checks

@@ -17,7 +17,7 @@ VIEWS_fcv_slice_CLOCKS     = func clk shift clk
 VIEWS_fcv_slice_MACRO_LIBS =
 VIEWS_fcv_slice_MACRO_LEFS =
 
-VIEWS_fcv_top_RESULTS      = $(TOP_RESULTS)
+VIEWS_fcv_top_RESULTS      = $(TOP_METAL)
 VIEWS_fcv_top_SDC_func     = constraints/fcv_top.sdc
 VIEWS_fcv_top_SDC_shift    = constraints/fcv_top_shift.sdc
 VIEWS_fcv_top_CLOCKS       = func clk,pclk shift clk,pclk

@@ -3,9 +3,9 @@
 # ============================================================================
 
 VIRUS_WORK          ?= build/virus_activity
-VIRUS_TOP_NETLIST   ?= build/top_flow/results/asap7/fcv_top/base/6_final.v
+VIRUS_TOP_NETLIST   ?= build/top_flow/results/asap7/fcv_top/metal/6_final.v
 VIRUS_SLICE_NETLIST ?= build/fcv_slice/results/asap7/fcv_slice/base/6_final.v
-VIRUS_TOP_SPEF      ?= build/top_flow/results/asap7/fcv_top/base/6_final.spef
+VIRUS_TOP_SPEF      ?= build/top_flow/results/asap7/fcv_top/metal/6_final.spef
 VIRUS_SLICE_SPEF    ?= build/fcv_slice/results/asap7/fcv_slice/base/6_final.spef
 VIRUS_THREADS       ?= 2
 

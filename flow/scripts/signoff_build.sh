@@ -15,8 +15,9 @@ mkdir -p "$log"
 # that the steps that run side by side fill the 15 cores without exceeding
 # them: the slice's detailed route and the top's build on the early slice
 # views take 7 each, the slice's sign-off (6 jobs) runs beside the top's
-# ECO (8). The top's sign-off reads the slice's own run (its levels,
-# power and ir checks), so it waits for that run to end.
+# ECO (8). The release 1.4 change in metal (8) follows the top's build,
+# which is release 1.3's layout. The top's sign-off reads the slice's own
+# run (its levels, power and ir checks), so it waits for that run to end.
 #        step                needs passed                   waits for                      threads   make settings
 steps=(
     "slice-grt          -                              -                              14  SLICE_THREADS=14"
@@ -25,8 +26,9 @@ steps=(
     "signoff-slice      slice-final                    -                              6   SIGNOFF_JOBS=6"
     "top-signoff-build  slice-final,top-early-route    -                              8   TOP_THREADS=8"
     "top-sources-check  top-signoff-build              -                              1   -"
-    "signoff-top        top-signoff-build              signoff-slice                  10  SIGNOFF_JOBS=10"
-    "own-checks-layout  top-signoff-build              -                              4   -"
+    "top-metal          top-signoff-build              -                              8   TOP_THREADS=8"
+    "signoff-top        top-metal                      signoff-slice                  10  SIGNOFF_JOBS=10"
+    "own-checks-layout  top-metal                      -                              4   -"
     "own-checks-ir      -                              signoff-slice,signoff-top      2   -"
 )
 
