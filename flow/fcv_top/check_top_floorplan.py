@@ -93,7 +93,8 @@ def scan_loads(net):
 # A spare flip-flop stays off the chains, since its clock is tied and it
 # cannot shift. It counts as a spare only when its name starts with spare_,
 # every input is on a tie cell's net and its output is open. Any other
-# register, a spare taken into use too, must be on a chain.
+# register must be on a chain, and so must a spare that a change has taken
+# into use, which it shows by a clock pin on a clock net.
 def tied(iterm):
     net = iterm.getNet()
     output = driver(net) if net is not None else None
@@ -130,10 +131,12 @@ def check_chains(block, stage):
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
              and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
     spares = {inst.getName() for inst in flops if is_spare_flop(inst)}
+    taken = {inst.getName() for inst in flops if inst.getName().startswith("spare_")
+             and inst.getName() not in spares and not tied(inst.findITerm("CLK"))}
     loose = [inst.getName() for inst in flops
-             if inst.getName().startswith("spare_") and inst.getName() not in spares]
-    check("spare flip-flops tied off", not loose, f"{len(spares)} off the chains, {len(loose)} not tied off"
-          + (f", first {loose[0]}" if loose else ""))
+             if inst.getName().startswith("spare_") and inst.getName() not in spares | taken]
+    check("spare flip-flops tied off", not loose, f"{len(spares)} off the chains, {len(taken)} taken into use, "
+          f"{len(loose)} neither" + (f", first {loose[0]}" if loose else ""))
     flops = [inst for inst in flops if inst.getName() not in spares]
     plain = [inst.getName() for inst in flops
              if not inst.getMaster().getName().startswith(("SDFH",) + UNCHAINED)]
