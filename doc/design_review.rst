@@ -18,7 +18,9 @@ the first synthesis, and R19 from comparing the slice RTL with the
 reference model. Findings R20 to R28 come from the same kind of review
 of release 1.3's changes (build schedule, spare cells, balance steps and
 the top's routing repair), given only the requirements and the changed
-plan. Section numbers below refer to the Caph-FCV
+plan. Findings R29 to R42 come from the review of release 1.4's change in
+metal (specification, section 16), given the requirements, the
+specification, the interface document and the integration notes. Section numbers below refer to the Caph-FCV
 specification unless another document is named. Runs named "tb run" are
 runs of the top-level testbench.
 
@@ -318,3 +320,128 @@ the test or run that covers each.
        its flip-flops' D pins on release 1.2's final top, with 151 under
        144 ps, for which a fix needs a nearer spare or a repeater (15.2).
      - STA of release 1.2's final top at SS in ``func`` mode, all D pins
+   * - R29
+     - The requirements keep a frozen design's RTL and scripts as they are and
+       put an ECO's RTL change in ``eco/`` as a patch with a configuration of
+       its own. Section 16 changes ``rtl/`` behind a parameter and judges the
+       change with the top's own configuration, so the build no longer signs
+       off release 1.3's top, and the base's tie to release 1.3 rested on
+       one netlist comparison.
+     - high
+     - Kept as planned, because release 1.4 replaces release 1.3's top and
+       ``rtl/`` holds one design, the changed one. The base is rebuilt from
+       it with the parameter at 0 by release 1.3's flow unchanged, and every
+       build holds the base to release 1.3's DEF and GDS digests
+       (``make base-check``, 16.5). The top's configuration carries
+       ``[frozen]`` under the same locked limits.
+     - ``make base-check`` and ``make base-check-bad`` in ``make signoff``;
+       runs/release14.rst, section 2
+   * - R30
+     - The change needs three NOR cells and a cluster holds two NOR2 cells, so
+       the third came from the next cluster and emptied the nearest
+       cluster's NOR2 cells for the next change.
+     - medium
+     - An OAI21 with B on the cluster's tie-high net is a NOR2, and each NOR
+       takes the nearer free NOR2 or OAI21 (16.3), so all eight spares come
+       from one cluster. The spares check prints the reach of the free
+       spares after the change.
+     - Run metal-d2 (runs/release14.rst): all eight spares from cluster 00;
+       free spares within 34.5 um of every cell
+   * - R31
+     - Chain 9 grows from 65 to 66 flip-flops and gains one inversion, so
+       patterns and a shift simulation built from release 1.3's chain
+       report miscompare, and section 16 did not say that the report is
+       written again.
+     - medium
+     - The stage writes the new chain report, which the scan checks read,
+       and the integration notes give the new length (16.3).
+     - Scan shift of the changed top on the new report: chain 9, 66
+       flip-flops, PASS (run metal-d2)
+   * - R32
+     - Relinking chain 9 took the nearest flip-flop whatever its link, so a
+       hold buffer or a link across two leaves could be left behind and
+       the new link miss hold at FF.
+     - medium
+     - The neighbour is the nearest flip-flop whose link to the next is a
+       plain wire within one leaf (16.3), and both new links must hold at
+       FF with 11 ps (``metal_report.tcl``).
+     - Run metal-d2: hold at FF of the two links +39.6 ps and +26.8 ps in
+       both modes
+   * - R33
+     - The rule had no case for the last flip-flop of chain 9, whose QN feeds
+       the ``scan_out[9]`` buffer.
+     - low
+     - The neighbour is taken among the flip-flops that have a next one on
+       the chain, so the last is never taken.
+     - ``metal_eco.tcl`` (reading of the script)
+   * - R34
+     - The plan did not say how equivalence pairs the RTL's register with a
+       spare flip-flop of another name that has no reset pin.
+     - medium
+     - Equivalence pairs the registers itself; the register is reset through
+       D in both designs, so their next states compare from equal starts.
+     - ``signoff`` ``equiv`` and ``rtl`` on run metal-d2: 6 of 6 items each
+   * - R35
+     - Interface sections 6 and 9 gave different outcomes for an access held
+       across an APB reset: served as new (section 9) or completed
+       normally (section 6).
+     - medium
+     - Section 6 now says that such an access completes as section 5.2 gives
+       for its kind at that time, as section 9 does.
+     - tb run apb, resets (the testbench's APB reset cases)
+   * - R36
+     - The tap ``reset_n`` was named the synchronized reset, which in test
+       mode differs from the synchronizer register for two edges.
+     - low
+     - The tap is defined as ``test_mode ? presetn : reset_stage_2``, the
+       reset that the APB block's registers take (16.3), and
+       ``metal_query.py`` proves the tapped net equal to it.
+     - ``metal_query.py`` in run metal-d2: 2 nets match
+   * - R37
+     - A STATUS read whose setup cycle ends at the first edge of an APB
+       reset captures read data bit 2 = 1 while the flag is cleared at the
+       same edge.
+     - low
+     - No fix: the access cannot complete while ``presetn`` is low, and
+       ``prdata`` is valid only at completion (interface, 5.2).
+     - Reading of the interface, sections 5.2 and 6
+   * - R38
+     - ``[frozen]`` compares with the base of the same build, so a base that
+       differs from release 1.3 would pass, and the mask list would be
+       taken against the wrong layout; the layer list could not fail.
+     - medium
+     - ``make base-check`` compares each level's DEF and GDS digests with
+       release 1.3's committed list and fails on a difference, and
+       ``make masks`` fails when a layer other than M1 to M9 or V1 to V9
+       differs (16.5).
+     - ``make base-check-bad`` (a changed digest) and ``make masks-bad`` (a
+       moved M3 shape) fail as they must
+   * - R39
+     - Read data register 2 also ends the counter copy from the core domain,
+       bounded at 1 ns, and the change adds an AO22 and two routes to it.
+     - low
+     - Named in 16.3, and timed at that endpoint by the stage.
+     - Run metal-d2: setup at SS +706.5 ps at the D of read data register 2
+       in ``func``
+   * - R40
+     - The integration notes gave 58 spare flip-flops in the top, where 31
+       clusters hold 62.
+     - low
+     - Corrected: 62 in the top, 61 free after the change.
+     - Scan shift check of the changed top: 61 spare flip-flops off the
+       chains
+   * - R41
+     - Section 16.4 named only ``frozen``, ``equiv`` and ``rtl``: the spares
+       check would fail on eight unnamed taken spares, R23's conditions
+       were not named, and section 12 listed no test of the new bit.
+     - medium
+     - 16.4 lists the own checks of the changed top, and the spares check
+       takes the stage's list of taken spares (``--taken``).
+     - Spares check with the list: 8 taken, 0 unused (run metal-d2);
+       ``make spares-bad`` (a spare in use that the list omits)
+   * - R42
+     - Five words of the integration notes, section 11.3, had letters
+       replaced by spaces.
+     - low
+     - Restored.
+     - Reading of the document

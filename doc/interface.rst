@@ -169,7 +169,8 @@ changes nothing. MIN_SHOT takes any value from 0 to 63, and 0 turns the
 sliver check off. CORE_READY is 1 when the core is out of reset and holds
 the value of CONFIG, that is, when the core is out of reset and CONFIG_BUSY
 is 0. CONFIG_BUSY is 1 while a copy of CONFIG to the core is under way. It
-is set by a CONFIG write, by the end of an APB reset and by a core reset,
+is set by a CONFIG write that completes without PSLVERR, by the end of an
+APB reset and by a core reset,
 and cleared when the core has acknowledged a copy of the current value.
 While the core is out of reset a copy takes at most 8 ``pclk`` periods.
 
@@ -179,7 +180,9 @@ its kind, and a STATUS read returns it and clears it. It is set at the
 captures its value at the edge that ends the read's setup cycle and clears
 the bit at that same edge, so the read returns the errors of every access
 that completed before it, and the next STATUS read returns 0 unless another
-access has completed with PSLVERR in between. The bit records that at least
+access has completed with PSLVERR in between. A STATUS read whose setup
+cycle falls while the APB block is still in reset is taken at the first
+edge after the block leaves reset, and captures and clears the bit there. The bit records that at least
 one error occurred, not how many. Writes to STATUS complete with PSLVERR and
 set it. The APB reset clears it, and the core reset leaves it unchanged.
 
@@ -379,7 +382,7 @@ Report and credit in the same cycle at a slice  Both take effect, and the count 
 Reports of several slices ready at once         The order at the report port is free, but reports of one slice keep their row and tile order.
 ``last`` records on both streams at once        Each stream advances its own tile pointer, and TILES counts the polygon record.
 Erroring access and STATUS read                 APB accesses do not overlap, so the two never meet at one edge. A STATUS read returns 1 when an access has completed with PSLVERR since the previous STATUS read or the APB reset, and no error is returned twice.
-APB reset in any cycle of an erroring access    The access does not complete while ``presetn`` is low, and ACCESS_ERROR is 0 at every edge at which ``presetn`` is low. An access that the master still holds when the APB block leaves reset is served as a new access (section 6), so it then completes with PSLVERR and sets the bit.
+APB reset in any cycle of an erroring access    The access does not complete while ``presetn`` is low, and ACCESS_ERROR is 0 at every edge at which ``presetn`` is low. An access that the master still holds when the APB block leaves reset is taken as if its setup cycle were the first cycle after the block leaves reset (section 6), so it then completes with PSLVERR and sets the bit.
 APB reset just after an erroring access         The bit was set at the completing edge and is 0 from the first edge at which ``presetn`` is low, so a STATUS read after the reset returns 0.
 =============================================== ===============================================================
 

@@ -52,6 +52,13 @@ module fcv_tb;
   localparam logic [7:0] TILES            = 8'h2C;
   localparam logic [7:0] TILE_ERRORS      = 8'h30;
 
+  // STATUS bits and check masks
+  localparam logic [31:0] CORE_READY   = 32'h1;
+  localparam logic [31:0] CONFIG_BUSY  = 32'h2;
+  localparam logic [31:0] ACCESS_ERROR = 32'h4;
+  localparam logic [31:0] ALL_BITS     = 32'hFFFF_FFFF;
+  localparam logic [31:0] ERROR_BITS   = 32'hFFFF_FFFC;
+
   // ==========================================================================
   // Clocks, resets and ports
   // ==========================================================================
@@ -721,6 +728,8 @@ module fcv_tb;
     else apb_reset_edges <= 0;
     if (!presetn && apb_reset_edges >= 1 && pready)
       fail("pready high during APB reset");
+    if (!presetn && psel && penable && pready)
+      fail("APB access completed during APB reset");
   end
 
   // ==========================================================================
@@ -808,6 +817,42 @@ module fcv_tb;
     if (error || data !== wanted)
       fail($sformatf("%s: read of %02h gave %08h pslverr %b, expected %08h", label, address, data,
                      error, wanted));
+  endtask
+
+  // STATUS checked under a mask, for cases that leave CORE_READY and CONFIG_BUSY open
+  function automatic void check_status(input logic [31:0] data, input bit error,
+                                       input logic [31:0] wanted, input logic [31:0] care,
+                                       input string label);
+    if (error || (data & care) !== (wanted & care))
+      fail($sformatf("%s: STATUS reads %08h pslverr %b, expected %08h under mask %08h", label,
+                     data, error, wanted, care));
+  endfunction
+
+  task automatic expect_status(input logic [31:0] wanted, input logic [31:0] care,
+                               input string label);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    read_register(STATUS, data, error, waits);
+    check_status(data, error, wanted, care, label);
+  endtask
+
+  // A STATUS read returns ACCESS_ERROR and clears it, so the next read finds it clear
+  task automatic expect_error_pair(input bit access_error, input logic [31:0] flags,
+                                   input logic [31:0] care, input string label);
+    expect_status(access_error ? flags | ACCESS_ERROR : flags, care, label);
+    expect_status(flags, care, {label, ", next read"});
+  endtask
+
+  task automatic erroring_access(input bit write, input logic [7:0] address,
+                                 input logic [31:0] value, input string label);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    if (write) write_register(address, value, error);
+    else read_register(address, data, error, waits);
+    if (!error) fail($sformatf("%s completed without pslverr", label));
+    else if (!write && data != 0) fail($sformatf("%s read %08h with pslverr", label, data));
   endtask
 
   task automatic wait_config_copied();
@@ -1270,7 +1315,82 @@ module fcv_tb;
     if (!error) fail("write to REPORTS completed without pslverr");
     write_register(TILE_ERRORS, 32'h1, error);
     if (!error) fail("write to TILE_ERRORS completed without pslverr");
+
+    // Many errors, one STATUS read
+    expect_error_pair(1'b1, CORE_READY, ALL_BITS, "ACCESS_ERROR after many errors");
     check_counters();
+
+    // ACCESS_ERROR by kind of error
+    for (int kind = 0; kind < 5; kind++) begin
+      string label;
+      case (kind)
+        0: begin
+          label = "CONFIG write with TOLERANCE 3";
+          erroring_access(1'b1, CONFIG, {16'h0, config_shadow[15:2], 2'b11}, label);
+        end
+        1: begin
+          label = "write of 0 to STATUS";
+          erroring_access(1'b1, STATUS, 32'h0, label);
+        end
+        2: begin
+          label = "write to SUMMARY_REPORTS";
+          erroring_access(1'b1, SUMMARY_REPORTS, 32'h0, label);
+        end
+        3: begin
+          label = "read of unmapped 38";
+          erroring_access(1'b0, 8'h38, 32'h0, label);
+        end
+        default: begin
+          label = "write of unmapped 80";
+          erroring_access(1'b1, 8'h80, 32'h0, label);
+        end
+      endcase
+      expect_error_pair(1'b1, CORE_READY, ALL_BITS, {"ACCESS_ERROR after ", label});
+    end
+    expect_read(CONFIG, {16'h0, config_shadow}, "CONFIG after the errors by kind");
+
+    // Two errors, one STATUS read
+    erroring_access(1'b1, STATUS, ACCESS_ERROR, "write of ACCESS_ERROR to STATUS");
+    erroring_access(1'b0, 8'h0C, 32'h0, "read of unmapped 0C");
+    expect_error_pair(1'b1, CORE_READY, ALL_BITS, "ACCESS_ERROR after two errors");
+
+    // Correct accesses keep ACCESS_ERROR, clear and set. A STATUS read
+    // clears a set bit, so it is tried on a clear one only.
+    for (int state = 0; state < 2; state++) begin
+      for (int kind = 0; kind < (state == 0 ? 4 : 3); kind++) begin
+        string label;
+        if (state == 1) erroring_access(1'b0, 8'h08, 32'h0, "read of unmapped 08");
+        case (kind)
+          0: begin
+            label = "CONFIG read";
+            expect_read(CONFIG, {16'h0, config_shadow}, label);
+          end
+          1: begin
+            label = "CONFIG write";
+            config_unsure(config_shadow);
+            write_register(CONFIG, {16'h0, config_shadow}, error);
+            if (error) fail("CONFIG write of the current value gave pslverr");
+
+            // A copy takes at most 8 pclk periods
+            wait_pclk(9);
+            config_sure(config_shadow);
+          end
+          2: begin
+            label = "REPORTS read";
+            read_register(REPORTS, data, error, waits);
+            if (error || waits == 0 || longint'(data) != seen_reports)
+              fail($sformatf("REPORTS read %08h pslverr %b after %0d wait states, %0d seen", data,
+                             error, waits, seen_reports));
+          end
+          default: begin
+            label = "STATUS read";
+            expect_status(CORE_READY, ALL_BITS, label);
+          end
+        endcase
+        expect_error_pair(state == 1, CORE_READY, ALL_BITS,
+                          $sformatf("ACCESS_ERROR %0d after a %s", state, label));
+      end
+    end
 
     // Counters read while reports flow only grow, and never pass what was seen
     write_config(tile_config(phase_first(0), 0));
@@ -1301,11 +1421,14 @@ module fcv_tb;
       read_register(STATUS, data, error, waits);
       if (error || data[0]) fail($sformatf("STATUS during core reset reads %08h", data));
     end
+    expect_status(CONFIG_BUSY, ALL_BITS, "STATUS during core reset");
     read_register(REPORTS, data, error, waits);
     if (!error || data != 0)
       fail($sformatf("REPORTS during core reset: %08h pslverr %b", data, error));
+    expect_error_pair(1'b1, CONFIG_BUSY, ALL_BITS, "ACCESS_ERROR after REPORTS in core reset");
     read_register(TILES, data, error, waits);
     if (!error || data != 0) fail($sformatf("TILES during core reset: %08h pslverr %b", data, error));
+    expect_error_pair(1'b1, CONFIG_BUSY, ALL_BITS, "ACCESS_ERROR after TILES in core reset");
     expect_read(CONFIG, {16'h0, config_shadow}, "CONFIG during core reset");
 
     // Test mode bypasses the reset synchronizers, and the core stays in reset
@@ -1319,9 +1442,20 @@ module fcv_tb;
     write_register(CONFIG, {16'h0, tile_config(phase_first(1), 0)}, error);
     if (!error) config_shadow = tile_config(phase_first(1), 0);
     expect_read(CONFIG, {16'h0, config_shadow}, "CONFIG written during core reset");
+    expect_error_pair(error, CONFIG_BUSY, ALL_BITS, "ACCESS_ERROR after a CONFIG write in core reset");
+
+    // Set before the release, for the read in the first cycle after it
+    erroring_access(1'b0, TILE_ERRORS, 32'h0, "TILE_ERRORS read in core reset");
     wait_pclk(4);
     rst_n = 1'b1;
     config_sure(config_shadow);
+
+    // The core reset leaves ACCESS_ERROR
+    start_release_access(STATUS);
+    wait_release_access();
+    check_status(release_data, release_error, ACCESS_ERROR, ERROR_BITS,
+                 "STATUS in the first cycle after a core reset");
+    expect_status(32'h0, ERROR_BITS, "STATUS after the first read following a core reset");
     wait_config_copied();
     if (config_shadow != tile_config(phase_first(1), 0)) write_config(tile_config(phase_first(1), 0));
 
@@ -1379,6 +1513,261 @@ module fcv_tb;
     wait_tile_done(n, 20000);
   endtask
 
+  // The master keeps a write to STATUS on the bus through an APB reset
+  // asserted in its setup cycle (offset 0) or its access cycle (offset 1).
+  // apb_access cannot do this, because it drops the access at the first
+  // edge in reset.
+  task automatic held_access(input int offset, output logic [31:0] data, output bit error,
+                             output int waits);
+    realtime start_time;
+
+    @(posedge pclk);
+    psel    <= 1'b1;
+    penable <= 1'b0;
+    pwrite  <= 1'b1;
+    paddr   <= STATUS;
+    pwdata  <= 32'h0;
+    if (offset == 0) begin
+      #(pclk_period * 0.37);
+      start_time = $realtime;
+      presetn    = 1'b0;
+    end
+    @(posedge pclk);
+    penable <= 1'b1;
+    if (offset != 0) begin
+      #(pclk_period * 0.37);
+      start_time = $realtime;
+      presetn    = 1'b0;
+    end
+    config_unsure(16'h0);
+    config_shadow = 16'h0;
+    hold_reset(start_time, 0, 4);
+    presetn = 1'b1;
+
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready) break;
+      waits++;
+      if (waits > 400) begin
+        fail("held write of STATUS never completed");
+        break;
+      end
+    end
+    data    = prdata;
+    error   = pslverr;
+    psel    <= 1'b0;
+    penable <= 1'b0;
+    pwrite  <= 1'b0;
+  endtask
+
+  task automatic sweep_access_error(input int sweep_tile, input int read_waits);
+    realtime     start_time;
+    longint      reports_before;
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    int          core_waits;
+    int          offset;
+    int          fine;
+    bit          last_error;
+
+    // APB reset alone
+    expect_status(CORE_READY, ALL_BITS, "STATUS before an APB reset alone");
+    erroring_access(1'b1, STATUS, 32'h0, "write to STATUS before an APB reset alone");
+    apb_reset(STATUS);
+    wait_release_access();
+    check_status(release_data, release_error, 32'h0, ERROR_BITS,
+                 "STATUS in the first cycle after an APB reset alone");
+    expect_status(32'h0, ERROR_BITS, "STATUS after the first read following an APB reset");
+    wait_config_copied();
+    expect_status(CORE_READY, ALL_BITS, "STATUS once CONFIG is copied after an APB reset");
+
+    // The read in the first cycle after the release is given as 0, so it
+    // cannot show a bit that the reset left set. A later read judges that.
+    erroring_access(1'b1, STATUS, 32'h0, "write to STATUS before an APB reset with no access");
+    apb_reset(8'hFF);
+    wait_pclk(4);
+    expect_status(32'h0, ERROR_BITS, "STATUS after an APB reset alone");
+    wait_config_copied();
+
+    // APB reset in traffic, judged by a later read
+    arm_tile(sweep_tile, sweep_tile + 1);
+    wait_clk(20);
+    erroring_access(1'b0, 8'hF0, 32'h0, "read of unmapped F0 before an APB reset in traffic");
+    apb_reset(8'hFF);
+    wait_pclk(4);
+    expect_status(32'h0, ERROR_BITS, "STATUS after an APB reset in traffic");
+    wait_config_copied();
+    wait_tile_done(sweep_tile, 20000);
+
+    // Core reset alone
+    erroring_access(1'b0, 8'h40, 32'h0, "read of unmapped 40 before a core reset alone");
+    core_reset(-1, -1, STATUS);
+    wait_release_access();
+    check_status(release_data, release_error, ACCESS_ERROR, ERROR_BITS,
+                 "STATUS in the first cycle after a core reset alone");
+    expect_status(32'h0, ERROR_BITS, "STATUS after the first read following a core reset alone");
+    wait_config_copied();
+    expect_status(CORE_READY, ALL_BITS, "STATUS once CONFIG is copied after a core reset");
+
+    // APB reset in each cycle of an erroring access without wait states.
+    // Offsets 0 and 1 put the reset in the setup and the access cycle, 2
+    // just after the completing edge and 3 after the access.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= 3; offset++) begin
+        string label;
+        erroring_access(1'b1, 8'h48, 32'h0, "write of unmapped 48 before the sweep");
+        sweep_write = kind != 1;
+        case (kind)
+          0: begin
+            label         = "write to STATUS";
+            sweep_address = STATUS;
+            sweep_value   = 32'h0;
+          end
+          1: begin
+            label         = "read of unmapped 4C";
+            sweep_address = 8'h4C;
+            sweep_value   = 32'h0;
+          end
+          default: begin
+            label         = "CONFIG write with TOLERANCE 3";
+            sweep_address = CONFIG;
+            sweep_value   = {16'h0, config_shadow[15:2], 2'b11};
+          end
+        endcase
+        label = $sformatf("APB reset at offset %0d of a %s", offset, label);
+        start_sweep_access();
+        wait_psel();
+        wait_pclk(offset);
+        #(pclk_period * 0.37);
+        start_time = $realtime;
+        presetn    = 1'b0;
+        config_unsure(16'h0);
+        config_shadow = 16'h0;
+        hold_reset(start_time, 0, 4);
+        presetn = 1'b1;
+        start_release_access(kind == 0 ? STATUS : CONFIG);
+        wait_sweep_done();
+        wait_release_access();
+        if (sweep_aborted != (offset < 2))
+          fail($sformatf("%s: access %s", label, sweep_aborted ? "abandoned" : "completed"));
+        else if (!sweep_aborted && (!sweep_error || (!sweep_write && sweep_data != 0)))
+          fail($sformatf("%s: access gave %08h pslverr %b", label, sweep_data, sweep_error));
+        if (kind == 0)
+          check_status(release_data, release_error, 32'h0, ERROR_BITS,
+                       {label, ", STATUS in the first cycle after it"});
+        else if (release_error || release_data != 0)
+          fail($sformatf("%s: CONFIG in the first cycle after it reads %08h pslverr %b", label,
+                         release_data, release_error));
+        expect_status(32'h0, ERROR_BITS, {label, ", next STATUS read"});
+        wait_config_copied();
+      end
+    end
+    expect_read(CONFIG, 32'h0, "CONFIG after the APB resets in erroring accesses");
+
+    // The master holds the access until the APB block leaves reset
+    for (int offset = 0; offset < 2; offset++) begin
+      expect_status(CORE_READY, ALL_BITS, "STATUS before a held access");
+      held_access(offset, data, error, waits);
+      if (!error)
+        fail($sformatf("write to STATUS held through an APB reset at offset %0d gave no pslverr",
+                       offset));
+      expect_error_pair(1'b1, 32'h0, ERROR_BITS,
+                        $sformatf("ACCESS_ERROR after a write held through an APB reset at offset %0d",
+                                  offset));
+      wait_config_copied();
+    end
+
+    // APB reset in each cycle of a counter read in core reset
+    @(posedge clk);
+    #(clk_period * 0.4);
+    start_time = $realtime;
+    rst_n = 1'b0;
+    stop_sources();
+    wait_clk(2);
+    forget_core_state();
+    hold_reset(start_time, 16, 4);
+    erroring_access(1'b0, REPORTS, 32'h0, "REPORTS read in core reset");
+    read_register(REPORTS, data, error, core_waits);
+    if (!error || data != 0)
+      fail($sformatf("REPORTS read in core reset gave %08h pslverr %b", data, error));
+    expect_status(CONFIG_BUSY | ACCESS_ERROR, ALL_BITS, "STATUS after REPORTS reads in core reset");
+    for (int offset = 0; offset <= core_waits + 3; offset++) begin
+      string label = $sformatf("APB reset at offset %0d of a REPORTS read in core reset", offset);
+      erroring_access(1'b0, TILES, 32'h0, "TILES read in core reset before the sweep");
+      sweep_write   = 1'b0;
+      sweep_address = REPORTS;
+      sweep_value   = 32'h0;
+      start_sweep_access();
+      wait_psel();
+      wait_pclk(offset);
+      #(pclk_period * 0.37);
+      start_time = $realtime;
+      presetn    = 1'b0;
+      config_unsure(16'h0);
+      config_shadow = 16'h0;
+      hold_reset(start_time, 0, 4);
+      presetn = 1'b1;
+      start_release_access(CONFIG);
+      wait_sweep_done();
+      wait_release_access();
+      if (!sweep_aborted && (!sweep_error || sweep_data != 0))
+        fail($sformatf("%s: access gave %08h pslverr %b", label, sweep_data, sweep_error));
+      if (release_error || release_data != 0)
+        fail($sformatf("%s: CONFIG in the first cycle after it reads %08h pslverr %b", label,
+                       release_data, release_error));
+      expect_status(CONFIG_BUSY, ALL_BITS, {label, ", next STATUS read"});
+    end
+    rst_n = 1'b1;
+    config_sure(config_shadow);
+    wait_config_copied();
+    expect_status(CORE_READY, ALL_BITS, "STATUS after the APB resets in core reset");
+
+    // Core reset in a counter read: ACCESS_ERROR follows its pslverr. The
+    // reset moves by 3 clk periods, and by single periods over the last
+    // steps wherever the outcome changes.
+    offset     = 0;
+    fine       = 0;
+    last_error = 1'b1;
+    while (offset <= (read_waits + 2) * 10 + 6) begin
+      string label = $sformatf("core reset at clk %0d of a REPORTS read", offset);
+      reports_before = seen_reports;
+      sweep_write    = 1'b0;
+      sweep_address  = REPORTS;
+      sweep_value    = 32'h0;
+      start_sweep_access();
+      wait_psel();
+      wait_clk(offset);
+      #(clk_period * 0.4);
+      start_time = $realtime;
+      rst_n = 1'b0;
+      stop_sources();
+      wait_clk(2);
+      forget_core_state();
+      hold_reset(start_time, 16, 4);
+      wait_sweep_done();
+      if (sweep_aborted) fail({label, ": read cut"});
+      else if (sweep_error ? sweep_data != 0 : longint'(sweep_data) != reports_before)
+        fail($sformatf("%s: read gave %08h pslverr %b, %0d seen", label, sweep_data, sweep_error,
+                       reports_before));
+      expect_error_pair(sweep_error, 32'h0, ERROR_BITS, {label, ", STATUS in core reset"});
+      rst_n = 1'b1;
+      config_sure(config_shadow);
+      wait_config_copied();
+
+      if (fine == 0 && offset > 0 && sweep_error != last_error) begin
+        fine = 3;
+        offset -= 2;
+      end else begin
+        if (fine > 0) fine--;
+        offset += fine > 0 ? 1 : 3;
+      end
+      last_error = sweep_error;
+    end
+    expect_status(CORE_READY, ALL_BITS, "STATUS after the core resets in counter reads");
+  endtask
+
   task automatic run_resets();
     int          sweep_tile = phase_first(6);
     logic [15:0] setting_a  = tile_config(sweep_tile, 0);
@@ -1395,6 +1784,8 @@ module fcv_tb;
     // Power-up tiles were offered in the first cycle after the release
     wait_release_access();
     if (release_error) fail("STATUS read after power-up gave pslverr");
+    check_status(release_data, release_error, 32'h0, ERROR_BITS,
+                 "STATUS in the first cycle after power-up");
     wait_sources(20000);
     drain();
     expect_read(CONFIG, 32'h0, "CONFIG after power-up");
@@ -1404,6 +1795,7 @@ module fcv_tb;
     write_config(setting_a);
     start_phase(1);
     wait_clk($urandom_range(40, 120));
+    erroring_access(1'b1, STATUS, 32'h0, "write to STATUS before a core reset in traffic");
     core_reset(phase_first(2), phase_first(2) + phase_count(2), CONFIG);
     wait_release_access();
     if (release_error || release_data[15:0] != config_shadow)
@@ -1411,13 +1803,17 @@ module fcv_tb;
                      config_shadow));
     drain();
     check_counters();
+    expect_error_pair(1'b1, CORE_READY, ALL_BITS, "ACCESS_ERROR through a core reset in traffic");
 
     // APB reset alone in traffic: the core keeps its counts and moves to CONFIG 0
     start_phase(3);
     wait_clk($urandom_range(60, 160));
+    erroring_access(1'b0, 8'h44, 32'h0, "read of unmapped 44 before an APB reset in traffic");
     apb_reset(STATUS);
     wait_release_access();
     if (release_error) fail("STATUS read after APB reset gave pslverr");
+    check_status(release_data, release_error, 32'h0, ERROR_BITS,
+                 "STATUS in the first cycle after an APB reset in traffic");
     wait_config_copied();
     expect_read(CONFIG, 32'h0, "CONFIG after APB reset");
     drain();
@@ -1427,12 +1823,14 @@ module fcv_tb;
     write_config(setting_a);
     start_phase(4);
     wait_clk($urandom_range(40, 120));
+    erroring_access(1'b1, TILES, 32'h0, "write to TILES before both resets in traffic");
     both_resets(phase_first(5), phase_first(5) + phase_count(5), CONFIG);
     wait_release_access();
     if (release_error || release_data != 32'h0)
       fail($sformatf("CONFIG after both resets reads %08h pslverr %b", release_data, release_error));
     drain();
     check_counters();
+    expect_status(CORE_READY, ALL_BITS, "STATUS after both resets in traffic");
 
     // Core reset release as the APB block sees it. The core reset state rises
     // at the fifth clk edge after rst_n and passes two pclk flip-flops, so a
@@ -1512,6 +1910,9 @@ module fcv_tb;
       wait_sweep_done();
       wait_release_access();
       if (release_error) fail($sformatf("sweep %0d: STATUS after APB reset gave pslverr", offset));
+      check_status(release_data, release_error, 32'h0, ERROR_BITS,
+                   $sformatf("sweep %0d: STATUS in the first cycle after an APB reset in a copy",
+                             offset));
       wait_config_copied();
       expect_read(CONFIG, 32'h0, "CONFIG after APB reset in a copy");
       replay(sweep_tile);
@@ -1551,6 +1952,8 @@ module fcv_tb;
       wait_release_access();
       if (release_data != 0)
         fail($sformatf("sweep %0d: REPORTS reads %08h after core reset", offset, release_data));
+      expect_status(sweep_error || release_error ? ACCESS_ERROR : 32'h0, ERROR_BITS,
+                    $sformatf("sweep %0d: STATUS after REPORTS reads across a core reset", offset));
       wait_tile_done(sweep_tile, 20000);
     end
 
@@ -1578,11 +1981,15 @@ module fcv_tb;
       if (release_error || longint'(release_data) != reports_before)
         fail($sformatf("sweep %0d: REPORTS reads %08h pslverr %b after APB reset, %0d seen",
                        offset, release_data, release_error, reports_before));
+      expect_status(32'h0, ERROR_BITS,
+                    $sformatf("sweep %0d: STATUS after an APB reset in a counter read", offset));
       wait_config_copied();
     end
     replay(sweep_tile);
     drain();
     check_counters();
+
+    sweep_access_error(sweep_tile, read_waits);
   endtask
 
   // ==========================================================================
