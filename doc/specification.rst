@@ -1115,8 +1115,8 @@ overflow     Rows beyond SLOTS, late and dropped records, overflow spread, stack
 tolerance    Tolerance 0, 1 and 2 at each tile edge, edges stepping to 0 and 64, CONFIG written in traffic
 slivers      Shots cut at each tile edge, slivers by height and by width, a right edge past 64.0, overlap
 stalls       Random stalls on both record streams and on flag_ready, twin streams that must be taken in the same cycles while the spine stops
-apb          Every register, PSLVERR cases, wait states of counter reads, a CONFIG write during a copy, test mode in core reset
-resets       Each reset alone and together, in traffic, at its minimum length and in every cycle of a crossing
+apb          Every register, PSLVERR cases and the ACCESS_ERROR flag they set, wait states of counter reads, a CONFIG write during a copy, test mode in core reset
+resets       Each reset alone and together, in traffic, at its minimum length and in every cycle of a crossing and of an erroring access
 mismatch     Tile numbers that differ, empty tiles on either or both streams
 dense        Every row flagged, with flag_ready high and stalled, summaries
 uneven       Tiles of uneven size within the promise of section 5.1

@@ -257,3 +257,10 @@ which needs the final netlists and SPEF of a full build.
 A rehearsal at commit df07dd2 (the slice pin arrival session added to
 ``make input-arrivals``), from a clean clone with an empty HOME, alone on
 the machine, passed 11 of 11 in 650 s ("landing checks took 649 s").
+
+A rehearsal at commit 6dd6af7 (release 1.4's change stage, testbench and
+documents), from a clean clone with an empty HOME, beside the trial
+build's top route and slice route (14 threads), passed 11 of 11 in 924 s
+("landing checks took 922 s"). ``function-top`` ran the new testbench
+with mutants and coverage in 369 s. The top's flow in the landing check
+builds the base design, with ``ACCESS_ERROR`` at 0.

@@ -94,6 +94,9 @@ slice-r9     fcv_slice   sign-off   +0.041    0.000     +0.010    0           0 
 top-r11      fcv_top     sign-off   +0.014    0.000     +0.005    0           0       4,946      27,949 placed, 620 spares, release PASS
 handoff-a6   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r9/r11
 handoff-a7   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        slice input arrivals, r9/r11
+metal-d1     fcv_top     metal ECO  n/a       n/a       n/a       n/a         0       n/a        8 spares on top-r11, route only
+metal-d2     fcv_top     metal ECO  +0.706    0.000     +0.018    n/a         0       n/a        8 spares, changed paths only
+metal-d3     fcv_top     metal ECO  n/a       n/a       n/a       n/a         0       n/a        M5 to M7 without capacity, same routes
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -320,3 +323,12 @@ Notes on the rows:
   virus simulation's build took 2,436 s and its run 263 s; the replay read
   51.443 mW at TT with 942,234 of 959,633 pins annotated from the SAIF
   (the rest are clock pins).
+
+- metal-d1 to metal-d3: the change stage of release 1.4
+  (``flow/fcv_top/metal_stage.sh`` and its scripts, commits 36a1a77 to
+  2391fcd) on rel16's final top database, which is top-r11, in a build
+  folder of its own at eight threads, beside the trial build (record
+  Access error flag in metal, release 1.4, section 3). Setup and hold of
+  metal-d2 are the worst of the changed endpoints only, setup at SS and
+  hold at FF in ``func``, on the extraction of the finished layout. The
+  DRC column is the router's count at its end.
