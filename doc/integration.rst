@@ -19,7 +19,7 @@ behaviour and budgets in the Caph-FCV specification.
 Every figure below names the run that made it. The layouts of record are
 slice-r9 and top-r11, of release 1.3 (commit e0c80c0), built and judged by
 one ``make signoff``: both levels pass sign-off under the release bars,
-and no miss stands (section 12). The main figures of the block are listed below.
+and no miss stands (section 13). The main figures of the block are listed below.
 
 =============================== ======================================= ===========
 Figure                          Value                                   Run
@@ -619,7 +619,82 @@ shows the script stopping on a spare taken twice
 (tests/cases/spare_take_twice.tcl).
 
 
-12 Open items at hand-off
+12 Release 1.4 change in metal
+==============================
+
+Release 1.4 adds STATUS bit 2, ACCESS_ERROR, which every access that
+completes with PSLVERR sets and a STATUS read returns and clears
+(Caph-FCV interface document, sections 5, 6 and 9). It is made on
+release 1.3's routed top in spare cells and metal alone: no cell is
+added, removed, moved or resized, the fill stays, and the slice does not
+change. ``make signoff`` builds release 1.3's layout from ``rtl/`` with
+the parameter ``ACCESS_ERROR`` at 0, checks it against release 1.3's
+digests and then runs the change stage on it (Caph-FCV specification,
+section 16).
+
+12.1 What changed
+-----------------
+
+The change takes eight spares of cluster 00, connects them to six nets of
+the APB block that a query proves by function, moves the D pin of read
+data register 2 and the SI pin of one flip-flop of chain 9, and routes the
+24 nets whose pins changed again. Chain 9 grows from 65 to 66 flip-flops
+and gains one inversion, and the stage writes the new chain report. The
+spare flip-flop takes the ``pclk`` leaf ``clknet_3_2__leaf_pclk`` of its
+chain neighbour.
+
+12.2 Spares taken
+-----------------
+
+The spares taken in run metal-d2 are listed below with the farthest pin
+that each one serves on its signal nets.
+
+================== ====================== ====================== ===========
+Spare              Cell                   Output net             Farthest
+================== ====================== ====================== ===========
+spare_00_flop_1    SDFHx1_ASAP7_75t_L     ``access_error_n``     see 12.5
+spare_00_nand2_1   NAND2x1_ASAP7_75t_R    ``status_address_n``   21.8 um
+spare_00_oai21_0   OAI21x1_ASAP7_75t_R    ``status_read``        16.3 um
+spare_00_nor2_1    NOR2x1_ASAP7_75t_R     ``access_error_hold``  9.6 um
+spare_00_nor2_0    NOR2x1_ASAP7_75t_R     ``access_error_set``   16.7 um
+spare_00_ao22_0    AO22x1_ASAP7_75t_R     ``access_error_next``  18.6 um
+spare_00_inv_0     INVx1_ASAP7_75t_R      ``access_error``       9.3 um
+spare_00_ao22_1    AO22x1_ASAP7_75t_R     ``prdata_2_next``      21.1 um
+================== ====================== ====================== ===========
+
+The OAI21 serves as the third NOR, with B on the cluster's tie-high net.
+After the change the top has 612 free spares, and every functional cell
+lies within 34.5 um of a free spare of each type.
+
+12.3 Masks
+----------
+
+The GDS layers whose shapes differ between release 1.3's top and the
+changed top are M1 to M6 and V1 to V5, 11 layers (run metal-d2,
+``flow/scripts/gds_layers_diff.py``). Every base layer, M7 to M9 and V6 to
+V9 are unchanged. ``make masks`` fails if any layer other than M1 to M9
+or V1 to V9 differs.
+
+12.4 Views
+----------
+
+The slice's views do not change. The top's GDS, netlist and SPEF change
+with the layout. The top's Liberty views change where the APB inputs
+reach the new logic, and its LEF, whose pins and obstructions follow the
+die and the grid, does not. ``make views`` writes them again from the
+changed top.
+
+12.5 Timing of the change
+-------------------------
+
+Every changed path meets setup at SS and hold at FF in both modes, and
+both new scan links hold at FF with more than the 11 ps of a link in one
+leaf: +39.6 ps from the neighbour into the spare and +26.8 ps from the
+spare into the next flip-flop (run metal-d2). The D pin of read data
+register 2 keeps +706.5 ps of setup at SS on the counter copy from the
+core domain, whose bound is 1 ns.
+
+13 Open items at hand-off
 =========================
 
 Both levels of release 1.3 were built and judged by one ``make signoff``

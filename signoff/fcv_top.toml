@@ -49,6 +49,23 @@ start  = "build/top_flow/results/asap7/fcv_top/base/6_final.odb"
 keep   = ["base_layers"]
 reason = "release 1.4 adds STATUS.ACCESS_ERROR in spare cells and metal only; every cell, place and fill cell of release 1.3's top, which the base build remakes, must stay"
 
+# The change's own targets: it adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
 # ---------------------------------------------------------------- unread inputs
 # Interface document, sections 2 and 5: the APB address is word aligned and
 # CONFIG holds TOLERANCE in bits 1:0 and MIN_SHOT in bits 13:8; no other
