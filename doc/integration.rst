@@ -646,19 +646,20 @@ chain neighbour.
 12.2 Spares taken
 -----------------
 
-The spares taken in run metal-d2 are listed below with the farthest pin
-that each one serves on its signal nets.
+The spares taken are listed below with the farthest pin that each one
+connects to, the driver of each input and the loads of its output (trial
+t14a, which equals run metal-d2; the stage's report 6_metal_spares.txt).
 
 ================== ====================== ====================== ===========
 Spare              Cell                   Output net             Farthest
 ================== ====================== ====================== ===========
-spare_00_flop_1    SDFHx1_ASAP7_75t_L     ``access_error_n``     see 12.5
+spare_00_flop_1    SDFHx1_ASAP7_75t_L     ``access_error_n``     17.3 um
 spare_00_nand2_1   NAND2x1_ASAP7_75t_R    ``status_address_n``   21.8 um
-spare_00_oai21_0   OAI21x1_ASAP7_75t_R    ``status_read``        16.3 um
-spare_00_nor2_1    NOR2x1_ASAP7_75t_R     ``access_error_hold``  9.6 um
-spare_00_nor2_0    NOR2x1_ASAP7_75t_R     ``access_error_set``   16.7 um
-spare_00_ao22_0    AO22x1_ASAP7_75t_R     ``access_error_next``  18.6 um
-spare_00_inv_0     INVx1_ASAP7_75t_R      ``access_error``       9.3 um
+spare_00_oai21_0   OAI21x1_ASAP7_75t_R    ``status_read``        14.7 um
+spare_00_nor2_1    NOR2x1_ASAP7_75t_R     ``access_error_hold``  2.2 um
+spare_00_nor2_0    NOR2x1_ASAP7_75t_R     ``access_error_set``   16.4 um
+spare_00_ao22_0    AO22x1_ASAP7_75t_R     ``access_error_next``  15.2 um
+spare_00_inv_0     INVx1_ASAP7_75t_R      ``access_error``       1.9 um
 spare_00_ao22_1    AO22x1_ASAP7_75t_R     ``prdata_2_next``      21.1 um
 ================== ====================== ====================== ===========
 

@@ -170,7 +170,7 @@ spare_connect [$prdata_2 getName] D prdata_2_next
 # ---------------------------------------------------------------- records
 # The chain report of the base with the new register behind its neighbour,
 # for the scan checks, and the spares taken with the farthest pin that each
-# one serves on its signal nets
+# one connects to: the driver of each input and the loads of its output
 set channel [open $chain_file]
 set lines [split [string trimright [read $channel] "\n"] "\n"]
 close $channel
@@ -193,11 +193,11 @@ foreach inst [$block getInsts] {
   set output ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} } { continue }
+    if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND} } { continue }
     if { [regexp {^spare_\d+_(low|high)$} [$net getName]] } { continue }
     if { [$iterm isOutputSignal] } { set output [$net getName] }
     foreach other [$net getITerms] {
-      if { [$other getInst] eq $inst } { continue }
+      if { [$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal] } { continue }
       lassign [centre [$other getInst]] other_x other_y
       set farthest [expr { max($farthest, abs($other_x - $x) + abs($other_y - $y)) }]
     }

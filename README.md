@@ -21,6 +21,16 @@ pads over the block). `make layout-picture` draws it with
 `flow/scripts/layout_picture.py` from both final databases (slice-r9 and
 top-r11).
 
+**Release 1.4 (in progress): STATUS bit 2, ACCESS_ERROR, is made in
+spare cells and metal only on release 1.3's routed top (specification,
+section 16; interface, sections 5, 6 and 9).** `rtl/` holds the changed
+design, and `make signoff` first rebuilds release 1.3's layout from it
+with the parameter `ACCESS_ERROR` at 0, holds it to release 1.3's DEF
+and GDS digests (`make base-check`), then takes eight spares, routes the
+change and signs off the changed top with `[frozen]` (keep
+`base_layers`). TRIAL_SUMMARY The release build of 1.4 has not run yet,
+so the signed-off release is still 1.3, below.
+
 **Status: Release 1.3, commit e0c80c0. Both levels are signed off:
 SIGNOFF PASS for `fcv_slice` and `fcv_top` under the release bars
 (`signoff run --release`), from one `make signoff` of 2 h 52 min in a
@@ -147,6 +157,8 @@ sign-off verdict.
 | `make signoff` | Every level to GDS in the order of `flow/scripts/signoff_build.sh` (the top's build beside the slice's detailed route, threads pinned per step, times in build/signoff_timeline.txt), the committed bump feed points against the top's grid, then for each level a `signoff run --record` of the checks whose figures runs/signoff.csv holds and a whole `signoff run --release`; the own layout checks beside the top's sign-off, then the IR maps (`SIGNOFF_BARS=` judges without the release bars) |
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make spares-check`, `make spares-bad`, `make spare-take-bad` | Spare cells of both final layouts (placement, ties, reach of every type, cell limits), their bad inputs, and the spare take script stopping on a spare taken twice |
+| `make top-metal` | Release 1.4's change on the base's final top: the changed RTL synthesized for `equiv`, the tapped nets found by function (`flow/fcv_top/metal_query.py`), eight spares taken and routed (`flow/fcv_top/metal_eco.tcl`), the finish stages again, and setup and hold of every changed path in both modes (`flow/fcv_top/metal_stage.sh`); `make metal-query-bad` shows the query stopping on a renamed register |
+| `make base-check`, `make masks` | The base layouts of both levels against release 1.3's digests (runs/release13_digests.txt), and the GDS layers that differ between the base's top and the changed top, failing on any layer other than M1 to M9 and V1 to V9; `make base-check-bad` and `make masks-bad` show both failing |
 | `make top-balance-steps` | Table of the slices' clock steps on the routed top (development) |
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
