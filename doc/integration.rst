@@ -215,6 +215,9 @@ Chain  Clock      Content                                          Flip-flops  R
 9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r11
 ====== ========== ================================================ =========== ========
 
+Release 1.4 takes one spare flip-flop into chain 9, which then holds 66
+flip-flops and inverts once more (trial t14a, section 12).
+
 In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 10 ns (100 MHz), and the resets are held inactive. Loading the longest
 chain takes 7,906 cycles, or 79.06 us. The six flip-flops of the two reset
@@ -224,7 +227,8 @@ which the cell library has no scan cell, and are on no chain. Outside
 The connection of the slice chains is given in the Caph-FCV interface
 document, section 7.
 
-The free spare flip-flops (36 in each slice, and 61 of the 62 in the top) are on no chain,
+The free spare flip-flops (36 in each slice, and 62 in the top, of which
+release 1.4 takes one) are on no chain,
 because their clocks are tied and they cannot shift. The project's scan
 checks count a flip-flop as a spare only when its name starts with
 spare\_, every input is on a tie cell's net and its output is open, and
@@ -647,8 +651,9 @@ chain neighbour.
 -----------------
 
 The spares taken are listed below with the farthest pin that each one
-connects to, the driver of each input and the loads of its output (trial
-t14a, which equals run metal-d2; the stage's report 6_metal_spares.txt).
+connects to, the driver of each input and the loads of its output, as
+the stage's report of commit 30e9ae8 measures them on trial t14a's final
+top.
 
 ================== ====================== ====================== ===========
 Spare              Cell                   Output net             Farthest
@@ -671,8 +676,8 @@ lies within 34.5 um of a free spare of each type.
 ----------
 
 The GDS layers whose shapes differ between release 1.3's top and the
-changed top are M1 to M6 and V1 to V5, 11 layers (run metal-d2,
-``flow/scripts/gds_layers_diff.py``). Every base layer, M7 to M9 and V6 to
+changed top are M1 to M6 and V1 to V5, 11 layers (trial t14a, ``make
+masks``). Every base layer, M7 to M9 and V6 to
 V9 are unchanged. ``make masks`` fails if any layer other than M1 to M9
 or V1 to V9 differs.
 
@@ -691,7 +696,7 @@ changed top.
 Every changed path meets setup at SS and hold at FF in both modes, and
 both new scan links hold at FF with more than the 11 ps of a link in one
 leaf: +39.6 ps from the neighbour into the spare and +26.8 ps from the
-spare into the next flip-flop (run metal-d2). The D pin of read data
+spare into the next flip-flop (trial t14a, the change stage's report). The D pin of read data
 register 2 keeps +706.5 ps of setup at SS on the counter copy from the
 core domain, whose bound is 1 ns.
 
@@ -711,10 +716,10 @@ SS, because release 1.3's balance adds no buffer behind the taps: the
 chip's clock tree must take release 1.3's arrival (section 3.2), not
 release 1.2's.
 
-A metal-only change takes its spares as section 11 describes. The spares
-check then counts each taken spare as a fault, so the change names its
-spares in its own sign-off configuration; the rule by which a spare
-flip-flop is taken (design review R23) runs for the first time with that
-change. In the top's global route part of the clock trunk lies on M2 and M3,
-below the clock layers; its cause is not found, and the ECO stage
-balances what it costs.
+Release 1.4's change in metal (section 12) passed in trial t14a, but
+the release build itself has not run, so the layouts of record are still
+release 1.3's. The change needs 11 mask layers, M1 to M6 and V1 to V5.
+A metal-only change takes its spares as section 11 describes, and the
+spares check takes the change's list of taken spares. In the top's global
+route part of the clock trunk lies on M2 and M3, below the clock layers;
+its cause is not found, and the ECO stage balances what it costs.

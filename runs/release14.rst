@@ -123,3 +123,118 @@ incremental global route had started, and the router gave exactly the
 routes of metal-d2, so the setting was taken out again. Holding M5 and M6
 would take a route of the changed nets in a separate session from the DEF
 with every other net held as a special net, which was not tried.
+
+4 Trial build t14a
+==================
+
+Trial t14a is the build steps of ``make signoff`` with its thread counts,
+run in a clean clone of commit 2ee5e71 (the parameter and the top's
+flow setting, nothing else of the change), followed in the same clone,
+after a ``git pull`` to commit 69214f8, by the remaining steps of the
+schedule: ``top-metal`` beside the slice's sign-off, then the top's
+sign-off beside the own layout checks, then the IR checks. The machine
+also ran the development runs, the testbench's mutants and a CI rehearsal
+during the slice's and the top's routes, so those two steps ran about
+20 min longer than in rel16.
+
+============================ ========== ======== ================================
+Step                         Wall (s)   Threads  Result
+============================ ========== ======== ================================
+slice-grt                    971        14       passed
+slice-final                  5,518      7        passed
+top-early-route              5,396      7        passed
+top-signoff-build            2,579      8        passed
+top-metal                    1,150      8        passed
+signoff-slice                1,650      6 jobs   SIGNOFF PASS fcv_slice, 28 passed
+signoff-top                  2,503      10 jobs  SIGNOFF PASS fcv_top, 31 passed
+own-checks-layout            2,309      4        every check passed
+own-checks-ir                6          2        every check passed
+============================ ========== ======== ================================
+
+The base equals release 1.3. Both final DEFs have the SHA-256 of rel16's
+(slice ``19d197c0...``, top ``c3bb51cf...``), and so had the top's
+placement, tree, route and fill databases, all but the global route's,
+which differs in its bytes and not in the route that follows from it.
+The change stage gave a final DEF equal to metal-d2's, so its figures in
+section 3 are t14a's too.
+
+Both levels signed off under the release bars. The top's release run
+passed 31 checks, ``frozen``, ``equiv``, ``rtl`` and ``goals`` among them,
+with these lines from the tool:
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  rtl          6 of 6 items passed, 388 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS fcv_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+``frozen`` gave cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 24 (report.json). Setup +14.5 ps at SS,
+hold +5.0 ps at FF and 64.12 mW are release 1.3's figures, since the
+change moves no worst path. The own checks of the changed top gave the
+following results.
+
+================================ ==========================================================
+Check                            Result in t14a
+================================ ==========================================================
+Base against release 1.3         both DEF and GDS digests equal runs/release13_digests.txt
+Masks                            11 layers changed: M1 to M6, V1 to V5
+Spares                           8 taken and in use, 612 free, free reach 34.5 um at worst
+Top floorplan and scan targets   61 spare flip-flops off the chains, 1 taken, SLVT 5.7%
+Scan shift                       10 of 10 chains, chain 9 with 66 flip-flops
+Four-state reset run             2,758 clk and 276 pclk edges, no unknown output
+Flat timing                      setup +33.6 ps (SS), hold +4.7 ps (FF); slices -6.1 to -0.0 ps (SS), -7.1 to +3.4 ps (FF)
+Combined IR at 1.25 x virus      0.654% VDD, 0.628% VSS
+================================ ==========================================================
+
+Every figure but the spares and chain 9 is release 1.3's, because the
+change moves no worst path and no cell. Each check's bad input failed as
+it must, the new ones too (``base-check-bad``, ``masks-bad``,
+``metal-query-bad`` and the spares check's taken list).
+
+5 Testbench and review
+======================
+
+The testbench gained 407 lines and changed none, so no expectation of
+release 1.3 moved (tb/fcv_tb.sv against e0c80c0). Its author wrote the
+checks from the interface text alone. On the RTL the bench passed 16 of
+16 items, coverage 4 of 4 (99.58% of lines, 99.36% of branches) and
+mutants 3 of 3. None of sign-off's 50 drawn mutants fell in the new
+logic, so seven were made by hand in a copy of the RTL. Six were caught:
+set on every completion, never set, cleared by any read, set by a STATUS
+read, reset to 1, and the flag in bit 3. One survived: setting the flag
+on ``pslverr_q`` without ``complete``. ``pslverr_q`` is high only while
+an access is completing, and a probe found no ``pclk`` edge in either run
+where it was high without a completion, so under the APB protocol the
+two are the same. This is argued, not proved. Copies of the RTL without
+the clear by a STATUS read, without the clear by the APB reset, and
+without the flag (parameter at 0) each failed the bench.
+
+The bench's author listed points that the interface text left open. Three
+were clarified in the interface document: the STATUS read whose setup
+cycle falls in an APB reset, an access held through an APB reset, and
+CONFIG_BUSY after a refused CONFIG write. Others stay as they were and
+are older than this release: when CONFIG_BUSY and CORE_READY change around
+a reset, where the 8-cycle copy time starts, the PSLVERR of a CONFIG write
+during a core reset, which the bench allows either way, and the counters
+reading 0 in the core-reset sweep, where only PSLVERR tells the two
+outcomes apart.
+
+The review of the changed plan gave findings R29 to R42 (design review).
+Four changed the stage: each NOR may be an OAI21 with B tied high (R30),
+the chain neighbour is taken on a plain link within one leaf (R32), the
+base is held to release 1.3 by digests in every build and the mask list
+fails on a non-metal layer (R38), and the spares check takes the list of
+taken spares (R41).
+
+6 Open for the release
+======================
+
+Release 1.4 itself is one ``make signoff`` in a fresh clone with the lock
+beside it and nothing copied in, alone on the machine, followed by
+``make views``, ``make virus-activity`` and ``make virus-power`` on its
+final databases. It has not run. t14a's steps add up to about 3 h 40 min
+on a loaded machine, and rel16 took 2 h 52 min alone.

@@ -97,6 +97,8 @@ handoff-a7   both        hand-off   n/a       n/a       n/a       n/a         n/
 metal-d1     fcv_top     metal ECO  n/a       n/a       n/a       n/a         0       n/a        8 spares on top-r11, route only
 metal-d2     fcv_top     metal ECO  +0.706    0.000     +0.018    n/a         0       n/a        8 spares, changed paths only
 metal-d3     fcv_top     metal ECO  n/a       n/a       n/a       n/a         0       n/a        M5 to M7 without capacity, same routes
+t14a         fcv_slice   sign-off   +0.041    0.000     +0.010    0           0       4,418      27,304 placed, release PASS
+t14a         fcv_top     sign-off   +0.014    0.000     +0.005    0           0       4,946      27,949 placed, 8 spares taken, release PASS
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -332,3 +334,10 @@ Notes on the rows:
   metal-d2 are the worst of the changed endpoints only, setup at SS and
   hold at FF in ``func``, on the extraction of the finished layout. The
   DRC column is the router's count at its end.
+
+- t14a: trial build of release 1.4, the build steps of ``make signoff``
+  in a clean clone of commit 2ee5e71, then in the same clone at commit
+  69214f8 the change stage and both sign-offs and the own checks (record
+  Access error flag in metal, release 1.4, section 4). The base's final
+  DEFs equal rel16's; the change's final DEF equals metal-d2's. Slack
+  from the record runs, hold at FF.

@@ -28,8 +28,14 @@ design, and `make signoff` first rebuilds release 1.3's layout from it
 with the parameter `ACCESS_ERROR` at 0, holds it to release 1.3's DEF
 and GDS digests (`make base-check`), then takes eight spares, routes the
 change and signs off the changed top with `[frozen]` (keep
-`base_layers`). TRIAL_SUMMARY The release build of 1.4 has not run yet,
-so the signed-off release is still 1.3, below.
+`base_layers`). Trial build t14a ran these steps (runs/release14.rst,
+section 4): the base's final DEF and GDS equal release 1.3's, the change
+added, removed, resized and moved no cell and rerouted 24 nets, and both
+levels gave SIGNOFF PASS under the release bars (`fcv_top` 31 passed,
+`frozen`, `equiv`, `rtl` and `goals` among them), with every own check
+passing. The release build of 1.4, one `make signoff` in a fresh clone
+alone on the machine, has not run yet, so the signed-off release is
+still 1.3, below.
 
 **Status: Release 1.3, commit e0c80c0. Both levels are signed off:
 SIGNOFF PASS for `fcv_slice` and `fcv_top` under the release bars
@@ -105,7 +111,8 @@ The slice's figures against releases 1.1 and 1.2 are listed below.
 **RTL freeze:** the RTL is frozen at commit 37916a8 (specification,
 section 13). Coverage runs in the landing checks from the freeze on, and
 an RTL change now needs a reason from a report, a review or a failing
-test, recorded in runs/.
+test, recorded in runs/. Release 1.4's STATUS.ACCESS_ERROR is the first
+such change (runs/release14.rst, section 1).
 
 ## Targets and results
 
@@ -133,6 +140,12 @@ figures from the own layout checks on both final layouts, all in release
 | Port register skew | within 30 ps of the mean | slice 12.2 ps; top, flat, -13.5 / +14.0 ps from the mean at SS | slice-r9, top-r11 flat timing |
 | Slice clock balance (R9) | slice registers within 15 ps of the top's mean; release 1.3's target 11 ps | -6.1 to -0.0 ps at SS, -7.1 to +3.4 ps at FF, flat and extracted; 1,719 hold buffers in the top | top-r11, flat timing |
 | Build time (release 1.3) | one `make signoff` from a clean clone in at most 5 h | 2 h 52 min (10,328 s), alone on the machine (release 1.2: 6 h 57 min) | rel16, build/signoff_timeline.txt |
+| Release 1.4 change in metal | STATUS.ACCESS_ERROR in spares and metal on release 1.3's top, base layers kept (specification, section 16) | made by `make top-metal`; `frozen` passes with keep `base_layers`: cells_added, cells_removed, cells_resized, cells_moved 0, nets_rerouted 24 | t14a, signoff |
+| Base of release 1.4 | release 1.3's layout, rebuilt from `rtl/` | final DEF and GDS digests of both levels equal release 1.3's (`make base-check`) | t14a |
+| `equiv` and `rtl` of the change | the changed layout equals the changed RTL's synthesis and `rtl/` | 6 of 6 items each | t14a, signoff |
+| Spares taken | nearest free spares, by the integration notes, section 11.3 | 8 of cluster 00 (flop, nand2, oai21 as a NOR, 2 nor2, 2 ao22, inv), each pin within 21.8 um; 612 free, every cell within 34.5 um of a free spare of each type | t14a, spares check |
+| Masks changed | metal and via layers only | 11: M1 to M6 and V1 to V5 (`make masks`) | t14a |
+| Changed paths | setup >= 0 at SS, hold >= 0 at FF, scan links >= 11 ps | worst setup +706.5 ps, hold +17.8 ps, scan links +39.6 and +26.8 ps, both modes | t14a, change stage |
 | Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | signoff `bench` |
 | Report latency | at most 10 cycles after rasterizing | 5 cycles; an RTL assertion holds every report in every run | signoff `bench` |
 | Slice size | about 26,000 cells | 25,445 cells at synthesis, 27,304 placed instances after tree and repair, 360 spares among them | slice-r9 |
@@ -154,7 +167,7 @@ sign-off verdict.
 | `make slice-final` | Slice through clock tree, routing, fill and GDS |
 | `make top-early-route` | Top from synthesis through detailed routing on views of the slice's global route |
 | `make top-signoff-build` | Top views from the routed slice, then the top's ECO and finish stages on them (after `make top-early-route`) |
-| `make signoff` | Every level to GDS in the order of `flow/scripts/signoff_build.sh` (the top's build beside the slice's detailed route, threads pinned per step, times in build/signoff_timeline.txt), the committed bump feed points against the top's grid, then for each level a `signoff run --record` of the checks whose figures runs/signoff.csv holds and a whole `signoff run --release`; the own layout checks beside the top's sign-off, then the IR maps (`SIGNOFF_BARS=` judges without the release bars) |
+| `make signoff` | Every level to GDS in the order of `flow/scripts/signoff_build.sh` (the top's build beside the slice's detailed route, threads pinned per step, times in build/signoff_timeline.txt), the committed bump feed points against the top's grid, release 1.4's change in metal on the top (`make top-metal`), then for each level a `signoff run --record` of the checks whose figures runs/signoff.csv holds and a whole `signoff run --release`; the own layout checks beside the top's sign-off, then the IR maps (`SIGNOFF_BARS=` judges without the release bars) |
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make spares-check`, `make spares-bad`, `make spare-take-bad` | Spare cells of both final layouts (placement, ties, reach of every type, cell limits), their bad inputs, and the spare take script stopping on a spare taken twice |
 | `make top-metal` | Release 1.4's change on the base's final top: the changed RTL synthesized for `equiv`, the tapped nets found by function (`flow/fcv_top/metal_query.py`), eight spares taken and routed (`flow/fcv_top/metal_eco.tcl`), the finish stages again, and setup and hold of every changed path in both modes (`flow/fcv_top/metal_stage.sh`); `make metal-query-bad` shows the query stopping on a renamed register |
@@ -210,11 +223,28 @@ yet fixed.
   (runs/release13.rst, section 7); releases 1.2 and 1.3 passed with it
   and it was left as it is, since a metal-only change on release 1.3
   does not build the slice's tree again; a release that rebuilds the
-  slice should reorder it and be judged at its tree and global route. The spares check counts a spare that a
-  metal-only change takes as a fault, so such a change must name its
-  spares in its own sign-off configuration.
-- **Design review R23.** The rule by which a spare flip-flop is taken is
-  covered only when the first metal-only change runs.
+  slice should reorder it and be judged at its tree and global route. The spares check takes the list of
+  spares that a metal-only change took (`--taken`, the change stage's
+  report) and fails on any other spare that is not free.
+- **Release 1.4 not yet built.** The change is implemented and passed
+  in trial t14a, whose build shared the machine with development runs
+  and whose last steps ran in the trial's clone after a `git pull`. The
+  release itself, one `make signoff` in a fresh clone with nothing
+  copied in, followed by `make views`, `make virus-activity` and `make
+  virus-power`, has not run; until it does, release 1.3 is the signed-off
+  release and runs/signoff.csv is release 1.3's.
+- **Masks of the change.** The change needs 11 mask layers, M1 to M6 and
+  V1 to V5, because the router routes the 24 changed nets again in full
+  and uses up to M6, as the nets that they replace did. Giving M5 to M7
+  no capacity for the new guides changed nothing (run metal-d3). Holding
+  the upper layers would need the change routed in a separate session
+  from the DEF with every other net held, which was not tried.
+- **Design review R23.** The rule by which a spare flip-flop is taken ran
+  for the first time in release 1.4's change: a `pclk` leaf, chain 9
+  between two flip-flops of that leaf, both links above 11 ps of hold at
+  FF, and sign-off with `frozen`, `equiv`, `crossings`, the scan checks
+  and flat timing passing in trial t14a. It closes with the release
+  build.
 - **Memory of the build.** The top's and the slice's detailed routes
   peaked at 12.7 GB and 12.5 GB side by side in release 1.3's build; in
   trial t13a, with other runs on the machine, the top's reached 22.6 GB
