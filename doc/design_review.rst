@@ -338,7 +338,7 @@ the test or run that covers each.
        (``make base-check``, 16.5). The top's configuration carries
        ``[frozen]`` under the same locked limits.
      - ``make base-check`` and ``make base-check-bad`` in ``make signoff``;
-       runs/release14.rst, section 2
+       record Access error flag in metal, release 1.4, section 2
    * - R30
      - The change needs three NOR cells and a cluster holds two NOR2 cells, so
        the third came from the next cluster and emptied the nearest
@@ -348,7 +348,7 @@ the test or run that covers each.
        takes the nearer free NOR2 or OAI21 (16.3), so all eight spares come
        from one cluster. The spares check prints the reach of the free
        spares after the change.
-     - Run metal-d2 (runs/release14.rst): all eight spares from cluster 00;
+     - Run metal-d2 (record Access error flag in metal, release 1.4): all eight spares from cluster 00;
        free spares within 34.5 um of every cell
    * - R31
      - Chain 9 grows from 65 to 66 flip-flops and gains one inversion, so

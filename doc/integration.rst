@@ -684,11 +684,24 @@ or V1 to V9 differs.
 12.4 Views
 ----------
 
-The slice's views do not change. The top's GDS, netlist and SPEF change
-with the layout. The top's Liberty views change where the APB inputs
-reach the new logic, and its LEF, whose pins and obstructions follow the
-die and the grid, does not. ``make views`` writes them again from the
-changed top.
+``make views`` on trial t14a's final databases gave VIEWS PASS at both
+levels (10 min at two threads). Against release 1.3's views (run
+handoff-a6) the slice's views are the same byte for byte, but for the
+date line of each SPEF. The top's LEF and its timing-model SDC files are
+the same, and its GDS, netlist, SPEF, Liberty views and mode SDC files
+changed, as listed below.
+
+================== ====================================================================
+View of fcv_top    Change
+================== ====================================================================
+GDS                M1 to M6 and V1 to V5 (section 12.3)
+Netlist, SPEF      the eight spares connected, 24 nets routed again
+Liberty            APB pins: setup of ``psel`` 225.3 to 294.4 ps and of ``pwrite`` up to 74 ps later at SS, ``penable``, ``paddr[2]``, ``paddr[7:3]`` and ``pslverr`` by up to 40 ps; every other pin by at most 1.7 ps
+Mode SDC           the APB ports count from ``u_apb.read_request``, the ``pclk`` register now nearest the mean, in place of ``u_apb.prdata[25]``
+================== ====================================================================
+
+The APB figures stay far inside the 4 ns port budget of a 10 ns
+``pclk`` period.
 
 12.5 Timing of the change
 -------------------------

@@ -1140,7 +1140,7 @@ records.
 Release 1.4 is the first functional change after the freeze. It changes
 ``rtl/fcv_apb.sv`` and ``rtl/fcv_top.sv`` to add STATUS.ACCESS_ERROR
 behind the parameter of section 16.2, for the reason given in section 16.1,
-and its record is runs/release14.rst.
+and its record is Access error flag in metal, release 1.4.
 
 14 Build
 ========
@@ -1406,7 +1406,7 @@ reads the RTL see the default, the changed design.
 The base netlist is release 1.3's. Yosys run by the top's flow with the
 parameter at 0 wrote a netlist and an elaborated design that equal release
 1.3's line for line once the source attributes, which carry the file paths
-and line numbers, are removed (runs/release14.rst, section 2). Every
+and line numbers, are removed (record Access error flag in metal, release 1.4, section 2). Every
 later stage reads that netlist, so the base layouts equal release 1.3's:
 the final DEF and GDS of each level are compared by digest with release
 1.3's (section 16.5).

@@ -99,6 +99,7 @@ metal-d2     fcv_top     metal ECO  +0.706    0.000     +0.018    n/a         0 
 metal-d3     fcv_top     metal ECO  n/a       n/a       n/a       n/a         0       n/a        M5 to M7 without capacity, same routes
 t14a         fcv_slice   sign-off   +0.041    0.000     +0.010    0           0       4,418      27,304 placed, release PASS
 t14a         fcv_top     sign-off   +0.014    0.000     +0.005    0           0       4,946      27,949 placed, 8 spares taken, release PASS
+handoff-t14a both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of t14a
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -341,3 +342,6 @@ Notes on the rows:
   Access error flag in metal, release 1.4, section 4). The base's final
   DEFs equal rel16's; the change's final DEF equals metal-d2's. Slack
   from the record runs, hold at FF.
+- handoff-t14a: ``make views`` (two threads) in t14a's clone on its
+  final databases: VIEWS PASS at both levels; the views' differences
+  from handoff-a6 are listed in the integration notes, section 12.4.
