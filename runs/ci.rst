@@ -264,3 +264,7 @@ build's top route and slice route (14 threads), passed 11 of 11 in 924 s
 ("landing checks took 922 s"). ``function-top`` ran the new testbench
 with mutants and coverage in 369 s. The top's flow in the landing check
 builds the base design, with ``ACCESS_ERROR`` at 0.
+
+A rehearsal at commit dfc26ec (the trial's records on top of the change),
+from a clean clone with an empty HOME, beside ``make virus-activity``
+(four threads), passed 11 of 11 in 802 s ("landing checks took 800 s").

@@ -304,9 +304,10 @@ yet fixed.
   visible at the ports (runs/mutants.rst). The
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 743 s (11 passed) in a
-  rehearsal from a clean clone of commit 3361134 with an empty HOME
-  (runs/ci.rst); later commits change records only.
+- The landing checks run in six lanes: 802 s (11 passed) in a
+  rehearsal from a clean clone of commit dfc26ec with an empty HOME,
+  beside a four-thread simulation (runs/ci.rst); later commits change
+  records and documents only.
 - The hand-off views were built from the final databases of slice-r9 and
   top-r11 (`make views`, run handoff-a6), each read back: VIEWS PASS, and
   the slice's Liberty views and LEF equal those that the top was built
