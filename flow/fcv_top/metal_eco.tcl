@@ -120,9 +120,9 @@ utl::info FLW 938 [format "%s joins chain 9 after %s (%.1f um), on %s." $flop [$
   [expr { [lindex $best 0] / double($micron) }] $leaf]
 
 # ---------------------------------------------------------------- edits
-# access_error = reset_n & (error_done | access_error & !status_read), held
-# inverted in the scan flip-flop, and read data bit 2 takes access_error
-# when a STATUS read starts. Bit 2 of every other read start is 0, so the
+# access_error = reset_n & (error_done | access_error & !status_read), on
+# the D of the spare flip-flop, whose QN gives its inverse, and read data
+# bit 2 takes access_error when a STATUS read starts. Bit 2 of every other read start is 0, so the
 # old next state is 0 whenever status_read is 1 and an OR is enough.
 spare_begin $::env(LOG_DIR)/6_metal_edits.log
 
