@@ -616,9 +616,10 @@ Two routes of 35 um each add about 46 ps apiece at SS to the changed path,
 besides the spare's own delay. A path with less slack needs a spare that is
 closer, or a second spare as a repeater.
 
-The spares check (``make spares-check``) counts a taken spare as a fault,
-because its inputs have left the tie net, so a change's own sign-off
-configuration must name the spares that it takes. ``make spare-take-bad``
+The spares check (``make spares-check``) counts a spare whose inputs have
+left the tie net as a fault, unless the change's list of taken spares
+names it (``--taken``, the change stage's 6_metal_spares.txt), and then
+requires each taken spare to drive a load. ``make spare-take-bad``
 shows the script stopping on a spare taken twice
 (tests/cases/spare_take_twice.tcl).
 
