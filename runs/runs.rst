@@ -342,6 +342,9 @@ Notes on the rows:
   Access error flag in metal, release 1.4, section 4). The base's final
   DEFs equal rel16's; the change's final DEF equals metal-d2's. Slack
   from the record runs, hold at FF.
-- handoff-t14a: ``make views`` (two threads) in t14a's clone on its
-  final databases: VIEWS PASS at both levels; the views' differences
-  from handoff-a6 are listed in the integration notes, section 12.4.
+- handoff-t14a: ``make views`` (two threads), ``make virus-activity``
+  (four threads, 36.5 min) and ``make virus-power`` in t14a's clone on
+  its final databases and netlists: VIEWS PASS at both levels, with the
+  views' differences from handoff-a6 listed in the integration notes,
+  section 12.4, and the virus replay read 50.222 mW at TT with 901,260 of
+  918,480 pins (98.1%) from the SAIF (handoff-a6: 50.221 mW).
