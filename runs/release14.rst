@@ -195,6 +195,11 @@ change moves no worst path and no cell. Each check's bad input failed as
 it must, the new ones too (``base-check-bad``, ``masks-bad``,
 ``metal-query-bad`` and the spares check's taken list).
 
+In the same clone ``make views`` gave VIEWS PASS at both levels, and
+``make virus-activity`` and ``make virus-power`` read 50.222 mW at TT
+with 98.1% of pins from the SAIF, against release 1.3's 50.221 mW (run
+handoff-t14a).
+
 5 Testbench and review
 ======================
 
@@ -229,11 +234,6 @@ the chain neighbour is taken on a plain link within one leaf (R32), the
 base is held to release 1.3 by digests in every build and the mask list
 fails on a non-metal layer (R38), and the spares check takes the list of
 taken spares (R41).
-
-In the same clone ``make views`` gave VIEWS PASS at both levels, and
-``make virus-activity`` and ``make virus-power`` read 50.222 mW at TT
-with 98.1% of pins from the SAIF, against release 1.3's 50.221 mW (run
-handoff-t14a).
 
 6 Open for the release
 ======================
