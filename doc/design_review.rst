@@ -179,9 +179,11 @@ the test or run that covers each.
        block falls to 400 pixels per cycle.
      - medium
      - A stated promise of at most 8 records per tile on average and at
-       most SLOTS + FIFO_DEPTH = 16 in any tile, with the FIFOs in the
-       sizing (5.1, 8.1).
-     - tb run uneven, tb run workload
+       most SLOTS + FIFO_DEPTH = 16 in tiles n and n + 8 of a stream
+       together, which go to the same slice, with the FIFOs in the sizing
+       (5.1, 8.1).
+     - tb run workload, within the promise; tb run uneven, tiles n and
+       n + 8 of up to 20 records, beyond it and still at full rate
    * - R16
      - A plain round robin over the three inputs of each column gives
        slices 0 and 4 a third of the output each and slices 3 and 7 one

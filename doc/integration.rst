@@ -408,17 +408,19 @@ of the 918,480 cell pins (98.1%); the replay read 50.221 mW at TT.
 8 Throughput
 ============
 
-The block checks 512 pixels and accepts one record per stream in every
-cycle for the workloads promised in the Caph-FCV specification, section
-5.1. In short, the tiles average at most 8 records per stream, no tile has
-more than 16 on a stream, ``flag_ready`` stays high and reports are
-sparse. The effect of breaking each condition is listed below.
+The block checks 512 pixels in every cycle for the workloads promised in
+the Caph-FCV specification, section 5.1, and with tiles of 8 records on
+average it also accepts one record per stream in every cycle. In short,
+the tiles average at most 8 records per stream, tiles n and n + 8 of a
+stream, which go to the same slice, hold at most 16 records together,
+``flag_ready`` stays high and reports are sparse. The effect of breaking
+each condition is listed below.
 
 =============================================== ===================================================================
 Condition broken                                Effect
 =============================================== ===================================================================
 Tiles average more than 8 records on a stream   The streams limit the rate, and pixels per cycle fall to 512 x 8 / average
-A tile has more than 16 records on a stream     The stream stops for every slice until that slice's current tile ends
+Tiles n and n + 8 have more than 16 records     The stream stops for every slice until a pending register of that slice frees
 ``flag_ready`` held low                         Each slice stops at its next tile start once its credits run short, and the streams then stop
 Reports crowded late in a tile                  The slice's next tile start waits for credit
 More than SLOTS trapezoids on one row           No loss of rate. The records without a slot are dropped and their rows carry overflow.

@@ -67,7 +67,8 @@ Polygon and shot records share one 96-bit format. A record describes one
 trapezoid with horizontal top and bottom edges, already clipped to the tile.
 Records of one tile arrive in order of ``y_top`` (equal values in any order),
 and every tile has at least one record on each stream. A tile without
-geometry on a stream sends one record with ``empty`` and ``last`` set.
+geometry on a stream sends one record with ``empty`` and ``last`` set, and
+no other record has ``empty`` set.
 
 The fields are listed below, most significant first.
 
@@ -98,10 +99,11 @@ L <= 512 p + 256 < R, where L and R are the clamped left and right edges.
 Pixel 0 is the leftmost column.
 
 A record with y_end <= y_top is malformed and is discarded like an empty
-record. It takes no slot and flags nothing. A record with y_end > 64 is
-malformed too. It covers no pixel and is never judged as a sliver, but is
-otherwise loaded like any other record, so it takes a slot and can be
-dropped as late.
+record. It takes no slot and is never dropped, but while it waits at the
+FIFO head it counts for the first overflow rule of the Caph-FCV
+specification, section 3.4. A record with y_end > 64 is malformed too. It
+covers no pixel and is never judged as a sliver, but is otherwise loaded
+like any other record, so it takes a slot and can be dropped as late.
 
 Tiles are delimited by ``last`` records alone, counted separately on each
 stream. The ``tile`` field of a tile's first record on each stream is its
@@ -129,8 +131,8 @@ count       6:0     Pixels flagged by gap or excess after erosion, 0 to 64
 =========== ======= ===============================================================
 
 A summary report has ``overflow`` set and ``gap``, ``excess``, ``overlap`` and
-``sliver`` clear. Its ``row`` is the first row of the tile that is not
-reported, its ``column`` is 0, and its ``count`` is the number of rows from
+``sliver`` clear. Its ``row`` is the row of the report that it replaces,
+its ``column`` is 0, and its ``count`` is the number of rows from
 ``row`` to row 63 inclusive (1 to 64). A summary covers those rows, and the
 slice sends no further report for the tile. An ordinary report with
 ``gap``, ``excess``, ``overlap`` and ``sliver`` all clear has ``count`` 0, so
@@ -182,9 +184,10 @@ the bit at that same edge, so the read returns the errors of every access
 that completed before it, and the next STATUS read returns 0 unless another
 access has completed with PSLVERR in between. A STATUS read whose setup
 cycle falls while the APB block is still in reset is taken at the first
-edge after the block leaves reset, and captures and clears the bit there. The bit records that at least
-one error occurred, not how many. Writes to STATUS complete with PSLVERR and
-set it. The APB reset clears it, and the core reset leaves it unchanged.
+edge after the block leaves reset, and captures and clears the bit there.
+The bit records that at least one error occurred, not how many. Writes to
+STATUS complete with PSLVERR and set it. The APB reset clears it, and the
+core reset leaves it unchanged.
 
 The counters (0x10 to 0x30) are 32 bits, count up and saturate at
 0xFFFFFFFF, live in the core domain and are cleared only by the core reset.
@@ -202,8 +205,10 @@ The APB port follows the APB protocol with ``pready`` and ``pslverr``. An
 access has a setup cycle, with ``psel`` high and ``penable`` low, and one or
 more access cycles, with both high. It completes at the first ``pclk`` edge
 of an access cycle at which ``pready`` is high. ``pslverr`` and, for a
-read, ``prdata`` are valid only in that cycle. Each access cycle with ``pready`` low is a wait state. The accesses are
-listed below.
+read, ``prdata`` are valid only in that cycle. A CONFIG or STATUS read
+captures the whole register at the edge that ends its setup cycle. Each
+access cycle with ``pready`` low is a wait state. The accesses are listed
+below.
 
 ========================================== ============ ========== =============== ======================
 Access                                     Wait states  pslverr    prdata          ACCESS_ERROR

@@ -149,8 +149,9 @@ hold in that cycle:
 - on each stream, the first record of T has been taken from the FIFO,
 - on each stream, the ``last`` record of T has been taken from the FIFO,
   is taken in that cycle, or else the FIFO head is a record of T that no
-  slot can take, in that cycle or the next, and the FIFO is full or holds
-  the ``last`` record of T,
+  slot can take, in that cycle or the next, and the FIFO itself holds
+  FIFO_DEPTH records, none in the port register, or holds the ``last``
+  record of T,
 - the free report credits minus the reservations (section 3.8) are at
   least 2.
 
@@ -291,7 +292,9 @@ its reserved credit, and sends nothing more. The summary's row is the row of
 the report that it replaces, and its count is 64 minus that row. The
 summary and the rows it covers go to the software checker. The reservation
 keeps one credit for each running tile, so the previous tile can never use
-up the credit that the next tile needs for its own summary.
+up the credit that the next tile needs for its own summary. With
+``flag_ready`` high and no other slice reporting, a credit returns 4 cycles
+after its report, so a slice alone reports every row without a summary.
 
 3.9 Tile number check
 ---------------------
@@ -340,7 +343,11 @@ Column   Inputs                  Grants to the east input
 
 While ``flag_ready`` is high, each slice therefore drains at least one
 report every eight cycles. Reports of different slices interleave at the
-output in an order that is free.
+output in an order that is free. With the merge free, a report of slice k
+leaves the block 2 + (k mod 4) cycles after it leaves the slice, 7 to 10
+cycles after its row is rasterized. Reports of other slices ahead of it
+delay it, so the write controller places a report by its tile and row
+fields.
 
 4.3 Configuration
 -----------------
@@ -369,11 +376,14 @@ are those of the Caph-FCV interface document, section 5.
 5.1 Promise
 -----------
 
-Full rate is one record per cycle on each stream and 512 pixels per cycle.
-It holds for any sequence of tiles that meets all of the following:
+Full rate is 512 pixels per cycle. With tiles of 8 records on average it is
+also one record per cycle on each stream, and with fewer the streams carry
+the average divided by 8. Full rate holds for any sequence of tiles that
+meets all of the following:
 
 - on each stream, the tiles average at most 8 records,
-- no tile has more than SLOTS + FIFO_DEPTH = 16 records on either stream,
+- on each stream, tiles n and n + 8, which go to the same slice, have at
+  most SLOTS + FIFO_DEPTH = 16 records together,
 - ``flag_ready`` is high,
 - no slice sends more than 8 reports in any 64 consecutive cycles.
 
@@ -383,21 +393,22 @@ pixels per cycle. At one record per cycle, a stream then carries 8 records
 per tile on average.
 
 A slice receives the records of its next tile while it still rasterizes the
-current one. It can hold them in its SLOTS pending registers and in its
-FIFO with the port register, 16 records in all. A seventeenth record waits
-in the column's spine stage until the current tile ends, and stops the
-stream for every slice meanwhile. Tiles with more records than the average
-are absorbed by this buffering as long as none exceeds 16.
+current one. The current tile's records keep their pending registers until
+their rows start, so the pending registers and the FIFO with its port
+register hold the two tiles together, 16 records in all. A record beyond
+that waits in the column's spine stage and stops the stream for every slice
+until a pending register frees.
 
 The merge gives each slice one report in eight cycles, which is 8 reports
 in the 64 cycles of a tile. Reports within that share never hold a tile
 start, because the slice then has at most about 10 reports outstanding and
 at least 6 free credits, against the 3 that a tile start needs while the
 previous tile still holds its reservation. Denser reports never stop a tile
-either, as they end in a summary. A tile flagged on every row sends its
-summary within its first rows and has its credits back by the next tile
-start, so it runs at full rate too. Only reports crowded into the later
-rows of a tile can delay the next tile start until enough credits are
+either, as they end in a summary. A tile flagged on every row while the
+other slices report too sends its summary within its first rows and has
+its credits back by the next tile start, so it runs at full rate too. Only
+reports crowded into the later rows of a tile can delay the next tile
+start until enough credits are
 free.
 
 Rows that need more than SLOTS slots at once do not slow the block. The
@@ -1119,7 +1130,7 @@ apb          Every register, PSLVERR cases and the ACCESS_ERROR flag they set, w
 resets       Each reset alone and together, in traffic, at its minimum length and in every cycle of a crossing and of an erroring access
 mismatch     Tile numbers that differ, empty tiles on either or both streams
 dense        Every row flagged, with flag_ready high and stalled, summaries
-uneven       Tiles of uneven size within the promise of section 5.1
+uneven       Tiles of 16, 4 and 4 records in turn: tiles n and n + 8 hold up to 20 together, beyond the promise of section 5.1, at full rate
 pause        Streams that stop after one tile, and a pause between tiles
 ============ ==========================================================================
 
