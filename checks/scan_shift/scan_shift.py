@@ -422,14 +422,21 @@ def write_dut(work, top, module, clocks, holds):
 def build(work, chains, sources, blocks, threads):
     # Each lower level is verilated once as its own block, not once a copy.
     options = []
+    jobs = ["-j", str(threads)]
     if blocks:
         config = work / "blocks.vlt"
         config.write_text("`verilator_config\n" +
                           "".join(f'hier_block -module "{name}"\n' for name in blocks))
         options = ["--hierarchical", str(config)]
+        # Verilator's hierarchical makefile names a block's wrapper and its
+        # makefile as two targets of one rule, so a parallel make can run
+        # that block's verilation twice at once, both writing the same
+        # files. A hierarchical build therefore runs one make job at a time
+        # and keeps its threads for verilation.
+        jobs = ["--build-jobs", "1", "--verilate-jobs", str(threads)]
     # The C++ is compiled without optimization: the shift runs for seconds,
     # while -O1 made the build of the slice 50 s longer.
-    command = ["verilator", "--binary", "-j", str(threads), "--top-module", "scan_shift_tb",
+    command = ["verilator", "--binary", *jobs, "--top-module", "scan_shift_tb",
                *options, f"-GCHAINS={chains}", "--timescale", "1ns/1ps",
                "-Wno-lint", "-Wno-style", "-Wno-LATCH", "-Wno-UNOPTFLAT",
                "--Mdir", str(work / "obj"), "-o", "scan_shift_sim", f"-I{work}",
