@@ -273,11 +273,11 @@ the test or run that covers each.
        neighbour of the same clock and leaf, and both new links checked
        for hold at FF with the 11 ps in-leaf margin, with the cluster's
        buffers as hold delay.
-     - Release 1.4's change (16.3) in trial t14a: a ``pclk`` leaf, chain 9
-       between two flip-flops of that leaf, links +39.6 and +26.8 ps of
-       hold at FF, and ``frozen``, ``equiv``, ``crossings``, the scan
-       checks and flat timing passing; to be run again by release 1.4's
-       build
+     - Release 1.4's change (16.3) in trial t14a and again in release
+       1.4's build (top-r12): a ``pclk`` leaf, chain 9 between two
+       flip-flops of that leaf, links +39.6 and +26.8 ps of hold at FF,
+       and ``frozen``, ``equiv``, ``crossings``, the scan checks and flat
+       timing passing
    * - R24
      - The repair after the top's global route was set to an 80 ps setup
        margin against a measured loss of 80 to 88 ps, so an endpoint

@@ -17,21 +17,25 @@ formats and registers are given in the Caph-FCV interface document, and the
 behaviour and budgets in the Caph-FCV specification.
 
 Every figure below names the run that made it. The layouts of record are
-slice-r9 and top-r11, of release 1.3 (commit e0c80c0), built and judged by
-one ``make signoff``: both levels pass sign-off under the release bars,
-and no miss stands (section 13). The main figures of the block are listed below.
+slice-r10 and top-r12, of release 1.4 (build commit fc80b77), built and
+judged by one ``make signoff``: both levels pass sign-off under the
+release bars. slice-r10 is release 1.3's slice-r9 by digest, and top-r12
+is release 1.3's top-r11 with the change in metal of section 12, so a
+figure that names slice-r9 or top-r11 holds for release 1.4 too, unless
+section 12 gives another. The bump pitch does not meet the requirements
+(section 13). The main figures of the block are listed below.
 
 =============================== ======================================= ===========
 Figure                          Value                                   Run
 =============================== ======================================= ===========
 Outline                         517.968 um x 150.930 um                 top-r11
 Signal pins                     341, all on the west edge, M4 and M6    top-r11
-Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r11
+Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r12
 Routing inside the block        M1 to M9 (signals to M7)                top-r11
 Placed instances                246,381 (8 x 27,304 + 27,949)           slice-r9, top-r11
 Spare cells                     3,500 (8 x 360 + 620), section 11       slice-r9, top-r11
 Core clock, target              1.0 GHz at SS, 0.63 V, 100 C
-Power, power virus, TT          64.12 mW                                top-r11
+Power, power virus, TT          64.12 mW                                top-r12
 =============================== ======================================= ===========
 
 2 Ports and budgets
@@ -212,11 +216,11 @@ Chain  Clock      Content                                          Flip-flops  R
 ====== ========== ================================================ =========== ========
 0 to 7 ``clk``    Chain k runs through the four chains of slice k  6,136 each  slice-r9
 8      ``clk``    The top's own ``clk`` flip-flops                 7,906       top-r11
-9      ``pclk``   The top's own ``pclk`` flip-flops                65          top-r11
+9      ``pclk``   The top's own ``pclk`` flip-flops                66          top-r12
 ====== ========== ================================================ =========== ========
 
-Release 1.4 takes one spare flip-flop into chain 9, which then holds 66
-flip-flops and inverts once more (trial t14a, section 12).
+Release 1.4 takes one spare flip-flop into chain 9, which held 65
+flip-flops in release 1.3 and now inverts once more (section 12).
 
 In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 10 ns (100 MHz), and the resets are held inactive. Loading the longest
@@ -655,8 +659,7 @@ chain neighbour.
 
 The spares taken are listed below with the farthest pin that each one
 connects to, the driver of each input and the loads of its output, as
-the stage's report of commit 30e9ae8 measures them on trial t14a's final
-top.
+the change stage's report measures them on top-r12.
 
 ================== ====================== ====================== ===========
 Spare              Cell                   Output net             Farthest
@@ -679,7 +682,7 @@ lies within 34.5 um of a free spare of each type.
 ----------
 
 The GDS layers whose shapes differ between release 1.3's top and the
-changed top are M1 to M6 and V1 to V5, 11 layers (trial t14a, ``make
+changed top are M1 to M6 and V1 to V5, 11 layers (top-r12, ``make
 masks``). Every base layer, M7 to M9 and V6 to
 V9 are unchanged. ``make masks`` fails if any layer other than M1 to M9
 or V1 to V9 differs.
@@ -687,12 +690,14 @@ or V1 to V9 differs.
 12.4 Views
 ----------
 
-``make views`` on trial t14a's final databases gave VIEWS PASS at both
-levels (10 min at two threads). Against release 1.3's views (run
-handoff-a6) the slice's views are the same byte for byte, but for the
-date line of each SPEF. The top's LEF and its timing-model SDC files are
-the same, and its GDS, netlist, SPEF, Liberty views and mode SDC files
-changed, as listed below.
+``make views`` on slice-r10 and top-r12 gave VIEWS PASS at both levels
+(run handoff-a8, 8 min at two threads). The changes against release
+1.3's views (run handoff-a6) were read on the views of trial t14a (run
+handoff-t14a), whose change stage gave the same report as top-r12's:
+the slice's views are the same byte for byte, but for the date line of
+each SPEF. The top's LEF and its timing-model SDC files are the same, and
+its GDS, netlist, SPEF, Liberty views and mode SDC files changed, as
+listed below.
 
 ================== ====================================================================
 View of fcv_top    Change
@@ -712,17 +717,27 @@ The APB figures stay far inside the 4 ns port budget of a 10 ns
 Every changed path meets setup at SS and hold at FF in both modes, and
 both new scan links hold at FF with more than the 11 ps of a link in one
 leaf: +39.6 ps from the neighbour into the spare and +26.8 ps from the
-spare into the next flip-flop (trial t14a, the change stage's report). The D pin of read data
-register 2 keeps +706.5 ps of setup at SS on the counter copy from the
+spare into the next flip-flop (top-r12, the change stage's report). The
+D pin of read data register 2 keeps +706.5 ps of setup at SS on the counter copy from the
 core domain, whose bound is 1 ns.
 
 13 Open items at hand-off
 =========================
 
-Both levels of release 1.3 were built and judged by one ``make signoff``
-of 2 h 52 min in a clean clone of commit e0c80c0 (runs slice-r9 and
-top-r11), and both pass sign-off under the release bars with every own
-check passing. No miss stands.
+Both levels of release 1.4 were built and judged by one ``make signoff``
+of 2 h 40 min in a fresh clone of commit fc80b77 (runs slice-r10 and
+top-r12), and both pass sign-off under the release bars with every own
+check passing, the layout checks in a second run of their step after the
+scan shift check's build was mended (commit 1e496d6).
+
+One requirement is not met: the bumps. Each rail's bumps sit on a 50 um
+grid, but the VSS grid is offset from the VDD grid by 25 um in x and y,
+so bumps of the two rails lie 34.8 to 35.4 um apart (section 5.1), where
+the requirements ask for 50 um between any two bumps. The package must
+not be designed to this bump map. A 50 um array with the rails
+alternating, 15 bumps a rail on the same straps, is written and not yet
+built; it changes the supply pins of the LEF abstract and the feed points
+of the IR analysis.
 
 The slices' register means lie -6.1 to -0.0 ps from the top's at SS and
 -7.1 to +3.4 ps at FF in flat timing, inside the 11 ps target and the
@@ -732,10 +747,8 @@ SS, because release 1.3's balance adds no buffer behind the taps: the
 chip's clock tree must take release 1.3's arrival (section 3.2), not
 release 1.2's.
 
-Release 1.4's change in metal (section 12) passed in trial t14a, but
-the release build itself has not run, so the layouts of record are still
-release 1.3's. The change needs 11 mask layers, M1 to M6 and V1 to V5.
-A metal-only change takes its spares as section 11 describes, and the
+Release 1.4's change in metal (section 12) needs 11 mask layers, M1 to
+M6 and V1 to V5. A metal-only change takes its spares as section 11 describes, and the
 spares check takes the change's list of taken spares. In the top's global
 route part of the clock trunk lies on M2 and M3, below the clock layers;
 its cause is not found, and the ECO stage balances what it costs.

@@ -11,7 +11,8 @@ commit e0c80c0) by a change in spare cells and metal on the routed top.
 This record gives the reason, how the base is rebuilt from the one design
 in ``rtl/``, the development runs of the change on release 1.3's own
 databases (runs metal-d1 to metal-d3, in the uncommitted build of rel16),
-and the trial build. Runs named rel16 are release 1.3's build.
+the trial build and the release build rel17. Runs named rel16 are
+release 1.3's build.
 
 1 Reason for an RTL change after the freeze
 ===========================================
@@ -235,11 +236,89 @@ base is held to release 1.3 by digests in every build and the mask list
 fails on a non-metal layer (R38), and the spares check takes the list of
 taken spares (R41).
 
-6 Open for the release
-======================
+6 Release build rel17
+=====================
 
-Release 1.4 itself is one ``make signoff`` in a fresh clone with the lock
-beside it and nothing copied in, alone on the machine, followed by
-``make views``, ``make virus-activity`` and ``make virus-power`` on its
-final databases. It has not run. t14a's steps add up to about 3 h 40 min
-on a loaded machine, and rel16 took 2 h 52 min alone.
+Release 1.4 is ``make signoff`` in a fresh clone of commit fc80b77, with
+the lock beside it and nothing copied in (runs slice-r10 and top-r12),
+started 2026-12-28 18:30:21 on a machine of the same kind as release
+1.3's build but not the same one. Beside it ran, at its start, a run of
+sign-off's bench (78 s on two cores), and from 18:39 on, at the lowest
+priority and one or two threads, a floorplan-stage run of the top for
+other work (about 12 min), grid rebuilds of a copy of its final top (two
+of about 2 min each, during signoff-top) and queries of a few seconds.
+The step times below come from build/signoff_timeline.txt.
+
+============================ ========== ======== ================================
+Step                         Wall (s)   Threads  Result
+============================ ========== ======== ================================
+slice-grt                    776        14       passed
+slice-final                  3,823      7        passed
+top-early-route              3,733      7        passed
+signoff-slice                1,230      6 jobs   SIGNOFF PASS fcv_slice, 28 passed
+top-signoff-build            2,033      8        passed
+top-sources-check            0          1        passed
+top-metal                    940        8        passed
+signoff-top                  1,997      10 jobs  SIGNOFF PASS fcv_top, 31 passed
+own-checks-layout            1,832      4        failed: scan-shift-top
+own-checks-ir                5          2        every check passed
+============================ ========== ======== ================================
+
+The build took 9,598 s (2 h 40 min), against 5 h. Its one failure was in
+the scan shift check of the top, before any shift: Verilator's
+hierarchical build ran the slice block's verilation twice at once under
+``make -j 3``, because its generated makefile names the block's wrapper
+and its makefile as two targets of one rule, and the C++ compile read a
+header that the second run was writing ("field 'TOP' has incomplete
+type"). The same check had passed in rel16 and t14a. Commit 1e496d6 runs
+a hierarchical build with one make job and keeps the threads for
+verilation. In the same clone, after a ``git pull`` to that commit,
+``make scan-shift-top`` passed (10 of 10 chains, build 154 s) and then
+the whole step ``make own-checks-layout`` ran again on the same
+databases, in 31 min at four threads beside the views and the virus
+replay below: every check passed, with the results in the table below.
+
+Both levels signed off under the release bars. The top's release run
+gave these lines:
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed, 120 s
+   PASS  equiv        6 of 6 items passed, 126 s
+   PASS  rtl          6 of 6 items passed, 263 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS fcv_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+``frozen`` gave cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 24 (report.json). The slice's release run
+gave SIGNOFF PASS fcv_slice with 28 passed. The figures are t14a's:
+setup +41.4 ps (SS) and hold +10.5 ps (FF) in the slice, +14.5 ps and
++5.0 ps in the top, 7.516 mW for a slice over the virus tile rows and
+64.12 mW for the block, and static drops of 0.160% and 0.144% in the
+slice and 0.363% and 0.358% in the top. The change stage's report, its
+spares, distances and the setup and hold of every changed path equal
+t14a's (section 3). runs/signoff.csv is the record run's of this build.
+
+The base is release 1.3's: each final DEF has rel16's SHA-256 and each
+GDS rel16's digest (``make base-check``). The final top of the change
+has the DEF SHA-256 ``a3554f0f8b6485d8...`` and the GDS digest
+``a09b62e5da6fe92f...``.
+
+================================ ==========================================================
+Check                            Result in rel17
+================================ ==========================================================
+Base against release 1.3         both DEF and GDS digests equal runs/release13_digests.txt
+Masks                            11 layers changed: M1 to M6 and V1 to V5
+Spares                           8 taken and in use, 612 free, free reach 34.5 um at worst
+Top floorplan and scan targets   61 spare flip-flops off the chains, 1 taken, SLVT 5.7%
+Scan shift                       10 of 10 chains, chain 9 with 66 flip-flops
+Four-state reset run             2,758 clk and 276 pclk edges, no unknown output
+Flat timing                      setup +33.6 ps (SS), hold +4.7 ps (FF); slices -6.1 to -0.0 ps (SS), -7.1 to +3.4 ps (FF)
+Combined IR at 1.25 x virus      0.654% VDD, 0.628% VSS
+================================ ==========================================================
+
+In the same clone ``make views`` (two threads) gave VIEWS PASS at both
+levels in 8 min, and ``make virus-activity`` (four threads, 22 min) and
+``make virus-power`` read 50.222 mW at TT with 901,260 of 918,480 pins
+(98.1%) from the SAIF, as in t14a (run handoff-a8).

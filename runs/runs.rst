@@ -100,6 +100,11 @@ metal-d3     fcv_top     metal ECO  n/a       n/a       n/a       n/a         0 
 t14a         fcv_slice   sign-off   +0.041    0.000     +0.010    0           0       4,418      27,304 placed, release PASS
 t14a         fcv_top     sign-off   +0.014    0.000     +0.005    0           0       4,946      27,949 placed, 8 spares taken, release PASS
 handoff-t14a both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of t14a
+slice-r10    fcv_slice   sign-off   +0.041    0.000     +0.010    0           0       4,418      equal to slice-r9, release PASS
+top-r12      fcv_top     sign-off   +0.014    0.000     +0.005    0           0       4,946      27,949 placed, 8 spares taken, release PASS
+handoff-a8   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r10/r12
+bump-ir1     fcv_top     power, IR  n/a       n/a       n/a       n/a         n/a     n/a        50 um bump array, grid before hot-spot work
+bump-ir2     fcv_top     power, IR  n/a       n/a       n/a       n/a         n/a     n/a        50 um bump array, delivered grid
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -342,6 +347,30 @@ Notes on the rows:
   Access error flag in metal, release 1.4, section 4). The base's final
   DEFs equal rel16's; the change's final DEF equals metal-d2's. Slack
   from the record runs, hold at FF.
+- slice-r10, top-r12: release 1.4, ``make signoff`` in a fresh clone of
+  commit fc80b77 with nothing copied in and the lock beside it, from
+  18:30 on 2026-12-28, 2 h 40 min, every step passed but the own layout
+  checks, whose scan shift check's build failed and which passed in a
+  second run at commit 1e496d6 on the same databases (record Access error
+  flag in metal, release 1.4, section 6). slice-r10's databases equal
+  slice-r9's; top-r12's base equals top-r11's, and its change stage's
+  report equals t14a's. Slack from the record runs, hold at FF.
+- handoff-a8: ``make views`` (two threads), ``make virus-activity`` (four
+  threads) and ``make virus-power`` in the clone of release 1.4's build,
+  on the final databases and netlists of slice-r10 and top-r12: VIEWS
+  PASS at both levels in 8 min, and the virus replay read 50.222 mW at
+  TT with 901,260 of 918,480 pins (98.1%) from the SAIF (handoff-a6:
+  50.221 mW).
+- bump-ir1, bump-ir2: development runs for a bump array at 50 um pitch
+  centre to centre with the rails alternating (15 bumps a rail), not on
+  main and not figures of record. ``signoff run --only power,ir`` (two
+  jobs) with that array's feed points: bump-ir1 on a copy of top-r12's
+  final database whose power grid ``flow/fcv_top/grid_rebuild.tcl``
+  rebuilt with M7 at two straps a mesh pitch, as before the top's
+  hot-spot work (specification, section 10.2), 0.665% on VDD and 0.615%
+  on VSS at virus power; bump-ir2 on top-r12's final database, with the
+  delivered grid, 0.473% and 0.461%. Each rail's worst drop lies at a
+  slice's feed point.
 - handoff-t14a: ``make views`` (two threads), ``make virus-activity``
   (four threads, 36.5 min) and ``make virus-power`` in t14a's clone on
   its final databases and netlists: VIEWS PASS at both levels, with the

@@ -28,13 +28,13 @@ fcv_top,bench_virus_rows_start_ns,1811.5
 fcv_top,cell_area_um2,4946.41
 fcv_top,core_area_um2,75305.9
 fcv_top,die_area_um2,78176.9
-fcv_top,excepted_endpoints,406
+fcv_top,excepted_endpoints,408
 fcv_top,exceptions,29
 fcv_top,hold_slack_ns,0.005017
 fcv_top,max_delays_ns,11
 fcv_top,period_ns,1
-fcv_top,power_mw,64.1227
+fcv_top,power_mw,64.123
 fcv_top,setup_slack_ns,0.014485
-fcv_top,synth_cells,22968
-fcv_top,timed_endpoints,35686
-fcv_top,wire_length_um,320386
+fcv_top,synth_cells,22501
+fcv_top,timed_endpoints,35690
+fcv_top,wire_length_um,320550

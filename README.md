@@ -21,78 +21,70 @@ pads over the block). `make layout-picture` draws it with
 `flow/scripts/layout_picture.py` from both final databases (slice-r9 and
 top-r11).
 
-**Release 1.4 (in progress): STATUS bit 2, ACCESS_ERROR, is made in
-spare cells and metal only on release 1.3's routed top (specification,
-section 16; interface, sections 5, 6 and 9).** `rtl/` holds the changed
-design, and `make signoff` first rebuilds release 1.3's layout from it
-with the parameter `ACCESS_ERROR` at 0, holds it to release 1.3's DEF
-and GDS digests (`make base-check`), then takes eight spares, routes the
-change and signs off the changed top with `[frozen]` (keep
-`base_layers`). Trial build t14a ran these steps (runs/release14.rst,
-section 4): the base's final DEF and GDS equal release 1.3's, the change
-added, removed, resized and moved no cell and rerouted 24 nets, and both
-levels gave SIGNOFF PASS under the release bars (`fcv_top` 31 passed,
-`frozen`, `equiv`, `rtl` and `goals` among them), with every own check
-passing. The release build of 1.4, one `make signoff` in a fresh clone
-alone on the machine, has not run yet, so the signed-off release is
-still 1.3, below.
+**Status: Release 1.4, build commit fc80b77. Both levels are signed
+off: SIGNOFF PASS for `fcv_slice` and `fcv_top` under the release bars
+(`signoff run --release`), from one `make signoff` of 2 h 40 min in a
+fresh clone with nothing copied in.** Release 1.4 adds STATUS bit 2,
+ACCESS_ERROR, made in spare cells and metal only on release 1.3's routed
+top (specification, section 16; interface, sections 5, 6 and 9). `rtl/`
+holds the changed design, and `make signoff` first rebuilds release
+1.3's layout from it with the parameter `ACCESS_ERROR` at 0, holds it to
+release 1.3's DEF and GDS digests (`make base-check`), then takes eight
+spares, routes the change and signs off the changed top with `[frozen]`
+(keep `base_layers`). The slice is release 1.3's.
 
-**Status: Release 1.3, commit e0c80c0. Both levels are signed off:
-SIGNOFF PASS for `fcv_slice` and `fcv_top` under the release bars
-(`signoff run --release`), from one `make signoff` of 2 h 52 min in a
-clean clone with nothing copied in, run alone on the machine, and every
-own check passes.** Release 1.3 adds spare cell clusters to both levels
-for metal-only changes, with a reach check and a script that takes a
-spare (specification, section 15; integration notes, section 11); gives
-the slices' clock balance finer steps, judged on the worse corner with
-register offsets measured for every slice build (specification, section
-11); and builds the top on early slice views beside the slice's own
-detailed route, with threads pinned per step (specification, section 14),
-together with the fixes of the causes of release 1.2's build time
-(runs/release13.rst).
+All figures below come from that `make signoff` (runs slice-r10 and
+top-r12, commit fc80b77, started 2026-12-28 18:30; runs/release14.rst,
+section 6):
 
-All figures below come from that `make signoff` (runs slice-r9 and
-top-r11, commit e0c80c0, started 2026-12-27 18:41, "every step passed"
-after 2 h 52 min; runs/release13.rst, section 10):
-
-- **fcv_slice (slice-r9): SIGNOFF PASS**, in a whole run with the
-  release bars (`signoff run signoff/fcv_slice.toml --release`: 28
-  passed, `record` and `lock` among them), after the record run of the
-  same layout.
-- **fcv_top (top-r11): SIGNOFF PASS**, in a whole run with the release
-  bars (`signoff run signoff/fcv_top.toml --release`: 30 passed, with
-  drc, lvs, `levels` on the slice's run, `record` and `lock`; the drc
-  deck runs on the windows that signoff draws, 167 of 832), after the
-  record run of the same layout. Setup +14.5 ps at SS and hold +5.0 ps at
-  FF after the two rounds of the ECO stage inside the build (-1.4 ps and
-  -2.7 ps at its first extraction; release 1.2: -60.8 ps and -3.0 ps).
-- The own layout checks pass: floorplan and scan targets of both levels
-  (SLVT 10.7% in the slice, 5.7% in the top), the spares of both levels
-  (360 in the slice, 620 in the top, every cell within 23.4 um and 32.3 um
-  of a spare of each type, limit 35 um), scan shift through all 4 + 10
-  chains, the four-state reset run and the edge-load proof, and flat
+- **fcv_slice (slice-r10): SIGNOFF PASS**, in a whole run with the
+  release bars (28 passed, `record` and `lock` among them), after the
+  record run of the same layout. Its final DEF and GDS are release 1.3's
+  (slice-r9) by digest.
+- **fcv_top (top-r12): SIGNOFF PASS**, in a whole run with the release
+  bars (31 passed, `frozen`, `equiv`, `rtl`, `goals`, drc, lvs, `levels`,
+  `record` and `lock` among them), after the record run of the same
+  layout. `frozen` gave cells_added, cells_removed, cells_resized and
+  cells_moved 0 and nets_rerouted 24. Setup +14.5 ps at SS and hold
+  +5.0 ps at FF, as in release 1.3, since the change moves no worst path.
+- The base of both levels equals release 1.3's layout by the SHA-256 of
+  each final DEF and the digest of each GDS (`make base-check`). The
+  change needs 11 mask layers, M1 to M6 and V1 to V5 (`make masks`).
+- The own layout checks pass, in a second run of that step: in the build
+  the top's scan shift stopped in Verilator's parallel build, a fault of
+  the check's build and not of the layout, which commit 1e496d6 mends;
+  the whole step then ran again in the same clone on the same databases
+  and every check passed. Floorplan and scan targets of both levels (SLVT
+  10.7% in the slice, 5.7% in the top), the spares (8 taken, 612 free in
+  the top, every cell within 34.5 um of a free spare of each type, limit
+  35 um), scan shift through all 4 + 10 chains with chain 9 at 66
+  flip-flops, the four-state reset run and the edge-load proof, and flat
   timing in both modes at SS and FF (setup +33.6 ps and hold +4.7 ps
   worst), with the slices' register means -6.1 to -0.0 ps from the top's
-  at SS and -7.1 to +3.4 ps at FF, against the 11 ps target and the 15 ps
-  bound.
+  at SS and -7.1 to +3.4 ps at FF, against the 11 ps target and the
+  15 ps bound.
 - The IR maps and the combined drop pass: 0.654% on VDD and 0.628% on VSS
   at 1.25 times the virus power, against 3%.
 - The block has 8 x 27,304 + 27,949 = 246,381 placed instances, 3,500 of
-  them spares (release 1.2: 243,320; target at most 252,000), and the
-  top's record run puts the block's sign-off power at 64.12 mW (release
-  1.2: 64.24 mW).
+  them spares (target at most 252,000), and the top's record run puts the
+  block's sign-off power at 64.12 mW.
 - `make views` gave VIEWS PASS at both levels on the final databases
-  (run handoff-a6, 8 min at two threads), and the slice's Liberty views
-  and LEF are byte for byte those that the top was built on. The virus
-  replay on both final netlists (`make virus-activity`, `make
-  virus-power`) read 50.221 mW at TT with 98.1% of pins from the SAIF.
+  (run handoff-a8, 8 min at two threads). The virus replay on both final
+  netlists (`make virus-activity`, `make virus-power`) read 50.222 mW at
+  TT with 98.1% of pins from the SAIF (release 1.3: 50.221 mW).
+
+Release 1.3 (commit e0c80c0, runs slice-r9 and top-r11, a `make signoff`
+of 2 h 52 min alone on the machine) is the previous release; its build is
+in runs/release13.rst, section 10, and release 1.4's trial build t14a in
+runs/release14.rst, section 4.
 
 Release 1.2 (commit bcfc703, runs slice-r8 and top-r10, a `make signoff`
-of 6 h 57 min) is the previous release; its builds are in
+of 6 h 57 min) is the release before; its builds are in
 runs/area_recovery.rst, and release 1.3's trial builds t13a and t13b in
 runs/release13.rst, section 8.
 
-The slice's figures against releases 1.1 and 1.2 are listed below.
+The slice's figures of releases 1.1 to 1.3 are listed below; release
+1.4's slice (slice-r10) is slice-r9's layout.
 
 | Figure | slice-r5 (release 1.1) | slice-r8 (release 1.2) | slice-r9 (release 1.3) | Target |
 |---|---|---|---|---|
@@ -117,39 +109,42 @@ such change (runs/release14.rst, section 1).
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.rst). The slice's
-figures come from its release run on slice-r9, the top's from the record
-run on top-r11 (equal to its release run's), and the flat and spare
+figures come from its release run on slice-r10, the top's from the record
+run on top-r12 (equal to its release run's), and the flat and spare
 figures from the own layout checks on both final layouts, all in release
-1.3's `make signoff` (commit e0c80c0).
+1.4's `make signoff` (commit fc80b77). slice-r10 is slice-r9's layout and
+top-r12 is top-r11's with the change, and every figure that the change
+does not touch equals release 1.3's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +41.4 ps setup (SS), +10.5 ps hold (FF), extracted, func | slice-r9, signoff |
-| Core clock at SS, top | 1.0 ns, setup slack >= 0 | +14.5 ps setup (SS), +5.0 ps hold (FF), extracted, after the ECO stage of `make signoff`; flat with the slices +33.6 ps and +4.7 ps | top-r11, signoff and flat timing |
-| Top's routed timing before the ECO stage | first extraction at or above -20 ps setup (release 1.3) | -1.4 ps setup, -2.7 ps hold (release 1.2: -60.8 ps and -3.0 ps) | top-r11, ECO stage |
-| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r9, top-r11 |
-| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r9, top-r11 |
-| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; `slack` passes in both modes at every corner with the port paths timed | top-r11 |
-| Input slew at a level's pins | 150 ps, the project's own budget (integration notes, section 2) | every data input pin of the views carries it; the top's repair and `electrical` hold the slice pins to it | top-r11 |
-| Modes | func and shift | setup in shift +5.71 ns (slice), +5.31 ns (top) | slice-r9, top-r11 |
-| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534; top: chains 0 to 7 through the slices (6,136 each), chain 8 (7,906) and chain 9 (65, pclk); all shift in simulation of the final netlists. The spare flip-flops (36 a slice, 62 in the top) are off the chains, tied, by the rule of the specification, section 15 | slice-r9, top-r11 |
-| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r9 |
-| SLVT share | at most 35% of cells | slice 10.7%, top 5.7% (own final checks) | slice-r9, top-r11 |
+| Core clock at SS, slice | 1.0 ns, setup slack >= 0 | +41.4 ps setup (SS), +10.5 ps hold (FF), extracted, func | slice-r10, signoff |
+| Core clock at SS, top | 1.0 ns, setup slack >= 0 | +14.5 ps setup (SS), +5.0 ps hold (FF), extracted, after the ECO stage of `make signoff`; flat with the slices +33.6 ps and +4.7 ps | top-r12, signoff and flat timing |
+| Top's routed timing before the ECO stage | first extraction at or above -20 ps setup (release 1.3) | -1.4 ps setup, -2.7 ps hold (release 1.2: -60.8 ps and -3.0 ps) | top-r12, ECO stage |
+| APB clock | 100 MHz, asynchronous | constrained; crossings bounded by one core period, `crossings` passes at both levels | slice-r10, top-r12 |
+| Uncertainty | 30 ps setup, 8 ps hold | in every SDC; `sdc` passes | slice-r10, top-r12 |
+| Top I/O budgets | 450 ps records, 500 ps flags, 4 ns APB | in the SDC against the mean clock arrival; `slack` passes in both modes at every corner with the port paths timed | top-r12 |
+| Input slew at a level's pins | 150 ps, the project's own budget (integration notes, section 2) | every data input pin of the views carries it; the top's repair and `electrical` hold the slice pins to it | top-r12 |
+| Modes | func and shift | setup in shift +5.71 ns (slice), +5.31 ns (top) | slice-r10, top-r12 |
+| Full scan | every flip-flop on a chain | slice: 4 chains of 1,534; top: chains 0 to 7 through the slices (6,136 each), chain 8 (7,906) and chain 9 (65, pclk); all shift in simulation of the final netlists. The spare flip-flops (36 a slice, 62 in the top) are off the chains, tied, by the rule of the specification, section 15 | slice-r10, top-r12 |
+| Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r10 |
+| SLVT share | at most 35% of cells | slice 10.7%, top 5.7% (own final checks) | slice-r10, top-r12 |
 | Spare cells (release 1.3) | clusters in both levels, every functional cell within 35 um of a spare of each type (specification, section 15), about 1 to 2% of cells | slice 360 (1.32%), worst reach 23.4 um; top 620 (2.22%), worst reach 32.3 um; block 3,500 (1.42%) | slice-r9, top-r11, spares check |
-| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.160% VDD, 0.144% VSS (1.12 mV) at 7.516 mW over the rows of one virus tile; top 0.363% VDD, 0.358% VSS (2.54 mV) at 64.12 mW; both levels added at 1.25 x virus 0.654% and 0.628% | slice-r9, top-r11 |
-| Port register skew | within 30 ps of the mean | slice 12.2 ps; top, flat, -13.5 / +14.0 ps from the mean at SS | slice-r9, top-r11 flat timing |
-| Slice clock balance (R9) | slice registers within 15 ps of the top's mean; release 1.3's target 11 ps | -6.1 to -0.0 ps at SS, -7.1 to +3.4 ps at FF, flat and extracted; 1,719 hold buffers in the top | top-r11, flat timing |
+| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.160% VDD, 0.144% VSS (1.12 mV) at 7.516 mW over the rows of one virus tile; top 0.363% VDD, 0.358% VSS (2.54 mV) at 64.12 mW; both levels added at 1.25 x virus 0.654% and 0.628% | slice-r10, top-r12 |
+| Port register skew | within 30 ps of the mean | slice 12.2 ps; top, flat, -13.5 / +14.0 ps from the mean at SS | slice-r10, top-r12 flat timing |
+| Slice clock balance (R9) | slice registers within 15 ps of the top's mean; release 1.3's target 11 ps | -6.1 to -0.0 ps at SS, -7.1 to +3.4 ps at FF, flat and extracted; 1,719 hold buffers in the top | top-r12, flat timing |
 | Build time (release 1.3) | one `make signoff` from a clean clone in at most 5 h | 2 h 52 min (10,328 s), alone on the machine (release 1.2: 6 h 57 min) | rel16, build/signoff_timeline.txt |
-| Release 1.4 change in metal | STATUS.ACCESS_ERROR in spares and metal on release 1.3's top, base layers kept (specification, section 16) | made by `make top-metal`; `frozen` passes with keep `base_layers`: cells_added, cells_removed, cells_resized, cells_moved 0, nets_rerouted 24 | t14a, signoff |
-| Base of release 1.4 | release 1.3's layout, rebuilt from `rtl/` | final DEF and GDS digests of both levels equal release 1.3's (`make base-check`) | t14a |
-| `equiv` and `rtl` of the change | the changed layout equals the changed RTL's synthesis and `rtl/` | 6 of 6 items each | t14a, signoff |
-| Spares taken | nearest free spares, by the integration notes, section 11.3 | 8 of cluster 00 (flop, nand2, oai21 as a NOR, 2 nor2, 2 ao22, inv), each pin within 21.8 um; 612 free, every cell within 34.5 um of a free spare of each type | t14a, spares check |
-| Masks changed | metal and via layers only | 11: M1 to M6 and V1 to V5 (`make masks`) | t14a |
-| Changed paths | setup >= 0 at SS, hold >= 0 at FF, scan links >= 11 ps | worst setup +706.5 ps, hold +17.8 ps, scan links +39.6 and +26.8 ps, both modes | t14a, change stage |
+| Build time (release 1.4) | one `make signoff` from a clean clone in at most 5 h, base and change together | 2 h 40 min (9,598 s), with light development runs beside it at the lowest priority; the own layout checks ran a second time (31 min) after the scan shift check's build was mended | rel17, build/signoff_timeline.txt |
+| Release 1.4 change in metal | STATUS.ACCESS_ERROR in spares and metal on release 1.3's top, base layers kept (specification, section 16) | made by `make top-metal`; `frozen` passes with keep `base_layers`: cells_added, cells_removed, cells_resized, cells_moved 0, nets_rerouted 24 | top-r12, signoff |
+| Base of release 1.4 | release 1.3's layout, rebuilt from `rtl/` | final DEF and GDS digests of both levels equal release 1.3's (`make base-check`) | slice-r10, top-r12 |
+| `equiv` and `rtl` of the change | the changed layout equals the changed RTL's synthesis and `rtl/` | 6 of 6 items each | top-r12, signoff |
+| Spares taken | nearest free spares, by the integration notes, section 11.3 | 8 of cluster 00 (flop, nand2, oai21 as a NOR, 2 nor2, 2 ao22, inv), each pin within 21.8 um; 612 free, every cell within 34.5 um of a free spare of each type | top-r12, spares check |
+| Masks changed | metal and via layers only | 11: M1 to M6 and V1 to V5 (`make masks`) | top-r12 |
+| Changed paths | setup >= 0 at SS, hold >= 0 at FF, scan links >= 11 ps | worst setup +706.5 ps, hold +17.8 ps, scan links +39.6 and +26.8 ps, both modes | top-r12, change stage |
 | Throughput | 512 pixels and 1.0 record per cycle | 512 and 1.0 (workload run) | signoff `bench` |
 | Report latency | at most 10 cycles after rasterizing | 5 cycles; an RTL assertion holds every report in every run | signoff `bench` |
-| Slice size | about 26,000 cells | 25,445 cells at synthesis, 27,304 placed instances after tree and repair, 360 spares among them | slice-r9 |
-| Block size | about 222,000 placed instances | 8 x 27,304 + 27,949 = 246,381 placed instances (taps and fill aside), 11.0% over; the area recovery's target is at most 252,000 | slice-r9, top-r11 |
+| Slice size | about 26,000 cells | 25,445 cells at synthesis, 27,304 placed instances after tree and repair, 360 spares among them | slice-r10 |
+| Block size | about 222,000 placed instances | 8 x 27,304 + 27,949 = 246,381 placed instances (taps and fill aside), 11.0% over; the area recovery's target is at most 252,000 | slice-r10, top-r12 |
 
 ## Using the repository
 
@@ -197,10 +192,23 @@ sign-off verdict.
 
 ## Open items
 
-Release 1.3 has no open miss, and signoff/pending is empty. The items
-below are limits and conditions of the release, and points found and not
-yet fixed.
+signoff/pending is empty, and both levels of release 1.4 pass sign-off.
+One requirement is not met by the layout of record, the bump pitch,
+below. The other items are limits and conditions of the release, and
+points found and not yet fixed.
 
+- **Bump pitch not met.** The requirements ask for bumps at 50 um pitch,
+  centre to centre whatever rail a bump carries. Release 1.4's top keeps
+  release 1.3's lattice: each rail on its own 50 um grid with VSS offset
+  by 25 um in x and y, so bumps of the two rails lie 35.4 um apart, and
+  the top's IR figures of record (0.363% VDD, 0.358% VSS) are fed at
+  twice the bumps a rail that a 50 um array gives. A 50 um array with the
+  rails alternating, 15 bumps a rail, and a floorplan check that holds
+  every pair to 50 um are written but not yet built or landed. On
+  release 1.4's final top with that array's feed points, development
+  runs of the sign-off's power and IR checks (run bump-ir2) read 0.473%
+  on VDD and 0.461% on VSS at virus power, against 1.9%; they are not
+  figures of record.
 - **Found and not yet fixed.** The global route of the top places part
   of the clock trunk's root net on M2 and M3 although the clock layers
   are M4 to M7: in top-r11 the route guides hold a 54 um M2 run on the
@@ -226,25 +234,12 @@ yet fixed.
   slice should reorder it and be judged at its tree and global route. The spares check takes the list of
   spares that a metal-only change took (`--taken`, the change stage's
   report) and fails on any other spare that is not free.
-- **Release 1.4 not yet built.** The change is implemented and passed
-  in trial t14a, whose build shared the machine with development runs
-  and whose last steps ran in the trial's clone after a `git pull`. The
-  release itself, one `make signoff` in a fresh clone with nothing
-  copied in, followed by `make views`, `make virus-activity` and `make
-  virus-power`, has not run; until it does, release 1.3 is the signed-off
-  release and runs/signoff.csv is release 1.3's.
 - **Masks of the change.** The change needs 11 mask layers, M1 to M6 and
   V1 to V5, because the router routes the 24 changed nets again in full
   and uses up to M6, as the nets that they replace did. Giving M5 to M7
   no capacity for the new guides changed nothing (run metal-d3). Holding
   the upper layers would need the change routed in a separate session
   from the DEF with every other net held, which was not tried.
-- **Design review R23.** The rule by which a spare flip-flop is taken ran
-  for the first time in release 1.4's change: a `pclk` leaf, chain 9
-  between two flip-flops of that leaf, both links above 11 ps of hold at
-  FF, and sign-off with `frozen`, `equiv`, `crossings`, the scan checks
-  and flat timing passing in trial t14a. It closes with the release
-  build.
 - **Memory of the build.** The top's and the slice's detailed routes
   peaked at 12.7 GB and 12.5 GB side by side in release 1.3's build; in
   trial t13a, with other runs on the machine, the top's reached 22.6 GB
@@ -271,14 +266,14 @@ yet fixed.
   3.2).
 - **Top IR hot spots at the slice supply pins.** Four one-bin spots per
   rail remain where the slices take their supply, 2.542 mV (0.363%) at
-  worst in top-r11 (release 1.2: 2.543 mV; release 1.1: 2.621 mV, 0.374%),
+  worst in top-r11 and top-r12 (release 1.2: 2.543 mV; release 1.1: 2.621 mV, 0.374%),
   counted above the thresholds of the before maps; the head's spots stay
   cleared and the combined drop is 0.654% against 3% (runs/ir_fcv_top_hot_spots_after.txt,
   runs/top_route.rst, section Top IR after the hot-spot work).
 - **Input slew budget.** Every data input of both levels' views carries a
   150 ps budget, to which the views' setup is characterized. The chip
   must hold the top's inputs to it (integration notes, section 2).
-- **Block size.** Release 1.3 has 246,381 placed instances (8 x 27,304 +
+- **Block size.** Releases 1.3 and 1.4 have 246,381 placed instances (8 x 27,304 +
   27,949), 3,500 of them spares, 11.0% over the estimate of about 222,000
   and under the target of 252,000 of the area recovery; release 1.2 had
   243,320 and release 1.1 268,958 (21% over). The slice's hold buffers
@@ -297,7 +292,7 @@ yet fixed.
   run (specification, section 5.3). The slice is signed off over the rows
   of one tile, and the top counts each slice at that figure, an upper
   bound (specification, section 10.1).
-- Mutant survivors of the release runs, the same in releases 1.2 and 1.3: two in the slice's draw (96.7%
+- Mutant survivors of the release runs, the same in releases 1.2 to 1.4: two in the slice's draw (96.7%
   caught), which change no output in a zero-delay simulation; three in the
   top's (93.3% caught): one slice's `scan_en`, the GAP_REPORTS carry into
   bit 24 and counter saturation, which need 2^24 to 2^32 events or are not
@@ -308,10 +303,9 @@ yet fixed.
   rehearsal from a clean clone of commit dfc26ec with an empty HOME,
   beside a four-thread simulation (runs/ci.rst); later commits change
   records and documents only.
-- The hand-off views were built from the final databases of slice-r9 and
-  top-r11 (`make views`, run handoff-a6), each read back: VIEWS PASS, and
-  the slice's Liberty views and LEF equal those that the top was built
-  on. `make virus-activity` (four threads) and `make virus-power` on the
-  same netlists replayed the whole virus run flat at 50.22 mW (TT, 98.1%
-  of pins from the SAIF; release 1.2, run handoff-a5: 50.35 mW).
+- The hand-off views were built from the final databases of slice-r10
+  and top-r12 (`make views`, run handoff-a8), each read back: VIEWS
+  PASS. `make virus-activity` (four threads) and `make virus-power` on
+  the same netlists replayed the whole virus run flat at 50.22 mW (TT, 98.1%
+  of pins from the SAIF; release 1.3, run handoff-a6: 50.22 mW).
   Sign-off's 64.12 mW counts each slice over its busiest tile instead.
