@@ -268,3 +268,9 @@ builds the base design, with ``ACCESS_ERROR`` at 0.
 A rehearsal at commit dfc26ec (the trial's records on top of the change),
 from a clean clone with an empty HOME, beside ``make virus-activity``
 (four threads), passed 11 of 11 in 802 s ("landing checks took 800 s").
+
+A rehearsal at commit e6c3df3 (release 1.4's records, the scan shift
+check's serial hierarchical build and the documents of the throughput
+promise), from a clean clone with an empty HOME, beside a top build and a
+slice sign-off of other work (up to 13 threads), passed 11 of 11 in
+684 s ("landing checks took 681 s").
