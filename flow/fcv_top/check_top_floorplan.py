@@ -3,7 +3,9 @@
 # ============================================================================
 
 import argparse
+import itertools
 import json
+import math
 import os
 import re
 import sys
@@ -20,6 +22,8 @@ OWN_CHAINS       = {8: "clk", 9: "pclk"}
 PASS_THROUGH     = ("BUF", "HB")
 UNCHAINED        = ("DFFASRHQN",)
 NOT_LOGIC        = ("TAPCELL", "FILLER", "DECAP")
+BUMP_PITCH_UM    = 50.0
+PLAN_UNITS       = 1000
 
 failures = []
 
@@ -236,7 +240,7 @@ def main():
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     if args.damage:
-        exec(open(args.damage).read(), {"block": block, "odb": odb})
+        exec(open(args.damage).read(), {"block": block, "odb": odb, "plan": plan})
 
     # A floorplan with its pins placed has its own chains unstitched and its
     # cells only roughly placed, so those targets wait for the placed check.
@@ -349,13 +353,42 @@ def main():
     check("top signal pins on west edge", off_west == 0, f"{off_west} elsewhere")
     check("top signal pins up to M7", too_high == 0, f"{too_high} above")
 
-    # ---------------------------------------------------------------- supplies
+    # ---------------------------------------------------------------- bumps
+    # The requirements' pitch holds between any two bumps, whatever their
+    # rails, and the bumps nearest each one carry the other rail.
+    # Distances are compared squared in the plan's integer units, exactly.
+    sites = [(net, x / PLAN_UNITS, y / PLAN_UNITS) for net, points in plan["bumps"].items() for x, y in points]
+    pairs = [(math.hypot(a[1] - b[1], a[2] - b[2]), a, b) for a, b in itertools.combinations(sites, 2)]
+    closest = min(pairs, key=lambda pair: pair[0]) if pairs else None
+    squared = min((round((a[1] - b[1]) * PLAN_UNITS) ** 2 + round((a[2] - b[2]) * PLAN_UNITS) ** 2
+                   for _, a, b in pairs), default=0)
+    check("bump pitch", closest is not None and squared >= round(BUMP_PITCH_UM * PLAN_UNITS) ** 2,
+          "no bumps" if closest is None else
+          f"{len(sites)} bumps, closest {closest[0]:.3f} um apart ({closest[1][0]} at "
+          f"{closest[1][1]:.3f} {closest[1][2]:.3f}, {closest[2][0]} at "
+          f"{closest[2][1]:.3f} {closest[2][2]:.3f}), at least {BUMP_PITCH_UM:.0f} um")
+    same_rail = [pair for pair in pairs if closest and pair[0] < closest[0] + 0.001 and pair[1][0] == pair[2][0]]
+    check("bump rails alternate", bool(sites) and not same_rail,
+          f"{len(same_rail)} nearest pairs on one rail")
+
+    # Each bump has one pin on M9, inside its pad
+    half = plan["pad_size"] / PLAN_UNITS / 2
     for net, bumps in plan["bumps"].items():
         bterm = block.findBTerm(net)
         pins = [] if bterm is None else list(bterm.getBPins())
         layers = {box.getTechLayer().getName() for pin in pins for box in pin.getBoxes()}
         check(f"{net} bump pins", len(pins) == len(bumps) and layers == {"M9"},
               f"{len(pins)} pins on {sorted(layers)}, {len(bumps)} bumps")
+        unmatched = [(x / PLAN_UNITS, y / PLAN_UNITS) for x, y in bumps]
+        for pin in pins:
+            for x, y in unmatched:
+                if pin.getBoxes() and all(x - half <= box.xMin() / dbu and box.xMax() / dbu <= x + half and
+                                          y - half <= box.yMin() / dbu and box.yMax() / dbu <= y + half
+                                          for box in pin.getBoxes()):
+                    unmatched.remove((x, y))
+                    break
+        check(f"{net} bump pins on the pads", len(pins) == len(bumps) and not unmatched,
+              f"{len(unmatched)} of {len(bumps)} pads without a pin inside")
 
     # ---------------------------------------------------------------- settings
     check("routing layer setting", config_value(args.config, "MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER,

@@ -44,8 +44,9 @@ PIN_STEP = 96
 TOP_PIN_COUNT = 341
 
 # ---------------------------------------------------------------- bumps
+# The requirements' bump pitch is the centre-to-centre pitch of the whole
+# array, whatever rail a bump carries (specification, section 10).
 BUMP_PITCH = 50000
-BUMP_OFFSET = 25000
 PAD_SIZE = 16000
 STRAPS_PER_BUMP = 9
 TYPICAL_SUPPLY = 0.70
@@ -84,10 +85,10 @@ def read_own_area(stat_path, slice_lib_area):
     return float(found[-1]) - 8 * slice_lib_area + flops * SCAN_SWAP_GROWTH
 
 
-def bump_lattice(extent):
-    count = (extent - PAD_SIZE - CORE_MARGIN) // BUMP_OFFSET + 1
-    first = (extent - (count - 1) * BUMP_OFFSET) // 2
-    return [first + i * BUMP_OFFSET for i in range(count)]
+def bump_sites(extent):
+    count = (extent - PAD_SIZE - CORE_MARGIN) // BUMP_PITCH + 1
+    first = (extent - (count - 1) * BUMP_PITCH) // 2
+    return [first + i * BUMP_PITCH for i in range(count)]
 
 
 def main():
@@ -149,20 +150,22 @@ def main():
     pin_window = [max(CORE_MARGIN, spine_centre - pin_span // 2),
                   min(die_height - CORE_MARGIN, spine_centre + pin_span // 2)]
 
-    # bumps, VSS offset by half a pitch in x and y
-    columns_x = bump_lattice(die_width)
-    rows_y = bump_lattice(die_height)
+    # bumps: one square array at BUMP_PITCH, centred on the die, with the
+    # rails alternating along both axes, VDD in the lower left corner
+    columns_x = bump_sites(die_width)
+    rows_y = bump_sites(die_height)
     bumps = {"VDD": [], "VSS": []}
     for i, x in enumerate(columns_x):
         for j, y in enumerate(rows_y):
-            if i % 2 == 0 and j % 2 == 0:
-                bumps["VDD"].append([x, y])
-            elif i % 2 == 1 and j % 2 == 1:
-                bumps["VSS"].append([x, y])
+            bumps["VSS" if (i + j) % 2 else "VDD"].append([x, y])
 
-    # mesh phase, one strap centred on every bump of its net
+    # mesh phase. The array's pitch is a whole number of strap pitches, so
+    # every bump has the same offset from the mesh. Every bump centre lies
+    # a quarter strap pitch from a VDD strap and from a VSS strap, so each
+    # pad covers as many straps of its own rail whichever rail it carries.
     strap_pitch = BUMP_PITCH / STRAPS_PER_BUMP
-    phase = {"x": columns_x[0] % strap_pitch, "y": rows_y[0] % strap_pitch}
+    phase = {"x": (columns_x[0] - strap_pitch / 4) % strap_pitch,
+             "y": (rows_y[0] - strap_pitch / 4) % strap_pitch}
 
     floorplan = {
         "die": [0, 0, die_width, die_height],

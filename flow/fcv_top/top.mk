@@ -191,6 +191,8 @@ top-ci-bad:
 	grep -q "^FAIL scan enables from scan_en" $(TOP_BUILD)/bad_scan_enable.log
 	! $(TOP_CI_CHECK) --damage tests/cases/top_pin_unplaced.py > $(TOP_BUILD)/bad_pin.log 2>&1
 	grep -q "^FAIL top signal pins placed" $(TOP_BUILD)/bad_pin.log
+	! $(TOP_CI_CHECK) --damage tests/cases/top_bumps_25um_lattice.py > $(TOP_BUILD)/bad_bumps.log 2>&1
+	grep -q "^FAIL bump pitch" $(TOP_BUILD)/bad_bumps.log
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/top.mk top-sources-bad
 
 # ---------------------------------------------------------------- power and IR
