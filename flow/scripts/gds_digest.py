@@ -52,8 +52,13 @@ class StreamError(Exception):
 
 
 # ---------------------------------------------------------------- digest
-def digest(path):
-    """Hash every byte, with the 24 date bytes of BGNLIB and BGNSTR zeroed."""
+def digest(path, layers=None):
+    """Hash every byte, with the 24 date bytes of BGNLIB and BGNSTR zeroed.
+
+    With a dictionary in layers, each element's records are also hashed,
+    behind the name of its structure, into an entry for its layer and data
+    type ("text" for a TEXT's text type, "refs" for SREF and AREF), so that
+    two streams can be compared layer by layer."""
     with open(path, "rb") as stream:
         if stream.seek(0, 2) == 0:
             raise StreamError("empty file")
@@ -64,6 +69,8 @@ def digest(path):
     state = "start"
     offset = 0
     hashed = 0
+    structure = b""
+    element = None
     while state != "end":
         if offset + 4 > size:
             raise StreamError(f"stream ends at byte {size} inside the {state}, before ENDLIB")
@@ -85,6 +92,26 @@ def digest(path):
             raise StreamError(f"record at byte {offset}: {name} is out of place in the {state}")
         state = TRANSITIONS[state][name]
 
+        if layers is not None:
+            if name == "STRNAME":
+                structure = bytes(data[offset + 4:offset + length])
+            elif state == "element" and element is None:
+                element = {"kind": name, "start": offset, "layer": None, "type": None}
+            elif element is not None and name == "LAYER":
+                element["layer"] = struct.unpack_from(">h", data, offset + 4)[0]
+            elif element is not None and name in ("DATATYPE", "TEXTTYPE", "BOXTYPE", "NODETYPE"):
+                element["type"] = struct.unpack_from(">h", data, offset + 4)[0]
+            elif element is not None and name == "ENDEL":
+                if element["kind"] in ("SREF", "AREF"):
+                    key = "refs"
+                else:
+                    key = f"{element['layer']}/{element['type']}" + (" text" if element["kind"] == "TEXT" else "")
+                entry = layers.setdefault(key, [hashlib.sha256(), 0])
+                entry[0].update(len(structure).to_bytes(2, "big") + structure)
+                entry[0].update(data[element["start"]:offset + length])
+                entry[1] += 1
+                element = None
+
         if name in DATED:
             hasher.update(data[hashed:offset + 4])
             hasher.update(bytes(24))
@@ -103,12 +130,18 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description="SHA-256 of GDS files with the BGNLIB and BGNSTR dates zeroed")
     parser.add_argument("gds", nargs="+")
+    parser.add_argument("--by-layer", action="store_true",
+                        help="also one line a layer and data type: key, SHA-256 of its elements, element count")
     arguments = parser.parse_args()
 
     failed = False
     for path in arguments.gds:
         try:
-            print(f"{digest(path)}  {path}", flush=True)
+            layers = {} if arguments.by_layer else None
+            print(f"{digest(path, layers)}  {path}", flush=True)
+            for key in sorted(layers or {}, key=lambda name: [int(part) if part.isdigit() else part
+                                                              for part in name.replace('/', ' ').split()]):
+                print(f"  {key} {layers[key][0].hexdigest()} {layers[key][1]}")
         except OSError as error:
             print(f"gds_digest: {path}: {error.strerror}", file=sys.stderr)
             failed = True
