@@ -30,7 +30,7 @@ Figure                          Value                                   Run
 =============================== ======================================= ===========
 Outline                         517.968 um x 150.930 um                 top-r11
 Signal pins                     341, all on the west edge, M4 and M6    top-r11
-Supply pins                     VDD and VSS, 30 bumps each, on M9       top-r12
+Supply pins                     VDD and VSS, 15 bumps each, on M9       TODO-RUN
 Routing inside the block        M1 to M9 (signals to M7)                top-r11
 Placed instances                246,381 (8 x 27,304 + 27,949)           slice-r9, top-r11
 Spare cells                     3,500 (8 x 360 + 620), section 11       slice-r9, top-r11
@@ -244,23 +244,26 @@ print how many they found. Any other register off the chains fails them.
 5.1 Bumps
 ---------
 
-Each rail has 30 bumps at 50 um pitch over the whole block, and each bump
-lands on M9 through a 16 um square pad. The bump centres are listed below,
-from the lower left corner of the block.
+The bumps sit on one array at 50 um pitch, centre to centre whatever
+rail a bump carries, over the whole block, with the rails alternating
+along both axes (Caph-FCV specification, section 10). Each bump lands on
+M9 through a 16 um square pad. The bump centres are listed below, from the
+lower left corner of the block: column i lies at x = 33.984 + 50 i um
+(i = 0 to 9) and row j at y = 25.465 + 50 j um (j = 0 to 2).
 
-====== ====== ========================================== =====================
-Rail   Bumps  Columns (x)                                Rows (y)
-====== ====== ========================================== =====================
-VDD    30     21.485 um to 471.521 um, every 50.004 um   13.762, 62.965, 112.965 um
-VSS    30     46.487 um to 496.523 um, every 50.004 um   37.965, 87.965, 137.173 um
-====== ====== ========================================== =====================
+====== ====== ==================================== ================================
+Rail   Bumps  Sites                                Nearest bumps
+====== ====== ==================================== ================================
+VDD    15     i + j even, first (33.984, 25.465)   4 VSS at 50 um, VDD at 70.7 um
+VSS    15     i + j odd, first (83.984, 25.465)    4 VDD at 50 um, VSS at 70.7 um
+====== ====== ==================================== ================================
 
-Under each pad the block has three M9 straps of its rail, 1.7 um wide and
-5.556 um apart, and these strap pieces are the supply pins of the LEF
-abstract (90 shapes a rail). The outer rows lie up to 0.8 um off the
-50 um grid. The sign-off IR analysis feeds each rail at the three strap
-points under each of its pads (``power.sources`` of the top's sign-off
-configuration).
+Bumps on the edge of the array have two or three nearest bumps. Under
+each pad the block has three M9 straps of its rail, 1.7 um wide and 5.556
+um apart, the nearest 1.389 um from the bump centre, and these strap
+pieces are the supply pins of the LEF abstract (45 shapes a rail). The
+sign-off IR analysis feeds each rail at the three strap points under each
+of its pads (``power.sources`` of the top's sign-off configuration).
 
 5.2 IR drop
 -----------

@@ -822,10 +822,23 @@ clock, hold and repair buffers.
 
 Each slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top runs M7 straps over the whole block, which connect to the
-slices' M6 straps and to its own cells, and M8 and M9 straps above. Bumps
-sit over the whole block at 50 um pitch for each rail, with VSS offset from
-VDD by 25 um in x and y, and each lands on M9 through a 16 um square pad.
-The sign-off IR analysis is fed at those bumps, never over all top straps.
+slices' M6 straps and to its own cells, and M8 and M9 straps above.
+
+The requirements bring power in on M8 and M9 from bumps at 50 um pitch
+over the whole block. The pitch is the centre-to-centre pitch of the bump
+array, whatever rail a bump carries, so the bumps sit on one square array
+at 50 um, and the rails alternate along both axes: the four nearest bumps
+of each one carry the other rail, at 50 um, and its nearest bumps of the
+same rail lie 70.7 um away. The array is centred on the die with as many
+sites as keep each 16 um pad inside the core margin, 10 columns by 3 rows
+on the 517.968 um x 150.930 um die, so 15 bumps a rail, VDD in the lower
+left corner. The M8 and M9 straps step by a ninth of the pitch, 5.556 um,
+VDD and VSS alternating, and every bump centre lies a quarter of that step
+(1.389 um) from a VDD strap and from a VSS strap, so each pad lands on
+three straps of its own rail whichever rail it carries. The top floorplan
+generator sets the array and the strap phase, and the flow's supply pins
+and the sign-off IR analysis's feed points follow from them. The analysis
+is fed at the strap pieces under the pads, never over all top straps.
 
 Static drop scales with current, and the drops of the two levels add. The
 limit is split between them as below.

@@ -29,7 +29,11 @@ set core_y [expr { [$core yMin] / 1000.0 }]
 set strap_width(M7) 0.544
 set strap_width(M8) 1.700
 set strap_width(M9) 1.700
-set strap_pitch(M7) [expr { $::mesh_pitch / 4.0 }]
+# M7 straps in one mesh pitch: 4 since that work, 2 before it. Only the
+# development grid of the IR maps before the hot-spot work sets it
+# (make top-grid-rebuild FCV_TOP_M7_PER_MESH=2); make signoff keeps 4.
+set m7_per_mesh [expr { [info exists ::env(FCV_TOP_M7_PER_MESH)] ? $::env(FCV_TOP_M7_PER_MESH) : 4 }]
+set strap_pitch(M7) [expr { $::mesh_pitch / double($m7_per_mesh) }]
 set strap_pitch(M8) $::mesh_pitch
 set strap_pitch(M9) $::mesh_pitch
 
