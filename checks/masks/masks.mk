@@ -44,12 +44,21 @@ masks-bad:
 	@echo "masks-bad: the moved M3 shape and the missing layout failed as expected"
 
 # ---------------------------------------------------------------- base against release 1.3
-# The base layouts must be release 1.3's: each level's final DEF by its
-# SHA-256 and its GDS by a digest without the stream's dates. The committed
-# list was written by base-digests in release 1.3's own build.
+# The base layouts must be release 1.3's, but for the top's bump array
+# (Caph-FCV specification, section 10), which moved the top's supply pins
+# and nothing else. The slice is held by its final DEF's SHA-256 and its
+# GDS's digest without the stream's dates. The top is held by its DEF
+# without the pin entries of VDD and VSS, and by its GDS layer by layer,
+# every layer and data type but M9's pins and labels (90/251, 90/2), where
+# the supply pins are drawn. The top's whole-file digests are written for
+# the record and not compared. The committed list was written by
+# base-digests on release 1.3's build.
 BASE_DIGESTS ?= runs/release13_digests.txt
 BASE_LEVELS   = fcv_slice:build/fcv_slice/results/asap7/fcv_slice/base \
                 fcv_top:build/top_flow/results/asap7/fcv_top/base
+BASE_SUPPLY_NETS  = VDD VSS
+BASE_NOT_COMPARED = ^fcv_top 6_final\.(def|gds) [0-9a-f]{64}$$|^fcv_top 6_final\.gds layer (90/251|90/2 text) [0-9a-f]
+BASE_COMPARED     = grep -v '^\#' $(1) | grep -v -E '$(BASE_NOT_COMPARED)'
 
 base-digests:
 	mkdir -p $(MASKS_WORK)
@@ -57,19 +66,31 @@ base-digests:
 	  for entry in $(BASE_LEVELS); do \
 	    level=$${entry%%:*}; results=$${entry#*:}; \
 	    echo "$$level 6_final.def $$(sha256sum < $$results/6_final.def | cut -d' ' -f1)" || exit 1; \
-	    digest=$$(python3 flow/scripts/gds_digest.py $$results/6_final.gds) || exit 1; \
-	    echo "$$level 6_final.gds $${digest%% *}"; \
+	    digest=$$(python3 flow/scripts/gds_digest.py --by-layer $$results/6_final.gds) || exit 1; \
+	    echo "$$level 6_final.gds $$(echo "$$digest" | head -1 | cut -d' ' -f1)"; \
+	    if [ $$level = fcv_top ]; then \
+	      nopins=$$(python3 flow/scripts/def_digest.py $$results/6_final.def --without-pins-of $(BASE_SUPPLY_NETS)) || exit 1; \
+	      echo "$$level 6_final.def without pins of $(BASE_SUPPLY_NETS) $${nopins%% *}"; \
+	      echo "$$digest" | tail -n +2 | sed "s/^ */$$level 6_final.gds layer /"; \
+	    fi; \
 	  done; } > $(MASKS_WORK)/base_digests.txt.new
-	test $$(grep -c "^fcv_" $(MASKS_WORK)/base_digests.txt.new) -eq 4
+	test $$(grep -c "^fcv_.* 6_final\.\(def\|gds\) [0-9a-f]*$$" $(MASKS_WORK)/base_digests.txt.new) -eq 4
+	test $$(grep -c "^fcv_top 6_final\.def without pins" $(MASKS_WORK)/base_digests.txt.new) -eq 1
+	test $$(grep -c "^fcv_top 6_final\.gds layer " $(MASKS_WORK)/base_digests.txt.new) -ge 20
 	mv $(MASKS_WORK)/base_digests.txt.new $(MASKS_WORK)/base_digests.txt
 
 base-check: base-digests
-	diff -u -I '^#' $(BASE_DIGESTS) $(MASKS_WORK)/base_digests.txt
-	@echo "base-check: the base layouts are release 1.3's"
+	$(call BASE_COMPARED,$(BASE_DIGESTS)) > $(MASKS_WORK)/base_expected.txt
+	$(call BASE_COMPARED,$(MASKS_WORK)/base_digests.txt) > $(MASKS_WORK)/base_found.txt
+	test $$(wc -l < $(MASKS_WORK)/base_expected.txt) -ge 23
+	diff -u $(MASKS_WORK)/base_expected.txt $(MASKS_WORK)/base_found.txt
+	@echo "base-check: the base layouts are release 1.3's but for the top's supply pins"
 
-# A list with one digest changed must fail
+# A list with one layer's digest changed must fail
 base-check-bad: base-digests
-	sed '/^fcv_top 6_final.gds/s/ [0-9a-f]\([0-9a-f]*\)$$/ x\1/' $(BASE_DIGESTS) > $(MASKS_WORK)/digests_changed.txt
-	! diff -u -I '^#' $(MASKS_WORK)/digests_changed.txt $(MASKS_WORK)/base_digests.txt > $(MASKS_WORK)/base_bad.log
-	grep -q "^-fcv_top 6_final.gds x" $(MASKS_WORK)/base_bad.log
+	sed '/^fcv_top 6_final.gds layer 30\/0 /s/ [0-9a-f]\([0-9a-f]*\) / x\1 /' $(BASE_DIGESTS) > $(MASKS_WORK)/digests_changed.txt
+	$(call BASE_COMPARED,$(MASKS_WORK)/digests_changed.txt) > $(MASKS_WORK)/base_changed.txt
+	$(call BASE_COMPARED,$(MASKS_WORK)/base_digests.txt) > $(MASKS_WORK)/base_found.txt
+	! diff -u $(MASKS_WORK)/base_changed.txt $(MASKS_WORK)/base_found.txt > $(MASKS_WORK)/base_bad.log
+	grep -q "^-fcv_top 6_final.gds layer 30/0 x" $(MASKS_WORK)/base_bad.log
 	@echo "base-check-bad: a changed digest failed as expected"

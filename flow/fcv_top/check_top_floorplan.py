@@ -372,18 +372,20 @@ def main():
           f"{len(same_rail)} nearest pairs on one rail")
 
     # Each bump has one pin on M9, inside its pad
-    half = plan["pad_size"] / PLAN_UNITS / 2
+    # Pads are compared in database units, exactly
+    to_db = lambda value: round(value * dbu / PLAN_UNITS)
+    half = to_db(plan["pad_size"]) // 2
     for net, bumps in plan["bumps"].items():
         bterm = block.findBTerm(net)
         pins = [] if bterm is None else list(bterm.getBPins())
         layers = {box.getTechLayer().getName() for pin in pins for box in pin.getBoxes()}
         check(f"{net} bump pins", len(pins) == len(bumps) and layers == {"M9"},
               f"{len(pins)} pins on {sorted(layers)}, {len(bumps)} bumps")
-        unmatched = [(x / PLAN_UNITS, y / PLAN_UNITS) for x, y in bumps]
+        unmatched = [(to_db(x), to_db(y)) for x, y in bumps]
         for pin in pins:
             for x, y in unmatched:
-                if pin.getBoxes() and all(x - half <= box.xMin() / dbu and box.xMax() / dbu <= x + half and
-                                          y - half <= box.yMin() / dbu and box.yMax() / dbu <= y + half
+                if pin.getBoxes() and all(x - half <= box.xMin() and box.xMax() <= x + half and
+                                          y - half <= box.yMin() and box.yMax() <= y + half
                                           for box in pin.getBoxes()):
                     unmatched.remove((x, y))
                     break
