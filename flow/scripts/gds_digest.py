@@ -127,6 +127,14 @@ def digest(path, layers=None):
 
 
 # ---------------------------------------------------------------- main
+def layer_order(key):
+    """Layers and data types by number, text after shapes, references last."""
+    if key == "refs":
+        return (1, 0, 0, 0)
+    numbers = key.split()[0].split("/")
+    return (0, int(numbers[0]), int(numbers[1]), len(key.split()))
+
+
 def main():
     parser = argparse.ArgumentParser(description="SHA-256 of GDS files with the BGNLIB and BGNSTR dates zeroed")
     parser.add_argument("gds", nargs="+")
@@ -139,8 +147,7 @@ def main():
         try:
             layers = {} if arguments.by_layer else None
             print(f"{digest(path, layers)}  {path}", flush=True)
-            for key in sorted(layers or {}, key=lambda name: [int(part) if part.isdigit() else part
-                                                              for part in name.replace('/', ' ').split()]):
+            for key in sorted(layers or {}, key=layer_order):
                 print(f"  {key} {layers[key][0].hexdigest()} {layers[key][1]}")
         except OSError as error:
             print(f"gds_digest: {path}: {error.strerror}", file=sys.stderr)
