@@ -854,11 +854,14 @@ Share of the top, from the bumps to the slice pins   1.9%
 
 The first estimate is 150 to 250 mW for the block at the typical corner,
 nearly all of it over the slices, which gives 3.2 to 5.4 W/mm2 there. On
-this kit, a mesh to M9 with 16 um pads at this bump pitch drops 1.3% in the
-top and 0.2% in the block at 1.6 W/mm2. Scaled to 5.4 W/mm2 that is 4.4%
-and 0.7%, so the top grid must be about 2.3 times as strong as that mesh
-and the slice grid about 1.4 times. The M7 to M9 straps and their via arrays
-are sized for 5.4 W/mm2 over the slices. The top's drop is analysed at
+this kit, a mesh to M9 with 16 um pads and each rail's bumps 50 um apart
+drops 1.3% in the top and 0.2% in the block at 1.6 W/mm2. Scaled to
+5.4 W/mm2 that is 4.4% and 0.7%, so the top grid must be about 2.3 times
+as strong as that mesh and the slice grid about 1.4 times. The M7 to M9
+straps and their via arrays are sized for 5.4 W/mm2 over the slices. The
+array of the requirements gives each rail one bump per 5,000 um2, twice
+the area of that mesh's, so its share of the top's drop comes out larger
+than that estimate; the sign-off figures of section 10.2 decide. The top's drop is analysed at
 floorplan on the bump sources with the first virus power, and the split
 stands until those figures show that another is needed. Hot spots are then
 cleared in the grid and the clock tree.
@@ -911,16 +914,19 @@ script lists the hot spots of each rail in a report next to the maps, with
 their bins, place and worst drop.
 
 The hot spots before the hot-spot work are summarised below. The slice's
-come from the sign-off of slice-r2 over the whole run, and the top's from
-the IR rerun of top-r2 on its bump feed points.
+come from the sign-off of slice-r2 over the whole run. The top's come from
+the sign-off's power and IR analysis fed at the bumps of the array above,
+on release 1.4's final top (top-r12) with its grid rebuilt as it was
+before the hot-spot work, with M7 at two straps a mesh pitch (run
+bump-ir1).
 
 ========= ===== ========= ========= ===== ===================================================
 Level     Rail  Worst     Threshold Spots Places
 ========= ===== ========= ========= ===== ===================================================
 fcv_slice VDD   1.745 mV  1.309 mV  9     Clock root buffer near (42, 26) um, leaf buffers and port registers along the north edge
 fcv_slice VSS   1.889 mV  1.417 mV  1     Clock root buffer near (42, 26) um
-fcv_top   VDD   2.572 mV  1.929 mV  5     Current feed points of slices 7, 5, 3, 1 and 4
-fcv_top   VSS   2.509 mV  1.882 mV  7     West edge of the head near (3, 88) um, feed points of slices 2, 0 and 6, clock leaf buffers near (12, 60) um in the head and (78, 67) um in the spine, and a bin near (92, 74) um in the spine
+fcv_top   VDD   4.652 mV  3.489 mV  6     Current feed points of slices 4, 0, 5, 1, 7 and 3
+fcv_top   VSS   4.303 mV  3.227 mV  6     Current feed points of slices 2, 3, 6, 7, 1 and 5
 ========= ===== ========= ========= ===== ===================================================
 
 The top's analysis feeds each slice's current into the top grid at one
@@ -935,10 +941,12 @@ buffer. The top grid answers its own with M7 straps at 1.389 um a net, a
 quarter of the bump mesh pitch. This halves the run of each M1 and M2 rail
 to its next stack, doubles the stacks and the V6 arrays into the slices,
 and places a strap of each net within 2 um of the head's west edge. The
-top's drop before and after this change is given below, from the static
-analysis of the top grid on the bump sources (make top-ir) on the global
-route database of top-r2, with top-r2's virus power for the top's own
-cells and 5.957 mW for each slice (runs top-ir1 and top-ir2).
+grid change was chosen on release 1.3's bump lattice, with each rail's
+bumps 50 um apart and the rails 35.4 um apart. The top's drop before and
+after it is given below, from the static analysis of the top grid on that
+lattice's bump sources (make top-ir) on the global route database of
+top-r2, with top-r2's virus power for the top's own cells and 5.957 mW
+for each slice (runs top-ir1 and top-ir2).
 
 ====================================== ============ ============
 Place                                  top-ir1      top-ir2
@@ -953,43 +961,28 @@ Slice feed points, VDD                 2.255 mV     1.846 mV
 ====================================== ============ ============
 
 make top-ir reads higher drops than the sign-off analysis at the same
-places, so the table compares the two grids and not the limit. The
-sign-off's own power and IR analysis was also run on top-r2's final
-database with the grid rebuilt and the signal wiring left as it was (run
-top-r2-m7, an estimate, because the new stacks are not routed around). Its
-worst drops are 2.076 mV on VDD and 2.050 mV on VSS, against 2.572 and
-2.509 mV, and no hot spot is left in the head or the spine. The feed points
-of slices 5 and 7 on VDD and of slices 0 and 2 on VSS stay above the
-threshold. Global routing of top-r2's clock tree stage kept zero overflow
-with the new grid.
+places, so the table compares the two grids and not the limit. Global
+routing of top-r2's clock tree stage kept zero overflow with the new grid.
 
-The maps after the hot-spot work come from the release runs of slice-r5
-and top-r7, which carry both new grids and the designed register tree,
-at the slice's tile-row power (7.75 mW a slice, 66.06 mW for the block,
-27% above the before maps' 51.89 mW). They are summarised below, counted
-above the thresholds of the maps before.
+The maps after the hot-spot work are those of the layouts of record,
+slice-r11 and top-r13, which carry both new grids and the designed
+register tree and whose top is fed at the array above, at the slice's
+tile-row power (7.516 mW a slice, 64.12 mW for the block). They are
+summarised below, counted above the thresholds of the maps before.
 
 ========= ===== ========= ===== ==================================================
 Level     Rail  Worst     Spots Places
 ========= ===== ========= ===== ==================================================
-fcv_slice VDD   1.137 mV  0     none
-fcv_slice VSS   1.123 mV  0     none
-fcv_top   VDD   2.621 mV  4     Current feed points of slices 5, 7, 1 and 3
-fcv_top   VSS   2.583 mV  4     Current feed points of slices 0, 2, 4 and 6
+fcv_slice VDD   1.119 mV  0     none
+fcv_slice VSS   1.011 mV  0     none
+fcv_top   VDD   3.312 mV  0     none; worst at the feed point of slice 5
+fcv_top   VSS   3.227 mV  0     none; worst at the feed point of slice 2
 ========= ===== ========= ===== ==================================================
 
-In release 1.2 (slice-r8 and top-r10, 7.51 mW a slice and 64.24 mW for
-the block) the slice's worst drops are 1.128 mV (VDD) and 1.048 mV (VSS)
-with no spot, and the top's 2.543 mV and 2.507 mV with the same four
-spots a rail at the slices' feed points. In release 1.3 (slice-r9 and
-top-r11, 7.516 mW a slice and 64.12 mW for the block) the slice's worst
-drops are 1.119 mV and 1.011 mV with no spot, and the top's 2.542 mV and
-2.507 mV with the same four spots a rail.
-
-Every hot spot of the slice and every hot spot of the top's head and
-spine is cleared. The feed points of the slices stay above the thresholds:
-they measure the via arrays around the one node at which the top's
-analysis feeds each slice's current, at 27% more power.
+Every hot spot of both levels is cleared. The top's worst drops stay at
+the slices' feed points, which measure the via arrays around the one node
+at which the top's analysis feeds each slice's current; the feed point of
+slice 2 on VSS lies within 1 uV of its threshold.
 
 10.3 Drop of the block
 ----------------------
@@ -997,17 +990,9 @@ analysis feeds each slice's current, at 27% more power.
 Static drop scales with current, and the drops of the two levels add. For
 each rail, the worst drop of the slice and the worst drop of the top are
 added, multiplied by 1.25 and held to 3% of the supply. The IR map script
-checks this sum. With slice-r2-pw and top-r2, VDD reaches
-(1.779 + 2.572) x 1.25 = 5.44 mV and VSS (1.932 + 2.509) x 1.25 = 5.55 mV,
-which are 0.777% and 0.793% of 0.70 V. With the release runs of slice-r5
-and top-r7, VDD reaches (1.137 + 2.621) x 1.25 = 4.70 mV and VSS
-(1.123 + 2.583) x 1.25 = 4.63 mV, which are 0.671% and 0.662% of 0.70 V.
-With the release runs of release 1.2 (slice-r8 and top-r10), VDD reaches
-(1.128 + 2.543) x 1.25 = 4.59 mV and VSS (1.048 + 2.507) x 1.25 = 4.44 mV,
-which are 0.656% and 0.635% of 0.70 V. With those of release 1.3
-(slice-r9 and top-r11), VDD reaches (1.119 + 2.542) x 1.25 = 4.58 mV and
-VSS (1.011 + 2.507) x 1.25 = 4.40 mV, which are 0.654% and 0.628% of
-0.70 V.
+checks this sum. With the layouts of record (slice-r11 and top-r13), VDD
+reaches (1.119 + 3.312) x 1.25 = 5.54 mV and VSS (1.011 + 3.227) x 1.25 =
+5.30 mV, which are 0.791% and 0.757% of 0.70 V.
 
 11 Timing budgets
 =================
