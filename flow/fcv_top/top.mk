@@ -26,7 +26,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_THREADS) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-abstract top-early-route top-late top-synth top-plan top-floorplan top-pins top-place top-cts top-route top-eco top-eco-dry top-balance-steps top-final top-final-checks top-check-floorplan top-grid-rebuild \
+.PHONY: top-abstract top-early-route top-late top-synth top-plan top-floorplan top-pins top-place top-cts top-route top-eco top-eco-dry top-balance-steps top-final top-final-checks top-check-floorplan top-grid-rebuild top-bumps-eco \
         top-sources-check top-sources-bad top-slice-power top-ir top-image top-ci-pins top-ci top-ci-bad
 
 # ---------------------------------------------------------------- slice abstract
@@ -117,6 +117,21 @@ top-grid-rebuild:
 
 top-route: top-cts
 	$(TOP_ORFS) route
+
+# ECO on the routed base and change: their supply pins placed again on the
+# bumps of the floorplan folder, then each variant's finish stages again
+# (flow/fcv_top/bumps_eco.tcl). It moved release 1.4's layouts onto the
+# 50 um bump array; a build whose floorplan has the array does not need it,
+# and make signoff never runs it.
+top-bumps-eco:
+	for variant in base metal; do \
+	  BUMPS_ODB=$(TOP_BUILD)/results/asap7/fcv_top/$$variant/5_route.odb \
+	  FCV_TOP_FLOORPLAN_TCL=$(abspath $(TOP_PLAN))/floorplan.tcl \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/bumps_eco.tcl > $(TOP_BUILD)/bumps_eco_$$variant.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/bumps_eco_$$variant.log; exit 1; }; \
+	  $(TOP_ORFS) FLOW_VARIANT=$$variant do-finish do-gds > $(TOP_BUILD)/bumps_eco_finish_$$variant.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/bumps_eco_finish_$$variant.log; exit 1; }; \
+	done
 
 # ECO on the routed database in two rounds of edit, route and extraction
 # (flow/fcv_top/eco_stage.sh). Its 5_4_eco.odb replaces 5_route.odb for
