@@ -17,20 +17,22 @@ formats and registers are given in the Caph-FCV interface document, and the
 behaviour and budgets in the Caph-FCV specification.
 
 Every figure below names the run that made it. The layouts of record are
-slice-r10 and top-r12, of release 1.4 (build commit fc80b77), built and
-judged by one ``make signoff``: both levels pass sign-off under the
+slice-r10 and top-r13. Release 1.4 (build commit fc80b77) built and
+judged slice-r10 and top-r12 by one ``make signoff``, and top-r13 is
+top-r12 with its supply pins placed again on the bump array of section
+5.1 by an ECO on the routed database; both levels pass sign-off under the
 release bars. slice-r10 is release 1.3's slice-r9 by digest, and top-r12
 is release 1.3's top-r11 with the change in metal of section 12, so a
-figure that names slice-r9 or top-r11 holds for release 1.4 too, unless
-section 12 gives another. The bump pitch does not meet the requirements
-(section 13). The main figures of the block are listed below.
+figure that names slice-r9, top-r11 or top-r12 holds for top-r13 too,
+unless section 5 or 12 gives another. The main figures of the block are
+listed below.
 
 =============================== ======================================= ===========
 Figure                          Value                                   Run
 =============================== ======================================= ===========
 Outline                         517.968 um x 150.930 um                 top-r11
 Signal pins                     341, all on the west edge, M4 and M6    top-r11
-Supply pins                     VDD and VSS, 15 bumps each, on M9       TODO-RUN
+Supply pins                     VDD and VSS, 15 bumps each, on M9       top-r13
 Routing inside the block        M1 to M9 (signals to M7)                top-r11
 Placed instances                246,381 (8 x 27,304 + 27,949)           slice-r9, top-r11
 Spare cells                     3,500 (8 x 360 + 620), section 11       slice-r9, top-r11
@@ -276,13 +278,13 @@ supply of the sign-off's typical power corner.
 =========================================== ========== ================= ======================
 Level                                       Share      Measured VDD, VSS Run
 =========================================== ========== ================= ======================
-Slice, from its M6 supply pins              0.5%       0.160%, 0.144%    slice-r9
-Top, from the bumps to the slice pins       1.9%       0.363%, 0.358%    top-r11
-Both levels, added                          2.4%       0.523%, 0.502%    slice-r9, top-r11
+Slice, from its M6 supply pins              0.5%       0.160%, 0.144%    slice-r11
+Top, from the bumps to the slice pins       1.9%       0.473%, 0.461%    top-r13
+Both levels, added                          2.4%       0.633%, 0.605%    slice-r11, top-r13
 =========================================== ========== ================= ======================
 
 The figures come from the release runs of both levels. At 1.25 times the
-virus power the two levels add up to 0.654% on VDD and 0.628% on VSS
+virus power the two levels add up to 0.791% on VDD and 0.757% on VSS
 (``make ir-combined``), against 3%.
 
 5.3 Power
@@ -693,14 +695,17 @@ or V1 to V9 differs.
 12.4 Views
 ----------
 
-``make views`` on slice-r10 and top-r12 gave VIEWS PASS at both levels
-(run handoff-a8, 8 min at two threads). The changes against release
-1.3's views (run handoff-a6) were read on the views of trial t14a (run
-handoff-t14a), whose change stage gave the same report as top-r12's:
-the slice's views are the same byte for byte, but for the date line of
-each SPEF. The top's LEF and its timing-model SDC files are the same, and
-its GDS, netlist, SPEF, Liberty views and mode SDC files changed, as
-listed below.
+``make views`` on slice-r10 and top-r13 gave VIEWS PASS at both levels
+(run handoff-a9, 8.5 min at two threads). They equal the views of
+top-r12 (run handoff-a8) but for the top's LEF, whose VDD and VSS pins
+are the M9 strap pieces under the pads of section 5.1, the M9 pin shapes
+and labels of its GDS, and the date line of each SPEF. The changes of
+release 1.4 against release 1.3's views (run handoff-a6) were read on the
+views of trial t14a (run handoff-t14a), whose change stage gave the same
+report as top-r12's: the slice's views are the same byte for byte, but
+for the date line of each SPEF. The top's timing-model SDC files are the
+same, and its GDS, netlist, SPEF, Liberty views and mode SDC files
+changed, as listed below.
 
 ================== ====================================================================
 View of fcv_top    Change
@@ -733,14 +738,10 @@ top-r12), and both pass sign-off under the release bars with every own
 check passing, the layout checks in a second run of their step after the
 scan shift check's build was mended (commit 1e496d6).
 
-One requirement is not met: the bumps. Each rail's bumps sit on a 50 um
-grid, but the VSS grid is offset from the VDD grid by 25 um in x and y,
-so bumps of the two rails lie 34.8 to 35.4 um apart (section 5.1), where
-the requirements ask for 50 um between any two bumps. The package must
-not be designed to this bump map. A 50 um array with the rails
-alternating, 15 bumps a rail on the same straps, is written and not yet
-built; it changes the supply pins of the LEF abstract and the feed points
-of the IR analysis.
+The top's supply pins were placed on the bump array of section 5.1 by an
+ECO on release 1.4's routed top (top-r13, records Bump array at the 50 um
+pitch). A new build from the floorplan places the same pins at its
+floorplan stage.
 
 The slices' register means lie -6.1 to -0.0 ps from the top's at SS and
 -7.1 to +3.4 ps at FF in flat timing, inside the 11 ps target and the

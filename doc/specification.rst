@@ -916,7 +916,7 @@ their bins, place and worst drop.
 The hot spots before the hot-spot work are summarised below. The slice's
 come from the sign-off of slice-r2 over the whole run. The top's come from
 the sign-off's power and IR analysis fed at the bumps of the array above,
-on release 1.4's final top (top-r12) with its grid rebuilt as it was
+on release 1.4's final top (top-r12) with its grid built again as it was
 before the hot-spot work, with M7 at two straps a mesh pitch (run
 bump-ir1).
 
@@ -925,8 +925,8 @@ Level     Rail  Worst     Threshold Spots Places
 ========= ===== ========= ========= ===== ===================================================
 fcv_slice VDD   1.745 mV  1.309 mV  9     Clock root buffer near (42, 26) um, leaf buffers and port registers along the north edge
 fcv_slice VSS   1.889 mV  1.417 mV  1     Clock root buffer near (42, 26) um
-fcv_top   VDD   4.652 mV  3.489 mV  6     Current feed points of slices 4, 0, 5, 1, 7 and 3
-fcv_top   VSS   4.303 mV  3.227 mV  6     Current feed points of slices 2, 3, 6, 7, 1 and 5
+fcv_top   VDD   4.515 mV  3.386 mV  6     Current feed points of slices 4, 0, 5, 1, 7 and 3
+fcv_top   VSS   4.098 mV  3.073 mV  6     Current feed points of slices 2, 3, 6, 7, 1 and 5
 ========= ===== ========= ========= ===== ===================================================
 
 The top's analysis feeds each slice's current into the top grid at one
@@ -976,13 +976,13 @@ Level     Rail  Worst     Spots Places
 fcv_slice VDD   1.119 mV  0     none
 fcv_slice VSS   1.011 mV  0     none
 fcv_top   VDD   3.312 mV  0     none; worst at the feed point of slice 5
-fcv_top   VSS   3.227 mV  0     none; worst at the feed point of slice 2
+fcv_top   VSS   3.227 mV  1     Current feed point of slice 2
 ========= ===== ========= ===== ==================================================
 
-Every hot spot of both levels is cleared. The top's worst drops stay at
-the slices' feed points, which measure the via arrays around the one node
-at which the top's analysis feeds each slice's current; the feed point of
-slice 2 on VSS lies within 1 uV of its threshold.
+Every hot spot of the slice and of the top's VDD map is cleared, and five
+of the six of the top's VSS map. The one left, at the feed point of
+slice 2, measures the via arrays around the one node at which the top's
+analysis feeds that slice's current.
 
 10.3 Drop of the block
 ----------------------

@@ -105,6 +105,10 @@ top-r12      fcv_top     sign-off   +0.014    0.000     +0.005    0           0 
 handoff-a8   both        hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views and virus SAIF of r10/r12
 bump-ir1     fcv_top     power, IR  n/a       n/a       n/a       n/a         n/a     n/a        50 um bump array, grid before hot-spot work
 bump-ir2     fcv_top     power, IR  n/a       n/a       n/a       n/a         n/a     n/a        50 um bump array, delivered grid
+top-r13      fcv_top     sign-off   +0.014    0.000     +0.005    0           0       4,946      top-r12 on the 50 um bump array, release PASS
+slice-r11    fcv_slice   sign-off   +0.041    0.000     +0.010    0           0       4,418      slice-r10 signed off again, release PASS
+b33          fcv_top     final      +0.014    0.000     +0.005    0           0       not read   base equal to top-r13's, byte for byte
+handoff-a9   fcv_top     hand-off   n/a       n/a       n/a       n/a         n/a     n/a        views of top-r13
 ============ =========== ========== ========= ========= ========= =========== ======= ========== ======================
 
 Notes on the rows:
@@ -361,16 +365,32 @@ Notes on the rows:
   PASS at both levels in 8 min, and the virus replay read 50.222 mW at
   TT with 901,260 of 918,480 pins (98.1%) from the SAIF (handoff-a6:
   50.221 mW).
-- bump-ir1, bump-ir2: development runs for a bump array at 50 um pitch
-  centre to centre with the rails alternating (15 bumps a rail), not on
-  main and not figures of record. ``signoff run --only power,ir`` (two
-  jobs) with that array's feed points: bump-ir1 on a copy of top-r12's
-  final database whose power grid ``flow/fcv_top/grid_rebuild.tcl``
-  rebuilt with M7 at two straps a mesh pitch, as before the top's
-  hot-spot work (specification, section 10.2), 0.665% on VDD and 0.615%
-  on VSS at virus power; bump-ir2 on top-r12's final database, with the
-  delivered grid, 0.473% and 0.461%. Each rail's worst drop lies at a
-  slice's feed point.
+- bump-ir1, bump-ir2: ``signoff run --only power,ir`` (two jobs) with
+  the feed points of the 50 um bump array (record Bump array at the 50 um
+  pitch, section 5): bump-ir1 on a copy of top-r12's final database whose
+  power grid ``flow/fcv_top/grid_rebuild.tcl`` built again with M7 at two
+  straps a mesh pitch and the bump pins placed after it, as before the
+  top's hot-spot work (specification, section 10.2), 0.645% on VDD and
+  0.585% on VSS at virus power; bump-ir2 on top-r12's final database,
+  0.473% and 0.461%. Each rail's worst drop lies at a slice's feed point.
+- top-r13: top-r12's base and change with their supply pins placed again
+  on the 50 um bump array by ``make top-bumps-eco`` and their finish
+  stages run again (11.5 min at eight threads), on a copy of rel17's
+  build; ``make signoff-top`` and the own checks in that copy (record Bump
+  array at the 50 um pitch, sections 3 and 4). Slack from the record run,
+  hold at FF.
+- slice-r11: ``make signoff-slice`` on a copy of slice-r10's results,
+  SIGNOFF PASS fcv_slice with 28 passed; its run serves top-r13's
+  ``levels`` check and IR maps.
+- b33: the top's build steps of ``make signoff`` (``top-early-route`` at
+  seven threads, ``top-signoff-build`` at eight) from the floorplan with
+  the 50 um bump array, on a copy of slice-r10's results (record Bump
+  array at the 50 um pitch, section 3).
+- handoff-a9: ``make views`` (two threads) on slice-r10 and top-r13,
+  VIEWS PASS at both levels in 8.5 min. Against handoff-a8 only the top's
+  LEF (supply pins: 45 shapes a rail on M9, where release 1.4 had 90) and
+  GDS (M9 pin shapes and labels) differ, besides the date line of each
+  SPEF.
 - handoff-t14a: ``make views`` (two threads), ``make virus-activity``
   (four threads, 36.5 min) and ``make virus-power`` in t14a's clone on
   its final databases and netlists: VIEWS PASS at both levels, with the

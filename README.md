@@ -18,8 +18,8 @@ pin edge; registers are coloured by unit and every other cell, the spares
 among them, is grey) and the routed top below (eight slices in two
 mirrored rows across the 24.6 um spine, the head at the west edge, bump
 pads over the block). `make layout-picture` draws it with
-`flow/scripts/layout_picture.py` from both final databases (slice-r9 and
-top-r11).
+`flow/scripts/layout_picture.py` from both final databases (slice-r10 and
+top-r13), the bump pads on the 50 um array, VDD red and VSS green.
 
 **Status: Release 1.4, build commit fc80b77. Both levels are signed
 off: SIGNOFF PASS for `fcv_slice` and `fcv_top` under the release bars
@@ -32,6 +32,27 @@ holds the changed design, and `make signoff` first rebuilds release
 release 1.3's DEF and GDS digests (`make base-check`), then takes eight
 spares, routes the change and signs off the changed top with `[frozen]`
 (keep `base_layers`). The slice is release 1.3's.
+
+**Bump array.** Release 1.4's build kept release 1.3's bump lattice, on
+which bumps of the two rails stood 35.4 um apart against the
+requirements' 50 um pitch. The top floorplan generator now places the
+bumps on one 50 um array with the rails alternating, 15 a rail
+(specification, section 10), and `make top-bumps-eco` placed release
+1.4's supply pins on it by an ECO on the routed base and change (run
+top-r13; runs/bump_array.rst). top-r13 gave SIGNOFF PASS under the
+release bars (31 passed, `frozen`, `equiv` and `levels` among them,
+the slice's sign-off run again as slice-r11) with every own check
+passing. Its base still equals release 1.3's but for the supply pins
+(`make base-check`), and the top's static drop is 0.473% on VDD and
+0.461% on VSS at virus power, 0.791% and 0.757% for both levels at
+1.25 x virus, against 3%. A new build of the top from the new floorplan
+(run b33) reached top-r13's base byte for byte, so `make signoff` builds
+the array without the ECO; `make top-bumps-eco` stays in the tree,
+outside `make signoff` and CI, and runs at commit 6a5b361. The hand-off
+views were made again on top-r13 (run handoff-a9, VIEWS PASS at both
+levels): the top's LEF now has 45 M9 supply shapes a rail, three under
+each pad, and only the LEF and GDS changed. The layouts of record are
+slice-r10 and top-r13.
 
 All figures below come from that `make signoff` (runs slice-r10 and
 top-r12, commit fc80b77, started 2026-12-28 18:30; runs/release14.rst,
@@ -64,7 +85,8 @@ section 6):
   at SS and -7.1 to +3.4 ps at FF, against the 11 ps target and the
   15 ps bound.
 - The IR maps and the combined drop pass: 0.654% on VDD and 0.628% on VSS
-  at 1.25 times the virus power, against 3%.
+  at 1.25 times the virus power, against 3%, on release 1.3's bump
+  lattice; on the 50 um array (top-r13) 0.791% and 0.757%.
 - The block has 8 x 27,304 + 27,949 = 246,381 placed instances, 3,500 of
   them spares (target at most 252,000), and the top's record run puts the
   block's sign-off power at 64.12 mW.
@@ -130,7 +152,8 @@ does not touch equals release 1.3's.
 | Clock gates on idle slots | ICG with test enable | 80 slot gates a slice; `signoff` proves them | slice-r10 |
 | SLVT share | at most 35% of cells | slice 10.7%, top 5.7% (own final checks) | slice-r10, top-r12 |
 | Spare cells (release 1.3) | clusters in both levels, every functional cell within 35 um of a spare of each type (specification, section 15), about 1 to 2% of cells | slice 360 (1.32%), worst reach 23.4 um; top 620 (2.22%), worst reach 32.3 um; block 3,500 (1.42%) | slice-r9, top-r11, spares check |
-| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.160% VDD, 0.144% VSS (1.12 mV) at 7.516 mW over the rows of one virus tile; top 0.363% VDD, 0.358% VSS (2.54 mV) at 64.12 mW; both levels added at 1.25 x virus 0.654% and 0.628% | slice-r10, top-r12 |
+| Bumps | 50 um pitch over the whole block | 30 bumps on one 50 um array, rails alternating, 15 a rail; closest pair 50.000 um apart (top floorplan check) | top-r13 |
+| Static IR, 3% at 1.25 x virus | slice 0.5%, top 1.9% at virus power | slice 0.160% VDD, 0.144% VSS (1.12 mV) at 7.516 mW over the rows of one virus tile; top, fed at the 50 um array, 0.473% VDD, 0.461% VSS (3.31 mV) at 64.12 mW; both levels added at 1.25 x virus 0.791% and 0.757% | slice-r11, top-r13 |
 | Port register skew | within 30 ps of the mean | slice 12.2 ps; top, flat, -13.5 / +14.0 ps from the mean at SS | slice-r10, top-r12 flat timing |
 | Slice clock balance (R9) | slice registers within 15 ps of the top's mean; release 1.3's target 11 ps | -6.1 to -0.0 ps at SS, -7.1 to +3.4 ps at FF, flat and extracted; 1,719 hold buffers in the top | top-r12, flat timing |
 | Build time (release 1.3) | one `make signoff` from a clean clone in at most 5 h | 2 h 52 min (10,328 s), alone on the machine (release 1.2: 6 h 57 min) | rel16, build/signoff_timeline.txt |
@@ -166,10 +189,11 @@ sign-off verdict.
 | `make own-checks` | The project's own checks: final floorplan and scan targets, scan shift simulation through every chain, four-state reset simulation, flat timing of both levels, per-rail IR maps, each after its bad input |
 | `make spares-check`, `make spares-bad`, `make spare-take-bad` | Spare cells of both final layouts (placement, ties, reach of every type, cell limits), their bad inputs, and the spare take script stopping on a spare taken twice |
 | `make top-metal` | Release 1.4's change on the base's final top: the changed RTL synthesized for `equiv`, the tapped nets found by function (`flow/fcv_top/metal_query.py`), eight spares taken and routed (`flow/fcv_top/metal_eco.tcl`), the finish stages again, and setup and hold of every changed path in both modes (`flow/fcv_top/metal_stage.sh`); `make metal-query-bad` shows the query stopping on a renamed register |
-| `make base-check`, `make masks` | The base layouts of both levels against release 1.3's digests (runs/release13_digests.txt), and the GDS layers that differ between the base's top and the changed top, failing on any layer other than M1 to M9 and V1 to V9; `make base-check-bad` and `make masks-bad` show both failing |
+| `make base-check`, `make masks` | The base layouts of both levels against release 1.3's digests (runs/release13_digests.txt; the top's DEF and GDS outside its VDD and VSS pins, which follow the 50 um bump array), and the GDS layers that differ between the base's top and the changed top, failing on any layer other than M1 to M9 and V1 to V9; `make base-check-bad` and `make masks-bad` show both failing |
 | `make top-balance-steps` | Table of the slices' clock steps on the routed top (development) |
 | `make top-ir` | Static drop of the top's grid on the bump sources at floorplan |
 | `make top-grid-rebuild` | Development shortcut: rebuilds the top's grid on its global-route database after a change to the grid's vias |
+| `make top-bumps-eco` | The ECO that moved release 1.4's routed base and change onto the 50 um bump array (supply pins removed and placed again, finish stages again; `flow/fcv_top/bumps_eco.tcl`); outside `make signoff` and CI, run at commit 6a5b361 (runs/bump_array.rst, section 3) |
 | `make top-eco`, `make top-eco-dry` | ECO round on the routed top (electrical, setup and hold repair, routed incrementally), which `make top-final` and `make signoff` run, or a look at its edits without routing |
 | `make views` | Hand-off views of both levels from their final databases into build/views/ (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back; `make views-bad` shows the read-back failing |
 | `make input-arrivals` | The earliest arrivals that the top brings to each group of slice inputs at FF, against the slice's register mean, in each mode: at the pins from the top with the slice's fast view, and at the first slice cells from flat sessions of both final netlists, into build/input_arrivals/ (integration notes, section 2); `make input-arrivals-bad` shows both sessions failing on a missing input |
@@ -192,23 +216,10 @@ sign-off verdict.
 
 ## Open items
 
-signoff/pending is empty, and both levels of release 1.4 pass sign-off.
-One requirement is not met by the layout of record, the bump pitch,
-below. The other items are limits and conditions of the release, and
+signoff/pending is empty, and both levels of the layouts of record pass
+sign-off. The items below are limits and conditions of the release, and
 points found and not yet fixed.
 
-- **Bump pitch not met.** The requirements ask for bumps at 50 um pitch,
-  centre to centre whatever rail a bump carries. Release 1.4's top keeps
-  release 1.3's lattice: each rail on its own 50 um grid with VSS offset
-  by 25 um in x and y, so bumps of the two rails lie 35.4 um apart, and
-  the top's IR figures of record (0.363% VDD, 0.358% VSS) are fed at
-  twice the bumps a rail that a 50 um array gives. A 50 um array with the
-  rails alternating, 15 bumps a rail, and a floorplan check that holds
-  every pair to 50 um are written but not yet built or landed. On
-  release 1.4's final top with that array's feed points, development
-  runs of the sign-off's power and IR checks (run bump-ir2) read 0.473%
-  on VDD and 0.461% on VSS at virus power, against 1.9%; they are not
-  figures of record.
 - **Found and not yet fixed.** The global route of the top places part
   of the clock trunk's root net on M2 and M3 although the clock layers
   are M4 to M7: in top-r11 the route guides hold a 54 um M2 run on the
@@ -264,12 +275,14 @@ points found and not yet fixed.
   block's insertion delay, is 597.1 ps at SS in top-r11 (release 1.2:
   631.0 ps, with a buffer behind each tap; integration notes, section
   3.2).
-- **Top IR hot spots at the slice supply pins.** Four one-bin spots per
-  rail remain where the slices take their supply, 2.542 mV (0.363%) at
-  worst in top-r11 and top-r12 (release 1.2: 2.543 mV; release 1.1: 2.621 mV, 0.374%),
-  counted above the thresholds of the before maps; the head's spots stay
-  cleared and the combined drop is 0.654% against 3% (runs/ir_fcv_top_hot_spots_after.txt,
-  runs/top_route.rst, section Top IR after the hot-spot work).
+- **Top IR hot spot at a slice supply pin.** On the 50 um bump array one
+  one-bin spot remains on VSS, at the feed point of slice 2, 3.227 mV
+  (0.461%), above the 3.073 mV threshold of the map before the hot-spot
+  work on the same array (top-r13; runs/bump_array.rst, section 5;
+  runs/ir_fcv_top_hot_spots_after.txt). The top's analysis feeds each
+  slice's current at one node of the slice's M6 pins, and the spot
+  measures the via arrays around that node. The VDD map and the head's
+  spots are cleared, and the combined drop on VSS is 0.757% against 3%.
 - **Input slew budget.** Every data input of both levels' views carries a
   150 ps budget, to which the views' setup is characterized. The chip
   must hold the top's inputs to it (integration notes, section 2).
@@ -305,7 +318,8 @@ points found and not yet fixed.
   records and documents only.
 - The hand-off views were built from the final databases of slice-r10
   and top-r12 (`make views`, run handoff-a8), each read back: VIEWS
-  PASS. `make virus-activity` (four threads) and `make virus-power` on
+  PASS; on top-r13 (run handoff-a9) only the top's LEF supply pins and
+  the M9 pin shapes of its GDS changed. `make virus-activity` (four threads) and `make virus-power` on
   the same netlists replayed the whole virus run flat at 50.22 mW (TT, 98.1%
   of pins from the SAIF; release 1.3, run handoff-a6: 50.22 mW).
   Sign-off's 64.12 mW counts each slice over its busiest tile instead.
