@@ -274,3 +274,11 @@ check's serial hierarchical build and the documents of the throughput
 promise), from a clean clone with an empty HOME, beside a top build and a
 slice sign-off of other work (up to 13 threads), passed 11 of 11 in
 684 s ("landing checks took 681 s").
+
+A rehearsal at commit 9651fa5 (the 50 um bump array, its ECO, checks and
+records), from a clean clone with an empty HOME, alone on the machine,
+passed 11 of 11 in 584 s ("landing checks took 582 s"). An attempt just
+before it under ``env -i``, which also cleared ``FLOW_HOME``, stopped at
+the flow's first make call and failed 8 of 11: the landing checks read
+the flow's location from the machine's environment, which ``env -i``
+removed, so that attempt says nothing of the commit.

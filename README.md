@@ -312,10 +312,10 @@ points found and not yet fixed.
   visible at the ports (runs/mutants.rst). The
   reset-release test reads a counter at the earliest pclk edge after a
   core reset, which the interface document leaves open.
-- The landing checks run in six lanes: 684 s (11 passed) in a
-  rehearsal from a clean clone of commit e6c3df3 with an empty HOME,
-  beside a top build of other work (runs/ci.rst); later commits change
-  records and documents only.
+- The landing checks run in six lanes: 584 s (11 passed) in a
+  rehearsal from a clean clone of commit 9651fa5 with an empty HOME,
+  alone on the machine (runs/ci.rst); later commits change records and
+  documents only.
 - The hand-off views were built from the final databases of slice-r10
   and top-r12 (`make views`, run handoff-a8), each read back: VIEWS
   PASS; on top-r13 (run handoff-a9) only the top's LEF supply pins and
